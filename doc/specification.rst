@@ -1,0 +1,555 @@
+Longitude-LL port specification
+===============================
+
+Longitude-LL is the port-based-routing link layer of one x4 port of a
+16-port CXL 3 fabric switch. Four SerDes lanes deliver 64 bits per cycle on
+their own recovered clocks. The port aligns them into 256-bit beats on the
+1.06 GHz core clock, checks and corrects each 256-byte flit, looks up its
+destination and hands it to the crossbar. In the other direction it takes
+flits from the crossbar, numbers them, keeps them for replay, protects them
+with CRC and FEC and sends them out on the transmit clock. The switch places
+sixteen copies of the block, which is hardened once as the flat level
+``ll_port``.
+
+This document is the functional specification. The ports and configuration
+registers are tabled in the Interface document, the physical plan is in the
+Floorplan and clocking document, and the faults found in the plan are kept
+in the Design review document.
+
+Flit and beat
+-------------
+
+A flit is 256 bytes and travels as eight 256-bit beats. Beat ``b`` holds
+flit bytes ``32*b`` to ``32*b+31``, with byte ``32*b+j`` on beat bits
+``[8*j+7:8*j]``. On the lanes the bytes are striped: flit byte
+``32*b + 4*k + L`` is symbol ``k`` of lane ``L`` in beat ``b``, and symbol
+``k`` sits on bits ``[8*k+7:8*k]`` of the lane word. Beat byte ``j`` therefore
+comes from lane ``j mod 4``, symbol ``j div 4``.
+
+.. list-table:: Flit layout
+   :header-rows: 1
+
+   * - bytes
+     - field
+   * - 0 to 7
+     - link header
+   * - 8 to 11
+     - PBR header
+   * - 12 to 241
+     - body (a configuration write uses bytes 12 to 19)
+   * - 242 to 249
+     - CRC-64 over bytes 0 to 241, most significant byte first
+   * - 250 to 255
+     - FEC check bytes, two for each of three interleaves
+
+The link header and PBR header are one 96-bit field ``hdr`` on beat 0
+bits ``[95:0]``.
+
+.. list-table:: Header fields (bits of beat 0)
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 1:0
+     - type
+     - 0 idle, 1 payload, 2 init, 3 null
+   * - 2
+     - init_done
+     - in an init flit: the sender has received an init flit since its own
+       link state was cleared
+   * - 3
+     - reserved
+     - sent as 0, ignored
+   * - 7:4
+     - nak_count
+     - running count of Naks sent since the link state was cleared
+   * - 17:8
+     - seq
+     - sequence number of a payload or null flit; 0 in other types
+   * - 27:18
+     - ack
+     - next sequence number that the sender expects (the count of flits it
+       has accepted in order, modulo 1024)
+   * - 29:28
+     - vc
+     - link virtual channel of a payload or null flit
+   * - 31:30
+     - reserved
+     - sent as 0, ignored
+   * - 39:32, 47:40, 55:48, 63:56
+     - freed0 to freed3
+     - running count, modulo 256, of ingress slots of VC 0 to 3 that the
+       sender has freed since its link state was cleared
+   * - 75:64
+     - dpid
+     - destination port ID
+   * - 87:76
+     - spid
+     - source port ID
+   * - 91:88
+     - mclass
+     - message class
+   * - 95:92
+     - reserved
+     - carried unchanged
+
+Every transmitted header, replays included, carries the current ``ack``,
+``nak_count`` and freed counts. A header lost to a CRC failure is therefore
+repaired by the next good one, and an old count never undoes a newer one.
+
+CRC
+~~~
+
+The CRC is CRC-64 with the polynomial ``0x42F0E1EBA9EA3693`` (the ECMA-182
+polynomial), an initial value of all ones, no reflection and no final
+inversion. It covers flit bytes 0 to 241, byte 0 first, each byte most
+significant bit first. The 64-bit result is stored in bytes 242 to 249, with
+bits 63 to 56 in byte 242.
+
+Because the code is linear, the change in the CRC caused by an error value
+``e`` in byte ``j`` depends only on ``j`` and ``e``. The flit checker uses
+this to correct the computed CRC for the symbols that FEC repairs.
+
+FEC
+~~~
+
+Bytes 0 to 249 are split into three interleaves: byte ``j`` belongs to
+interleave ``j mod 3``. Each interleave is one shortened Reed-Solomon
+codeword over GF(2^8) with the field polynomial ``x^8+x^4+x^3+x^2+1``
+(``0x11D``) and ``alpha = 0x02``, with two check symbols and a generator of
+``(x + 1)(x + alpha)``. It corrects one symbol.
+
+.. list-table:: Interleaves
+   :header-rows: 1
+
+   * - interleave
+     - data bytes
+     - count
+     - check bytes (p = 1, p = 0)
+   * - 0
+     - 0, 3, ... 249
+     - 84
+     - 250, 251
+   * - 1
+     - 1, 4, ... 247
+     - 83
+     - 252, 253
+   * - 2
+     - 2, 5, ... 248
+     - 83
+     - 254, 255
+
+In interleave ``i`` with ``n`` data bytes, the ``m``-th data byte in
+ascending byte order has position ``p = n + 1 - m``. The check byte at the
+lower address has position 1 and the other position 0. A codeword is valid
+when ``S0 = sum c_p`` and ``S1 = sum c_p * alpha^p`` are both zero. The
+transmitter computes ``A`` and ``B``, the two sums over the data bytes
+alone, and sets ``c1 = (A + B) / (1 + alpha)`` and ``c0 = A + c1``.
+
+The receiver computes ``S0`` and ``S1`` for each interleave.
+
+- Both zero: no error.
+- Both non-zero, and ``p = log(S1) - log(S0) mod 255`` is a position of the
+  codeword: one error of value ``S0`` at position ``p``, which is corrected.
+- Otherwise: uncorrectable, and the flit is bad.
+
+Verdict
+~~~~~~~
+
+A flit is good when every interleave is free of errors or correctable and
+the CRC computed over the corrected bytes 0 to 241 equals the corrected CRC
+field. Otherwise it is bad. A bad flit is dropped whatever its type. A flit
+that a marker cuts short (see Lane receive and deskew) is bad.
+
+Every decision about a flit (type, sequence and Ack numbers, Nak count,
+credits, VC, message class, DPID and the configuration write) is taken from
+the corrected header, never from the raw beat 0.
+
+Link state
+----------
+
+Each end keeps its link state: the next sequence number to send, the replay
+store, the partner's Ack and Nak counts, the partner's freed counts and its
+own sent counts, the next sequence number it expects, its own Nak count and
+its own freed counts. Clearing the link state sets every one of these to 0
+and empties the replay store.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After a core reset, and whenever the partner's link state has been cleared,
+the two ends meet through init flits before any payload flows. Init flits
+are never replayed and carry no sequence number.
+
+.. list-table:: Link initialization
+   :header-rows: 1
+
+   * - state
+     - sends
+     - on a good init flit with init_done 0
+     - on a good init flit with init_done 1
+     - on a good idle, payload or null flit
+   * - RESET (after a core reset)
+     - init, init_done 0
+     - go to ACK
+     - go to ACTIVE
+     - drop it
+   * - ACK
+     - init, init_done 1
+     - clear the link state, stay
+     - go to ACTIVE
+     - go to ACTIVE, then handle the flit
+   * - ACTIVE
+     - idle, payload, null
+     - clear the link state, go to ACK
+     - ignore it
+     - handle it
+
+Entering ACK clears the link state. A port in ACK sends init flits with
+init_done 1 only once its ingress buffer holds no flit, because the partner
+takes the full credit set as soon as it sees init_done 1. Until then it sends
+init flits with init_done 0. Granted flits that are still in flight when the
+link state is cleared are sent as null flits with the new numbering.
+
+Sequence numbers, Ack and Nak
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Payload and null flits carry a 10-bit sequence number that starts at 0 and
+wraps. Idle and init flits are not numbered and are never replayed. At most
+32 numbered flits are unacknowledged at once, the size of the replay store.
+
+The receiver accepts a good payload or null flit when its ``seq`` equals
+the expected number, and then increments the expected number. A good flit
+whose ``seq`` lies ahead of the expected number, and any bad flit, make the
+receiver send a Nak: it increments its ``nak_count``, once for each expected
+number. A flit whose ``seq`` lies behind the expected number is a duplicate
+of one already accepted and is dropped silently. "Ahead" means
+``(seq - expected) mod 1024`` is between 1 and 511.
+
+The transmitter keeps ``base``, its oldest unacknowledged sequence number.
+An ``ack`` value ``A`` in a good header is applied when
+``(A - base) mod 1024 <= (next - base) mod 1024``, and sets ``base = A``;
+any other value is stale and ignored. When the partner's ``nak_count``
+differs from the last one seen, the transmitter applies the ``ack`` of the
+same header and then replays every flit from ``base`` to ``next - 1`` in
+order (go-back-N). New payload flits follow the replay.
+
+Replay timer
+~~~~~~~~~~~~
+
+While unacknowledged flits exist, a timer counts core cycles. It restarts
+whenever ``base`` moves and when a replay starts. When it reaches the
+replay timeout (register ``REPLAY_TIMEOUT``, 1,024 cycles after reset) the
+transmitter replays from ``base`` as for a Nak. A timeout of 0 stops the
+timer.
+
+Replay store
+~~~~~~~~~~~~
+
+A payload flit is written into the replay store, slot ``seq mod 32``, as it
+is sent for the first time. A replay reads the slots back and sends each
+flit with a fresh link header (its own ``seq`` and ``vc``, current counts)
+and fresh CRC and FEC. The store is single-ported: it is written only while
+new flits are sent and read only while a replay runs, so while a replay is
+pending or running no new flit is granted.
+
+Aborted flits
+~~~~~~~~~~~~~
+
+The crossbar asserts ``eg_abort`` when the source of the flit that it is
+streaming was reset. The transmitter then completes the flit with zero
+beats and an inverted CRC, so the partner drops it and sends a Nak, and it
+marks the flit's replay slot as null. When that slot is replayed it is sent
+as a null flit (type 3) with the same ``seq`` and ``vc`` and a zero body. A
+receiver accepts a good null flit like a payload flit, frees its slot at
+once and returns the credit. An abort before the first beat cancels the
+grant.
+
+Credits
+-------
+
+The ingress buffer has 16 slots. They are offered to the partner as one
+reserved credit for each of the four VCs and 11 shared credits. The
+sixteenth slot is held back for the flit that is still being checked: every
+arriving flit takes a slot at its beat 0, before its type, VC or sequence
+number is known, and only a good, accepted payload is kept.
+
+The receiver returns credits as four running counts (``freed0`` to
+``freed3``), one for each link VC, counted when a slot holding an accepted
+flit of that VC is freed. A slot is freed when its last beat has been
+accepted by the crossbar, when its flit is dropped after acceptance (an
+invalid route entry, or a configuration write), or at once for a null flit.
+A slot taken by a flit that is not accepted (bad, idle, init, ahead, or
+duplicate) is freed without a count, by stage 7, before the beat 0 of the
+flit after next can arrive.
+
+The sender computes, for each VC ``v``, ``outstanding[v] = sent[v] -
+freed[v] mod 256``, where ``sent[v]`` counts the flits of VC ``v`` it has
+numbered (a replay sends nothing new). A flit of VC ``v`` may be granted
+when ``outstanding[v]`` is 0, using the reserved credit, or when the shared
+use, the sum over all VCs of ``max(0, outstanding[v] - 1)``, is below 11.
+Grants not yet numbered count as outstanding.
+
+The crossbar's credits for ``ig_*`` are flits per VC. The port's counters
+start at 0 when the core reset ends. The crossbar returns its free space as
+pulses on ``ig_credit`` after ``xb_port_ready`` rises. The ingress buffer
+starts a flit of VC ``v`` on ``ig_*`` only with a credit for ``v``, and
+spends it with ``ig_first``.
+
+Receive path
+------------
+
+Lane receive and deskew
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SerDes delivers a 64-bit word on ``rxN_data`` in each lane cycle in which
+``rxN_valid`` is high. ``rxN_os`` marks a word of a SKP ordered set. A SKP
+ordered set is a run of 4-symbol groups that starts at a word boundary:
+zero or more SKP groups (four symbols ``0xAA``) and one SKP_END group
+(``0xE1`` followed by three symbols that are ignored). In an ordered-set word
+the low half (symbols 0 to 3) is always a group. The high half is a group
+too, unless the low half is a SKP_END group, in which case the high half
+holds the first four data symbols after the set. The far end adds or
+removes SKP groups for clock compensation, so the data after a set can
+start in mid-word.
+
+The lane receiver drops every group, re-packs the remaining symbols into
+64-bit words in arrival order, and marks the first re-packed word after
+each set. The marked word is the marker: the far end sends a SKP ordered
+set on all four lanes at once, and only before beat 0 of a flit, so the
+marker always starts a flit.
+
+Each lane writes its words and marks into its elastic buffer, an
+asynchronous FIFO of ``EB_DEPTH`` words with Gray-coded pointers, read on
+``core_clk``. Deskew holds the lanes until all four show a marker at their
+heads, then reads them in lockstep, one beat per core cycle while all four
+hold a word, and a bubble otherwise. At each later marker it checks that
+all four lanes show it together. It searches again, dropping words on each
+lane up to its next marker, after a mismatch, an overflow of any elastic
+buffer, a flush of any lane, or the end of L1. A beat read at a marker is
+beat 0 of a flit, and the following seven beats complete it.
+
+The pointers use a cyclic Gray code of length ``2 * EB_DEPTH``: the
+reflected binary Gray code of the next power of two, from index
+``(2^n - 2*EB_DEPTH)/2`` to ``2^n - 1 - (2^n - 2*EB_DEPTH)/2``. Each step,
+the wrap included, changes exactly one bit.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Stages are counted in core cycles from the cycle in which the last beat of
+a flit leaves deskew (stage 0).
+
+.. list-table:: Receive pipeline
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - CRC subtrees of the beat
+   * - 2
+     - CRC combine, syndromes closed
+   * - 3
+     - log lookups
+   * - 4
+     - error positions and values
+   * - 5
+     - header patched, route-table address, CRC correction term
+   * - 6
+     - route-table read, CRC reduced and compared: verdict
+   * - 7
+     - acceptance, VC remap, slot commit, VC head select
+   * - 8
+     - register-file read of beat 0; configuration write to the route table
+   * - 9
+     - corrections patched into the output register
+   * - 10
+     - ``ig_valid`` with beat 0
+
+When the crossbar is ready and has credit and no earlier flit waits in the
+same VC queue, ``ig_valid`` with ``ig_first`` comes exactly 10 core cycles
+after the last beat leaves deskew. The beats of a flit then leave on
+consecutive cycles while ``ig_ready`` is high.
+
+Ingress buffer
+~~~~~~~~~~~~~~
+
+The ingress buffer takes a free slot at beat 0 of every arriving flit and
+writes beat ``b`` at register-file address ``slot*8 + b``. At stage 7 a good,
+accepted payload flit with a valid route entry is committed: the slot is
+bound to the flit's link VC and queued on its output VC, the remapped one.
+Each output VC's queue keeps arrival order. A flit's FEC corrections (up to
+three byte positions and values) are kept with its slot and applied to each
+beat as it is read out.
+
+Route unit
+~~~~~~~~~~
+
+The route table has 4,096 entries of 8 bits: bit 0 valid, bits 4:1 the
+egress port, bits 7:5 reserved. Sixteen entries share a 128-bit word of the
+256x128 SRAM: entry ``d`` is byte ``d[3:0]`` of word ``d[11:4]``. A flit's
+entry is looked up from its corrected DPID. A flit whose entry is invalid is
+dropped and its credit is returned. The message class selects the output
+VC through the ``VC_REMAP`` register.
+
+A word not written since the core reset reads as invalid, through 256
+written-since-reset flags that the core reset clears. A configuration write
+into such a word merges into zeros.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+A good, accepted payload flit whose corrected DPID equals ``cfg_port_id`` is
+a configuration write. It is consumed by the port and never forwarded. Body
+bytes 12 and 13 hold the register address (byte 12 low) and bytes 16 to 19
+the data (byte 16 low). The registers are tabled in the Interface document.
+The route table is written by read-modify-write: the word is read at
+stage 6 and written at stage 8. Flits are at least eight cycles apart, so
+these port cycles never meet, and every flit sees the configuration writes
+of all flits received before it.
+
+Transmit path
+-------------
+
+Egress arbiter
+~~~~~~~~~~~~~~
+
+Sixteen source ports request this port on ``eg_req``, each with its VC on
+``eg_req_vc``. The arbiter registers the requests and the transmitter's
+flags, and grants one source in one cycle, round robin from the source
+after the last one granted, with a registered one-hot ``eg_gnt``. A grant
+needs, in the same cycle:
+
+- a partner credit for the request's VC (see Credits),
+- a free replay slot (fewer than 32 numbered or granted flits
+  unacknowledged), and no replay pending or running,
+- room for a whole flit in the transmit FIFO, counting beats already
+  granted.
+
+The arbiter grants at most once in eight cycles, and at most two granted
+flits are outstanding. The crossbar streams a granted flit's eight beats on
+consecutive cycles, the first between 2 and 6 cycles after ``eg_gnt``, with
+``eg_first`` on the first and ``eg_last`` on the eighth.
+
+Transmitter
+~~~~~~~~~~~
+
+The transmitter builds one flit at a time into the transmit FIFO, eight
+beats on consecutive cycles. A granted flit has priority, then a replay,
+then an init or idle flit. It starts an idle, init or replayed flit only
+when no granted flit is outstanding and the FIFO has room for eight beats,
+so a flit streamed on ``eg_*`` never waits.
+
+Beat 0 gets a fresh link header. Bytes 8 to 241 come from the crossbar, the
+replay store or zeros. The CRC and FEC generator then fills bytes 242 to
+255, with two pipeline stages.
+
+Transmit FIFO and lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit FIFO holds 32 beats and a first-beat flag for each, in four
+64-bit lane slices that share one pair of Gray-coded pointers. It must
+cover its refill loop: read pointer to ``core_clk``, space flag, grant,
+crossbar registers both ways, header, two CRC and FEC stages, write, and
+write pointer to ``tx_clk``, 14 to 20 core cycles, plus one flit. That needs
+at least 24 beats.
+
+The transmit lanes read a flit only when all eight of its beats are in the
+FIFO, starting at a flagged beat. Before every 32nd flit, and whenever no
+whole flit is ready, they send one SKP ordered-set word on all lanes at
+once: a SKP group in the low half, a SKP_END group (``0xE1 0x00 0x00 0x00``)
+in the high half, with ``txN_os`` high. After a flush of the FIFO from
+either side the lanes skip to the next flagged beat, so the far end's
+marker always lands on beat 0.
+
+L1
+--
+
+When ``pm_l1_req`` rises, the port stops granting, waits until every
+numbered flit is acknowledged and the transmit FIFO is empty, drives
+``txN_elecidle`` high on all lanes and raises ``pm_l1_ack``. The SerDes may
+then stop the lane clocks. ``core_clk`` and ``tx_clk`` keep running. When
+``pm_l1_req`` falls, the lanes leave electrical idle with a SKP ordered set,
+``pm_l1_ack`` falls, and deskew searches for the marker again.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - drives
+   * - ``rx_lclk0`` to ``rx_lclk3``
+     - 999.7 ps
+     - SerDes, recovered
+     - one lane receiver and the write side of its elastic buffer
+   * - ``core_clk``
+     - 943.3 ps
+     - switch clock tree, shared with the crossbar
+     - everything from the elastic buffers' read side to the transmit
+       FIFO's write side
+   * - ``tx_clk``
+     - 1000 ps
+     - SerDes transmit PLL
+     - the transmit FIFO's read side and the transmit lanes
+
+All six clocks are asynchronous to each other. In the ``shift`` mode every
+clock runs at 10 ns with ``scan_en`` high.
+
+Each domain has its own active-low reset: ``rst_rx0_n`` to ``rst_rx3_n``,
+``rst_core_n`` and ``rst_tx_n``. Lane and transmit resets are asserted
+asynchronously and released through a reset synchronizer. The core reset
+is synchronized on both edges (see below). Logic is reset synchronously
+from the synchronized level. A FIFO between two domains is flushed when
+either side is reset: both sides' reset levels are synchronized into both
+domains, and the reader flushes by copying the synchronized write pointer,
+so no Gray bus ever changes more than one bit in a step.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_rxN_n``
+     - lane N's receiver stops and ignores its inputs. The core flushes
+       lane N's elastic buffer and treats the lane as not ready until it
+       sees the lane's clocked out-of-reset level; deskew then searches
+       again on all lanes. Flits in flight are lost and replayed by the
+       partner.
+   * - ``rst_core_n``
+     - ``xb_port_ready`` falls first, then the core is cleared: ingress
+       buffer, credits, link state (the link initializes again), replay
+       store, FIFOs' core sides. Every elastic buffer and the transmit FIFO
+       are flushed.
+   * - ``rst_tx_n``
+     - the transmit lanes drive ``txN_elecidle`` high and zero data; the
+       transmit FIFO is flushed and its reader restarts at a flagged beat.
+       Flits lost are replayed on Nak or by the replay timer.
+
+The core reset is taken through a two-flop synchronizer on both edges, so
+that ``xb_port_ready`` falls from an ordinary ``core_clk`` flip-flop, in
+time with the crossbar's own logic. The core logic is reset two cycles
+after ``xb_port_ready`` falls, once the crossbar has stopped, and released
+with it.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_rxN_n``
+     - 16 ``core_clk`` cycles, and 16 cycles of ``rx_lclkN`` if it runs
+   * - ``rst_core_n``
+     - 16 ``core_clk`` cycles
+   * - ``rst_tx_n``
+     - 16 ``tx_clk`` cycles and 16 ``core_clk`` cycles
+
+``xb_port_ready`` is high when the core is out of reset. While it is low the
+crossbar neither requests, streams beats nor returns credits, and it
+discards and retries a flit that it was streaming into the port. No port
+accepts a transfer while the logic behind it is in reset: ``ig_valid`` and
+``eg_gnt`` are low, lane inputs are ignored and the transmit lanes are idle.
