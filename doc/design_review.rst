@@ -1,0 +1,217 @@
+Longitude-LL port design review
+===============================
+
+Before any design work, the plan of the port was checked against the
+requirements in independent passes. Each pass looked for one kind of fault:
+ordinary operation, limits, errors and mode changes, and budgets. Every
+pass worked concrete cases through the plan cycle by cycle, recomputed its
+area, pin and timing budgets, and kept only the faults that it could show
+with a failing case. The plan was then fixed, and the fixed plan went
+through a second round in the same way, which found six more cases (S1 to
+S6). The fixes are now part of the Longitude-LL port specification.
+
+Each row gives the failing case, its severity, the fix (or the reason for
+none), and the bench run or sign-off item that covers it. Bench runs are
+named by their test (``test=fec`` and so on). ``make model`` runs the
+Murphi models of the link protocol.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One symbol error in a header byte of beat 0 (DPID, VC, message
+       class, type or Ack) is corrected by FEC and the CRC passes, but the
+       lookup, slot choice, Ack and configuration decode have already used
+       the raw byte. A good flit is misrouted, lands in another VC's slot,
+       frees replay entries that the partner never received, or becomes a
+       false configuration write.
+     - serious
+     - Every decision is taken from the header as corrected at stage 5.
+       The route table is read at stage 6 and the slot committed at stage
+       7. Acks, credits and configuration writes act only on a good
+       verdict. The 10-cycle budget still holds.
+     - ``test=fec``, with correctable errors in every header field
+   * - R2
+     - Four fixed slots for each incoming VC. With all traffic on one VC,
+       four credits cannot cover the credit loop, so that VC runs far below
+       the line rate.
+     - serious
+     - The 16 slots form one pool with a free list and are offered as
+       reserved and shared credits (4 and 11 since S1).
+     - ``test=one_vc``, ``test=workload``
+   * - R3
+     - A 16-beat transmit FIFO with whole-flit grants cannot cover its
+       refill loop of 14 to 20 core cycles plus a flit, so the line idles
+       between flits.
+     - serious
+     - 32 beats, against a minimum of 24 from the loop. The size estimate
+       and the outline were redone.
+     - ``test=workload``, transmit direction at the line rate
+   * - R4
+     - A reset of one side of a Gray-pointer FIFO. With ``rst_rx2_n``
+       alone and both pointers at 9, the core sees 15 words in a 12-word
+       buffer. A pointer reset to 0 changes several Gray bits at once. A
+       core reset in L1 cannot clear a lane side whose clock is stopped.
+     - serious
+     - Both sides' reset levels are synchronized into both domains. The
+       reader flushes by copying the synchronized write pointer. The core
+       treats a lane as not ready until it sees the lane's clocked
+       out-of-reset level. The transmit FIFO works the same way.
+     - ``test=resets`` (each reset alone, in mid-traffic and in each cycle
+       of a crossing, a lane reset with its clock stopped),
+       ``test=reset_min``
+   * - R5
+     - After a lane reset or the end of L1 the lanes restart offset from
+       each other. With alignment found only once, every later flit fails
+       its CRC.
+     - serious
+     - The marker is the first word after every SKP ordered set, which the
+       far end sends on all lanes at once. Deskew checks alignment at every
+       marker and searches again after a mismatch, a flush, an overflow or
+       the end of L1.
+     - ``test=resets``, ``test=l1``, ``test=skew`` (at the tolerance and
+       one word beyond)
+   * - R6
+     - Credits returned as increments on idle flits, which are never
+       replayed, are lost for good when a CRC failure drops the flit. After
+       a few losses a VC holds no credit while its slots are empty, and the
+       link stalls.
+     - serious
+     - Acks and credits travel as running counts in every header, so the
+       next good header repairs a loss and a replayed header does no harm.
+     - ``test=replay`` (flits dropped in both directions), the Murphi
+       message model
+   * - R7
+     - A core reset alone in mid-flit. After ``eg_gnt`` the crossbar keeps
+       streaming beats into a port in reset, and ``ig_credit`` pulses sent
+       during the reset are lost.
+     - serious
+     - ``xb_port_ready`` output. While it is low the crossbar neither
+       requests, streams nor returns credits, and it retries a flit that
+       was cut off. Counters restart at 0 and the crossbar returns its free
+       space when the signal rises (see S6 for how it falls).
+     - ``test=resets``
+   * - R8
+     - The route table has no reset value. The first flit after reset to
+       an unwritten entry reads X in a four-state simulation and a random
+       port in silicon.
+     - serious
+     - 256 written-since-reset flags, cleared by the core reset. An
+       unwritten word reads as invalid and a read-modify-write merges into
+       zeros.
+     - ``test=resets`` (a flit in the first cycle after reset),
+       ``test=config``, the four-state reset simulation
+   * - R9
+     - Lookups and configuration read-modify-writes share the route-table
+       port with no stated order.
+     - minor
+     - Each flit owns fixed port cycles from its own last beat (read at
+       stage 6, write at stage 8). The Longitude-LL port interface gives
+       the outcome.
+     - ``test=config`` (a write to an entry followed at once by a flit to
+       it, and by a flit to another entry of the same word)
+   * - R10
+     - The crossing constraints used ``set_max_delay -datapath_only``,
+       which OpenSTA does not accept, so they would not load. OpenSTA has
+       no bus-skew check either.
+     - minor
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path
+       -hold`` on each crossing. The spread of each Gray bus is measured
+       by the project's own report.
+     - ``signoff run --early``, the Gray-bus report
+   * - R11
+     - 15 scan chains against 16 scan port pairs leave one input unread
+       and one output constant.
+     - minor
+     - 16 chains, one for each lane, one for ``tx_clk`` and eleven for
+       ``core_clk``.
+     - the scan shift simulation
+   * - R12
+     - The workload must give both the throughput figure and the power
+       activity. Lane clocks run at the core period would be faster than
+       their signed-off period, which the power check refuses. At the
+       signed-off periods a flit takes 8.48 core cycles, so a figure in
+       core cycles could never reach 8.0.
+     - serious
+     - Every clock runs at its signed-off period. ``cycles_per_flit``
+       counts line cycles per flit (limit 8.0, SKP cycles not counted).
+       A separate bench assertion checks that each core stage accepts a
+       beat in every cycle of a burst.
+     - ``test=workload`` (figure and activity), ``test=ppm``
+   * - S1
+     - Every arriving flit takes an ingress slot at beat 0, before its type
+       is known. With all 16 slots offered as credits, a credited flit can
+       find no slot while an idle flit ahead of it is still being checked.
+     - serious
+     - 4 reserved and 11 shared credits, with the sixteenth slot held back.
+       A flit that is not accepted frees its slot by stage 7, before the
+       beat 0 of the flit after next can arrive.
+     - ``test=one_vc``, ``test=workload`` (buffer full with the crossbar
+       blocked), the Murphi message model
+   * - S2
+     - The receiver cannot tell whether a flit spent a reserved or a shared
+       credit, so separate reserved and shared return counts drift apart
+       from the sender's.
+     - serious
+     - Only per-VC freed counts are returned. The sender computes the
+       shared use as the sum over the VCs of ``max(0, outstanding - 1)``.
+     - ``test=one_vc``, ``test=workload``, the Murphi message model
+   * - S3
+     - A core reset alone restarts this port's sequence, Ack and freed
+       counts while the partner keeps its own. Data is lost or the link
+       hangs.
+     - serious
+     - A link initialization handshake (init flits with ``init_done``,
+       states RESET, ACK and ACTIVE) clears the link state at both ends
+       before payload flows.
+     - ``test=init``, ``test=resets``, the Murphi message model
+   * - S4
+     - A source port is reset in mid-flit. This port's transmitter holds a
+       truncated flit and has no way to end it.
+     - serious
+     - ``eg_abort``. The flit is completed with an inverted CRC, its replay
+       slot is marked null, and it is replayed as a null flit.
+     - ``test=abort``
+   * - S5
+     - After a transmit reset alone the FIFO restarts in mid-flit, and the
+       far end frames every later flit wrongly.
+     - serious
+     - A first-beat flag is stored with each FIFO beat. After a flush the
+       lanes skip to the next flagged beat, and SKP sets go out only before
+       a flagged beat.
+     - ``test=resets``, ``test=reset_min``
+   * - S6
+     - ``xb_port_ready``, cleared asynchronously by the core reset, falls
+       at any time into the crossbar's synchronous logic.
+     - serious
+     - ``rst_core_n`` is synchronized on both edges. ``xb_port_ready``
+       falls from an ordinary ``core_clk`` flip-flop, and the core logic is
+       reset two cycles later.
+     - ``test=resets``, ``test=reset_min``, and the constraints, which time
+       ``xb_port_ready`` as a normal output
+
+Found sound
+-----------
+
+These points were checked in the passes and held:
+
+- the macro area (5,337 um2) and the 3:2 outline at 52% utilization,
+- the memory organisations against the kit's macros,
+- the macros' pin sides under R0 and MY,
+- the pin counts on the north and south edges,
+- the 943.3 ps stage budget for the CRC tree, the FEC decode, the CRC
+  correction term, the one-cycle egress grant and the macro reads,
+- the ten planned receive stages,
+- the port budgets at the north edge, and at the SerDes with hold padding,
+- an elastic-buffer skew tolerance of about ``EB_DEPTH`` minus 4 lane words,
+- the 10-bit sequence number against the 32-flit replay window.
+
+Idle power, static IR drop and the 350 ps cap on clock insertion were found
+close to their limits and cannot be settled by arithmetic. They are
+measured by the idle power report and by sign-off.
