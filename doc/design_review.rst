@@ -209,8 +209,13 @@ These points were checked in the passes and held:
   correction term, the one-cycle egress grant and the macro reads,
 - the ten planned receive stages,
 - the port budgets at the north edge, and at the SerDes with hold padding,
-- an elastic-buffer skew tolerance of about ``EB_DEPTH`` minus 4 lane words,
 - the 10-bit sequence number against the 32-flit replay window.
+
+The review took the elastic-buffer skew tolerance as about ``EB_DEPTH``
+minus 4 lane words. The unit tests of the receive path measured
+``EB_DEPTH - 6``, because a pop also takes about 3.5 cycles to reach the
+writer. The specification states the measured figure, and ``test=skew``
+checks it.
 
 Idle power, static IR drop and the 350 ps cap on clock insertion were found
 close to their limits and cannot be settled by arithmetic. They are

@@ -287,11 +287,12 @@ Where requests meet
      - outcome
    * - route-table port
      - a lookup and a configuration read-modify-write
-     - never in the same cycle: each flit reads at stage 6 and writes at
-       stage 8 from its own last beat, and flits are eight cycles apart. A
-       flit sees every write of the flits before it, including a write to
-       its own entry or to another entry of the same word by the flit just
-       before it.
+     - never in the same cycle: each flit reads at stage 6 (a flit to the
+       port's own ID reads its configuration word again at stage 7) and a
+       configuration write is written at stage 8, counted from the flit's own
+       last beat, and flits are eight cycles apart. A flit sees every write
+       of the flits before it, including a write to its own entry or to
+       another entry of the same word by the flit just before it.
    * - ingress slots and free list
      - a slot taken at beat 0 and a slot freed in the same cycle
      - the freed slot is free in the next cycle; the slot taken comes from

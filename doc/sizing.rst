@@ -311,28 +311,31 @@ Elastic buffers
 ---------------
 
 Deskew holds the early lanes until the last lane's marker is at its head.
-That marker reaches the core through the write-pointer synchronizer and the
-head register, about 4 lane words after it is written. An early lane keeps
-writing during all that time, so when lockstep reading starts it holds its
-skew plus about 4 words. The skew that the port tolerates is therefore
-about ``EB_DEPTH`` minus 4 lane words. ``test=skew`` measures the exact
-figure, at the tolerance and one word beyond it.
+A word takes about 3.5 lane cycles to reach the reader's head register (the
+two-flop write-pointer synchronizer, up to a cycle of phase and the head
+load), and a pop takes about 3.5 cycles to free its entry at the writer.
+An early lane keeps writing during both, and the head register holds one
+word more, so the skew that the port tolerates is ``EB_DEPTH - 6`` lane
+words. The unit tests of the receive path measured 2 to 3 words at depth 8,
+6 to 7 at depth 12 and 10 to 11 at depth 16, with the four lane clocks at
+random phases. ``test=skew`` checks the tolerance at the top level, and one
+word beyond it.
 
 .. list-table::
    :header-rows: 1
 
    * - ``EB_DEPTH``
-     - skew tolerated (about)
-     - cells against depth 12 (estimate)
+     - skew guaranteed
+     - elastic buffer cells, one lane (unit synthesis)
    * - 8
-     - 4 words (4 ns)
-     - -1,400
+     - 2 words (2 ns)
+     - 2,146
    * - 12 (planned)
-     - 8 words (8 ns)
-     - 0
+     - 6 words (6 ns)
+     - 3,123
    * - 16
-     - 12 words (12 ns)
-     - +1,400
+     - 10 words (10 ns)
+     - 4,169
 
 Depth sets the skew tolerance only. In L0 the core reads 6% faster than a
 lane writes, so the depth never limits the throughput.

@@ -12,9 +12,12 @@ sixteen copies of the block, which is hardened once as the flat level
 ``ll_port``.
 
 This document is the functional specification. The ports and configuration
-registers are tabled in the Interface document, the physical plan is in the
-Floorplan and clocking document, and the faults found in the plan are kept
-in the Design review document.
+registers are tabled in the Longitude-LL port interface, the signals between
+units in the Longitude-LL port units, the physical plan in the Longitude-LL
+port floorplan and clocking, the derived sizes and margins in the Longitude-LL
+port sizes and margins, and what the chip team must provide in the
+Longitude-LL port integration notes. The faults found in the plan, and how each
+is covered, are kept in the Longitude-LL port design review.
 
 Flit and beat
 -------------
@@ -140,8 +143,8 @@ codeword over GF(2^8) with the field polynomial ``x^8+x^4+x^3+x^2+1``
      - 83
      - 254, 255
 
-In interleave ``i`` with ``n`` data bytes, the ``m``-th data byte in
-ascending byte order has position ``p = n + 1 - m``. The check byte at the
+In interleave ``i`` with ``n`` data bytes, data byte ``m`` (counting from
+``m = 0`` in ascending byte order) has position ``p = n + 1 - m``. The check byte at the
 lower address has position 1 and the other position 0. A codeword is valid
 when ``S0 = sum c_p`` and ``S1 = sum c_p * alpha^p`` are both zero. The
 transmitter computes ``A`` and ``B``, the two sums over the data bytes
@@ -281,8 +284,16 @@ flit of that VC is freed. A slot is freed when its last beat has been
 accepted by the crossbar, when its flit is dropped after acceptance (an
 invalid route entry, or a configuration write), or at once for a null flit.
 A slot taken by a flit that is not accepted (bad, idle, init, ahead, or
-duplicate) is freed without a count, by stage 7, before the beat 0 of the
-flit after next can arrive.
+duplicate) is freed without a count at stage 7, and a flit cut short by a
+marker frees its slot at the cut.
+
+Beat 0 of the next flit can arrive in the cycle after the last beat of a
+flit, so two whole flits can be unchecked at once. With 15 accepted flits
+held, the second of them finds no free slot and is not stored. A partner
+that keeps to its credits never sends an accepted flit into that case, so
+such a flit is always one that is dropped anyway. Should one be accepted,
+its slot is counted as freed and the flit is lost, and the partner's replay
+does not recover it.
 
 The sender computes, for each VC ``v``, ``outstanding[v] = sent[v] -
 freed[v] mod 256``, where ``sent[v]`` counts the flits of VC ``v`` it has
@@ -310,13 +321,15 @@ zero or more SKP groups (four symbols ``0xAA``) and one SKP_END group
 (``0xE1`` followed by three symbols that are ignored). In an ordered-set word
 the low half (symbols 0 to 3) is always a group. The high half is a group
 too, unless the low half is a SKP_END group, in which case the high half
-holds the first four data symbols after the set. The far end adds or
-removes SKP groups for clock compensation, so the data after a set can
-start in mid-word.
+holds the first four data symbols after the set. Clock compensation
+adds or removes SKP groups two at a time, so a set holds two or four groups
+and ends at a word boundary. A set that ends in the low half (one or three
+groups) is a fault case: the lane receiver re-packs the data after it, drops
+the half-word left over when the next set starts, and the flit in flight is
+lost and replayed.
 
 The lane receiver drops every group, re-packs the remaining symbols into
-64-bit words in arrival order, and marks the first re-packed word after
-each set. The marked word is the marker: the far end sends a SKP ordered
+64-bit words in arrival order, and marks the first word after each set. The marked word is the marker: the far end sends a SKP ordered
 set on all four lanes at once, and only before beat 0 of a flit, so the
 marker always starts a flit.
 
@@ -327,7 +340,15 @@ heads, then reads them in lockstep, one beat per core cycle while all four
 hold a word, and a bubble otherwise. At each later marker it checks that
 all four lanes show it together. It searches again, dropping words on each
 lane up to its next marker, after a mismatch, an overflow of any elastic
-buffer, a flush of any lane, or the end of L1. A beat read at a marker is
+buffer, a flush of any lane, or the end of L1. A lane that overflows while
+it holds a marker drops that marker too, so the lanes meet again at the next
+set.
+
+The skew that the lanes may have against each other is ``EB_DEPTH - 6`` lane
+words: a word takes about 3.5 cycles to reach the reader's head register
+(the two-flop synchronizer, up to a cycle of phase and the head load), a pop
+about 3.5 cycles to free its entry at the writer, and the head register holds
+one word more. A beat read at a marker is
 beat 0 of a flit, and the following seven beats complete it.
 
 The pointers use a cyclic Gray code of length ``2 * EB_DEPTH``: the
@@ -473,6 +494,22 @@ then stop the lane clocks. ``core_clk`` and ``tx_clk`` keep running. When
 ``pm_l1_req`` falls, the lanes leave electrical idle with a SKP ordered set,
 ``pm_l1_ack`` falls, and deskew searches for the marker again.
 
+Throughput
+----------
+
+The line carries one flit every eight lane or transmit cycles. The core
+takes a beat in every core cycle, so at line rate it runs at 94% of its
+capacity, and each stage of the receive and transmit pipelines must accept
+a beat in every core cycle of a burst.
+
+The throughput figure ``cycles_per_flit`` is the mean number of line cycles
+per flit over a run, in the slower direction. In the transmit direction it
+counts ``tx_clk`` cycles between the first and the last flit sent, in the
+receive direction lane cycles between the first and the last flit that the
+partner offered. SKP ordered-set words sent at the SKP interval are left
+out. A SKP word sent because no whole flit was ready counts as a lost
+cycle. The workload run must give 8.0 or less.
+
 Clocks and resets
 -----------------
 
@@ -503,11 +540,14 @@ clock runs at 10 ns with ``scan_en`` high.
 Each domain has its own active-low reset: ``rst_rx0_n`` to ``rst_rx3_n``,
 ``rst_core_n`` and ``rst_tx_n``. Lane and transmit resets are asserted
 asynchronously and released through a reset synchronizer. The core reset
-is synchronized on both edges (see below). Logic is reset synchronously
+is synchronized at assertion and at release (see below). Logic is reset synchronously
 from the synchronized level. A FIFO between two domains is flushed when
-either side is reset: both sides' reset levels are synchronized into both
-domains, and the reader flushes by copying the synchronized write pointer,
-so no Gray bus ever changes more than one bit in a step.
+either side is reset. Both sides' reset levels are synchronized into both
+domains. The reader flushes by stepping past and discarding words, one a
+cycle, until it has caught up with a settled write pointer, while the writer
+drops words for as long as it sees the reader flushing. A pointer jumps to
+its start value only when both sides are in reset, and otherwise moves one
+step at a time, so no Gray bus ever changes more than one bit in a step.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -530,9 +570,9 @@ so no Gray bus ever changes more than one bit in a step.
        transmit FIFO is flushed and its reader restarts at a flagged beat.
        Flits lost are replayed on Nak or by the replay timer.
 
-The core reset is taken through a two-flop synchronizer on both edges, so
-that ``xb_port_ready`` falls from an ordinary ``core_clk`` flip-flop, in
-time with the crossbar's own logic. The core logic is reset two cycles
+Both the assertion and the release of the core reset pass through a
+two-flop synchronizer, so that ``xb_port_ready`` falls from an ordinary
+``core_clk`` flip-flop, in time with the crossbar's own logic. The core logic is reset two cycles
 after ``xb_port_ready`` falls, once the crossbar has stopped, and released
 with it.
 
