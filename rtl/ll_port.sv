@@ -247,9 +247,6 @@ module ll_port #(
     .ig_last(ig_last), .ig_dest(ig_dest), .ig_vc(ig_vc), .ig_credit(ig_credit)
   );
 
-  // link control and transmitter
-  // LINK_TX_SIGNALS
-
   // egress arbiter
   logic [3:0] vc_credit_ok;
   logic grant_ok;
@@ -319,6 +316,47 @@ module ll_port #(
     .clk(tx_clk), .reset(tx_reset),
     .lane_word(txlane_word[3]), .lane_skp(txlane_skp), .lane_idle(txlane_idle),
     .tx_data(tx3_data), .tx_os(tx3_os), .tx_elecidle(tx3_elecidle)
+  );
+
+  // link control and transmitter
+  logic link_up;
+  logic link_init_done;
+  logic [9:0] link_expected;
+  logic [3:0] link_nak_count;
+  logic link_clear;
+  logic partner_valid;
+  logic [9:0] partner_ack;
+  logic replay_request;
+  logic [3:0][7:0] partner_freed;
+  logic ack_owed;
+  logic [15:0] replay_timeout;
+  logic l1_hold;
+  logic tx_drained;
+
+  ll_link_ctrl u_link (
+    .clk(core_clk), .reset(core_reset),
+    .chk_valid(chk_valid), .chk_good(chk_good), .chk_hdr(chk_hdr),
+    .accept(accept), .link_active(link_active), .buffer_empty(buffer_empty),
+    .cfg_write(cfg_write), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
+    .pm_l1_req(pm_l1_req), .pm_l1_ack(pm_l1_ack), .search(search),
+    .elecidle_req(elecidle_req), .elecidle_ack(elecidle_ack),
+    .link_up(link_up), .init_done(link_init_done), .expected(link_expected), .nak_count(link_nak_count),
+    .link_clear(link_clear), .partner_valid(partner_valid), .partner_ack(partner_ack),
+    .replay_request(replay_request), .partner_freed(partner_freed), .ack_owed(ack_owed),
+    .replay_timeout(replay_timeout), .l1_hold(l1_hold), .tx_drained(tx_drained)
+  );
+
+  ll_tx u_tx (
+    .clk(core_clk), .reset(core_reset), .scan_en(scan_en),
+    .grant_valid(grant_valid), .grant_vc(grant_vc), .vc_credit_ok(vc_credit_ok), .grant_ok(grant_ok),
+    .eg_valid(eg_valid), .eg_data(eg_data), .eg_first(eg_first), .eg_last(eg_last), .eg_abort(eg_abort),
+    .free_beats(free_beats), .freed(freed),
+    .link_up(link_up), .init_done(link_init_done), .expected(link_expected), .nak_count(link_nak_count),
+    .link_clear(link_clear), .partner_valid(partner_valid), .partner_ack(partner_ack),
+    .replay_request(replay_request), .partner_freed(partner_freed), .ack_owed(ack_owed),
+    .replay_timeout(replay_timeout), .l1_hold(l1_hold), .tx_drained(tx_drained),
+    .tx_data_clk(tx_data_clk), .tx_valid(tx_valid), .tx_first(tx_first), .tx_last(tx_last),
+    .tx_data(tx_data), .tx_bad_crc(tx_bad_crc)
   );
 
 endmodule
