@@ -29,6 +29,7 @@ module ll_deskew (
   logic       mismatch;
   logic       emit;
   logic [3:0] drop;
+  logic [2:0] beat_index;
 
   logic       gate_enable;
   logic       data_clk;
@@ -59,13 +60,18 @@ module ll_deskew (
   end
 
   // mark the beat stream
+  // A marker starts a flit, and every eighth beat after it starts the next.
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
+      beat_index <= '0;
     end else begin
       beat_valid <= emit;
-      beat_first <= emit & all_marked;
+      beat_first <= emit & (all_marked | (beat_index == 3'd0));
+      if (emit) begin
+        beat_index <= all_marked ? 3'd1 : beat_index + 3'd1;
+      end
     end
   end
 

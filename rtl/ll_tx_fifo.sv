@@ -24,6 +24,7 @@ module ll_tx_fifo
 
   localparam int DEPTH = 32;
   localparam int FLIT_BEATS = 8;
+  localparam int START_BEATS = 2;
 
   typedef logic [4:0] addr_t;
   typedef logic [5:0] position_t;
@@ -178,10 +179,12 @@ module ll_tx_fifo
   assign flush_active = rd_flushing | rd_reset;
   assign available = wr_seen_position - rd_position;
   assign memory_nonempty = rd_gray != wr_gray_sync;
-  assign flit_ready = (&head_flag) & (available >= position_t'(FLIT_BEATS));
+  assign flit_ready = (&head_flag) & (available >= position_t'(START_BEATS));
 
   // choose what the lanes send
-  // A flit starts only at a flagged beat with the whole flit present. A flush
+  // A flit starts at a flagged beat once two of its beats are present. The
+  // writer sends a flit's beats on consecutive core cycles, faster than the
+  // lanes read them, so the rest always arrives in time. A flush
   // waits for the end of a flit, then drops every beat up to the write pointer.
   assign boundary = ~in_flit;
   assign start_flit = boundary & ~flush_active & ~idle_state & flit_ready
@@ -260,10 +263,17 @@ module ll_tx_fifo
     logic [64:0] entry [DEPTH];
     logic [64:0] head;
 
-    // store the beat's quarter and its own copy of the flag
+    logic [63:0] lane_symbols;
+
+    // take every fourth byte of the beat, so symbol k is beat byte 4k + lane
+    for (genvar symbol = 0; symbol < 8; symbol++) begin : g_symbol
+      assign lane_symbols[8*symbol +: 8] = stage_data[8*(4*symbol + lane) +: 8];
+    end
+
+    // store the lane's symbols and its own copy of the flag
     always_ff @(posedge data_clk) begin
       if (write) begin
-        entry[addr_t'(wr_position)] <= {stage_first, stage_data[64*lane +: 64]};
+        entry[addr_t'(wr_position)] <= {stage_first, lane_symbols};
       end
     end
 
