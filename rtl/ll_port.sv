@@ -235,6 +235,8 @@ module ll_port #(
   logic [3:0][7:0] freed;
   logic buffer_empty;
 
+  logic ingress_valid;
+
   ll_ingress_buf u_ingress (
     .clk(core_clk), .reset(core_reset), .scan_en(scan_en),
     .beat_valid(beat_valid), .beat_first(beat_first), .beat_data(beat_data),
@@ -243,9 +245,14 @@ module ll_port #(
     .accept(accept), .route_valid(route_valid), .route_port(route_port), .route_vc(route_vc),
     .route_config(route_config), .link_active(link_active),
     .freed(freed), .buffer_empty(buffer_empty),
-    .ig_valid(ig_valid), .ig_ready(ig_ready), .ig_data(ig_data), .ig_first(ig_first),
+    .ig_valid(ingress_valid), .ig_ready(ig_ready), .ig_data(ig_data), .ig_first(ig_first),
     .ig_last(ig_last), .ig_dest(ig_dest), .ig_vc(ig_vc), .ig_credit(ig_credit)
   );
+
+  // offer no beat once xb_port_ready has fallen
+  // The crossbar stops at the edge that sees xb_port_ready low, while the
+  // core reset follows two cycles later.
+  assign ig_valid = ingress_valid & xb_port_ready;
 
   // egress arbiter
   logic [3:0] vc_credit_ok;
@@ -254,12 +261,16 @@ module ll_port #(
   logic [1:0] grant_vc;
   logic [3:0] grant_source;
 
+  logic [15:0] arbiter_gnt;
+
   ll_egress_arb u_arb (
     .clk(core_clk), .reset(core_reset),
-    .eg_req(eg_req), .eg_req_vc(eg_req_vc), .eg_gnt(eg_gnt),
+    .eg_req(eg_req), .eg_req_vc(eg_req_vc), .eg_gnt(arbiter_gnt),
     .vc_credit_ok(vc_credit_ok), .grant_ok(grant_ok),
     .grant_valid(grant_valid), .grant_vc(grant_vc), .grant_source(grant_source)
   );
+
+  assign eg_gnt = arbiter_gnt & {16{xb_port_ready}};
 
   // CRC and FEC generator
   logic tx_data_clk;

@@ -192,7 +192,9 @@ module ll_tx_fifo
   assign send_beat = start_flit | (in_flit & ~rd_reset);
   assign skip = boundary & ~start_flit & memory_nonempty
                 & (flush_active ? ~rd_joint_reset : ~(&head_flag));
-  assign step = send_beat | skip;
+  // A writer reset inside a flit leaves its last beats unwritten. The lanes
+  // then finish the flit without stepping, and the far end drops it.
+  assign step = (send_beat & memory_nonempty) | skip;
   assign rd_position_next = rd_position + 1'b1;
 
   // go idle only between flits and with no whole flit waiting
