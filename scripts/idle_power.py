@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Idle and full-load standard-cell power of ll_port"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+STATEMENT_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+SCOPE = "idle_power_dump/bench/dut"
+
+
+def stop(message):
+    print(f"idle_power: FAIL {message}")
+    sys.exit(1)
+
+
+def read_pins(path, top):
+    """Pins of every instance of the top module as (instance, pin, net)."""
+    text = open(path).read()
+    body = re.search(r"^\s*module\s+" + re.escape(top) + r"\b(.*?)^\s*endmodule\b", text, re.S | re.M)
+    if not body:
+        stop(f"module {top} not found in {path}")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", body.group(1), flags=re.S)
+    pins = []
+    for statement in text.split(";")[1:]:
+        words = statement.split()
+        if not words or words[0] in ("input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"):
+            continue
+        match = STATEMENT_INSTANCE.match(statement)
+        if not match:
+            stop(f"unreadable statement in {path}: {' '.join(words)[:80]}")
+        instance = match.group(2).strip().lstrip("\\")
+        for pin, net in CONNECTION.findall(match.group(3)):
+            net = net.strip().lstrip("\\")
+            if net:
+                pins.append((instance, pin, net))
+    return pins
+
+
+def spread_to_pins(source, target, pins):
+    """Copy a VCD of the port's nets, adding every cell pin under its net's code.
+
+    The power tool maps VCD names onto pins only, so each pin is declared in
+    its instance's scope with the code of the net that it sits on. The value
+    changes stay as they are, once for each net.
+    """
+    codes = {}
+    depth = 0
+    port_depth = len(SCOPE.split("/"))
+    written = 0
+    with open(source) as vcd, open(target, "w") as out:
+        for line in vcd:
+            words = line.split()
+            if words[:1] == ["$scope"]:
+                depth += 1
+            elif words[:1] == ["$var"] and depth == port_depth and words[2] == "1":
+                codes[words[4]] = words[3]
+            elif words[:1] == ["$upscope"]:
+                if depth == port_depth:
+                    for instance, pin, net in pins:
+                        if net in codes:
+                            out.write(f"$scope module {instance} $end\n$var wire 1 {codes[net]} {pin} $end\n$upscope $end\n")
+                            written += 1
+                depth -= 1
+            out.write(line)
+            if words[:1] == ["$enddefinitions"]:
+                break
+        for chunk in iter(lambda: vcd.read(1 << 20), ""):
+            out.write(chunk)
+    if not codes:
+        stop(f"{source} holds no nets of {SCOPE}")
+    return len(codes), written
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--spef", required=True)
+parser.add_argument("--sdc", required=True)
+parser.add_argument("--models", nargs="+", default=[], help="cell and macro models")
+parser.add_argument("--bench-files", nargs="+", default=[], help="the port testbench and its packages, in order")
+parser.add_argument("--l1-vcd", help="the port's nets in the L1 window, from an earlier run, instead of simulating")
+parser.add_argument("--workload-vcd", help="the port's nets in the workload window, from an earlier run")
+parser.add_argument("--work", required=True, help="folder for the runs' files")
+parser.add_argument("--wrapper", default="scripts/idle_power.sv")
+parser.add_argument("--power-script", default="scripts/idle_power.tcl")
+parser.add_argument("--simulator", default=os.environ.get("SIMULATE", "tools/simulate.sh"))
+parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--workload-settle-ns", type=float, default=500.0)
+parser.add_argument("--workload-ns", type=float, default=1000.0)
+parser.add_argument("--max-ratio", type=float, default=15.0, help="percent")
+args = parser.parse_args()
+
+given = {"l1": args.l1_vcd, "workload": args.workload_vcd}
+if bool(args.l1_vcd) != bool(args.workload_vcd):
+    stop("give both --l1-vcd and --workload-vcd, or neither")
+if not args.l1_vcd and not (args.models and args.bench_files):
+    stop("the simulation needs --models and --bench-files")
+inputs = [args.netlist, args.spef, args.sdc, args.power_script] + [path for path in given.values() if path]
+if not args.l1_vcd:
+    inputs += [args.wrapper] + args.models + args.bench_files
+for path in inputs:
+    if not os.path.isfile(path):
+        stop(f"missing {path}")
+os.makedirs(args.work, exist_ok=True)
+file_list = os.path.join(args.work, "files.f")
+with open(file_list, "w") as out:
+    for path in args.models + [args.netlist] + args.bench_files + [args.wrapper]:
+        out.write(os.path.abspath(path) + "\n")
+print(f"idle_power: reading {args.netlist}")
+pins = read_pins(args.netlist, "ll_port")
+print(f"idle_power: {len(pins)} connected cell pins")
+
+windows = {}
+for phase in ("l1", "workload"):
+    pins_vcd = os.path.join(args.work, f"{phase}_pins.vcd")
+    if given[phase]:
+        nets, declared = spread_to_pins(given[phase], pins_vcd, pins)
+        print(f"idle_power: {phase}: {nets} nets and {declared} pins from {given[phase]}")
+        windows[phase] = pins_vcd
+        continue
+
+    # simulate the bench's run and dump the phase's window
+    nets_vcd = os.path.join(args.work, f"{phase}_nets.vcd")
+    log = os.path.join(args.work, f"{phase}_simulation.log")
+    for stale in (nets_vcd, pins_vcd):
+        if os.path.exists(stale):
+            os.remove(stale)
+    plusargs = [f"+test={phase}", f"+window={phase}", f"+vcd={os.path.abspath(nets_vcd)}"]
+    if phase == "workload":
+        plusargs += [f"+settle_ns={args.workload_settle_ns}", f"+window_ns={args.workload_ns}"]
+    print(f"idle_power: simulating +test={phase} with {args.simulator}")
+    with open(log, "w") as out:
+        result = subprocess.run([args.simulator, file_list, "idle_power_dump", str(args.seed)] + plusargs,
+                                stdout=out, stderr=subprocess.STDOUT)
+    lines = open(log).read().splitlines()
+    window = [line for line in lines if line.startswith(f"idle_power: window {phase} ")]
+    for line in window:
+        print(line)
+    faults = [line for line in lines if "BENCH FAIL" in line or re.match(r"\s*(ERROR|FATAL)", line)]
+    closed = [re.search(r"closed at ([\d.]+) ns, ([\d.]+) ns long", line) for line in window]
+    closed = [match for match in closed if match]
+    if result.returncode != 0 or faults or not closed or not os.path.isfile(nets_vcd):
+        for line in (faults or lines)[-6:]:
+            print(f"  {line}")
+        stop(f"+test={phase}: the bench did not reach and close its {phase} window, simulator exit "
+             f"{result.returncode}, log {log}")
+    length = float(closed[0].group(2))
+
+    # hold the L1 window to the stretch that the bench reports
+    if phase == "l1":
+        marks = {}
+        for line in lines:
+            match = re.match(r"FIGURE (l1_start_ns|l1_end_ns) ([\d.]+)", line)
+            if match:
+                marks[match.group(1)] = float(match.group(2))
+        if len(marks) != 2:
+            stop("+test=l1 printed no FIGURE l1_start_ns and l1_end_ns")
+        stretch = marks["l1_end_ns"] - marks["l1_start_ns"]
+        if abs(stretch - length) > 2.0:
+            stop(f"the L1 window is {length:.1f} ns long, the bench's L1 stretch {stretch:.1f} ns")
+
+    # spread the net activity onto the pins
+    nets, declared = spread_to_pins(nets_vcd, pins_vcd, pins)
+    print(f"idle_power: {phase}: {nets} nets and {declared} pins in {pins_vcd}, {length:.1f} ns")
+    windows[phase] = pins_vcd
+
+# Measure both windows at once, two threads each, since the power report
+# itself runs on one thread and takes minutes.
+runs = {}
+for phase, pins_vcd in windows.items():
+    power_log = os.path.join(args.work, f"{phase}_power.log")
+    environment = dict(os.environ, NETLIST=args.netlist, SPEF=args.spef, SDC=args.sdc, VCD=pins_vcd, SCOPE=SCOPE)
+    print(f"idle_power: measuring {phase} power at the typical corner, log {power_log}")
+    out = open(power_log, "w")
+    runs[phase] = (power_log, out, subprocess.Popen([args.openroad, "-exit", "-no_splash", "-threads", "2", args.power_script],
+                                                    env=environment, stdout=out, stderr=subprocess.STDOUT))
+power = {}
+for phase, (power_log, out, process) in runs.items():
+    returncode = process.wait()
+    out.close()
+    text = open(power_log).read()
+    for line in text.splitlines():
+        if line.startswith("idle_power:"):
+            print(f"idle_power: {phase}: {line[len('idle_power: '):]}")
+    figure = re.search(r"^idle_power: standard-cell power ([\d.eE+-]+) mW", text, re.M)
+    if returncode != 0 or not figure:
+        stop(f"no {phase} power, exit {returncode}, log {power_log}")
+    power[phase] = float(figure.group(1))
+
+# compare idle with full load
+if power["workload"] <= 0.0:
+    stop(f"full-load power is {power['workload']} mW")
+ratio = 100.0 * power["l1"] / power["workload"]
+print(f"idle_power: L1 {power['l1']:.3f} mW, workload {power['workload']:.3f} mW")
+verdict = "PASS" if ratio <= args.max_ratio else "FAIL"
+print(f"idle_power: {verdict} idle over full-load standard-cell power {ratio:.1f}% (limit {args.max_ratio:.0f}%)")
+sys.exit(0 if verdict == "PASS" else 1)

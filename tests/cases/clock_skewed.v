@@ -1,0 +1,50 @@
+// Clock tree with one long branch
+
+module ll_port (rx_lclk0, rx_lclk1, rx_lclk2, rx_lclk3, core_clk, tx_clk, d, q);
+  input rx_lclk0;
+  input rx_lclk1;
+  input rx_lclk2;
+  input rx_lclk3;
+  input core_clk;
+  input tx_clk;
+  input d;
+  output q;
+  wire core_branch0;
+  wire core_branch1;
+  wire core_branch2;
+  wire core_branch3;
+  wire core_branch4;
+  wire core_branch5;
+  wire core_branch6;
+  wire core_branch7;
+  wire core_branch8;
+  wire core_branch9;
+  wire core_branch10;
+  wire core_branch11;
+  wire rx_lclk0_q;
+  wire rx_lclk1_q;
+  wire rx_lclk2_q;
+  wire rx_lclk3_q;
+  wire core_clk_q;
+  wire tx_clk_q;
+
+  BUFx2_ASAP7_75t_L u_branch0 (.A(core_clk), .Y(core_branch0));
+  BUFx2_ASAP7_75t_L u_branch1 (.A(core_branch0), .Y(core_branch1));
+  BUFx2_ASAP7_75t_L u_branch2 (.A(core_branch1), .Y(core_branch2));
+  BUFx2_ASAP7_75t_L u_branch3 (.A(core_branch2), .Y(core_branch3));
+  BUFx2_ASAP7_75t_L u_branch4 (.A(core_branch3), .Y(core_branch4));
+  BUFx2_ASAP7_75t_L u_branch5 (.A(core_branch4), .Y(core_branch5));
+  BUFx2_ASAP7_75t_L u_branch6 (.A(core_branch5), .Y(core_branch6));
+  BUFx2_ASAP7_75t_L u_branch7 (.A(core_branch6), .Y(core_branch7));
+  BUFx2_ASAP7_75t_L u_branch8 (.A(core_branch7), .Y(core_branch8));
+  BUFx2_ASAP7_75t_L u_branch9 (.A(core_branch8), .Y(core_branch9));
+  BUFx2_ASAP7_75t_L u_branch10 (.A(core_branch9), .Y(core_branch10));
+  BUFx2_ASAP7_75t_L u_branch11 (.A(core_branch10), .Y(core_branch11));
+  DFFHQNx1_ASAP7_75t_L u_rx_lclk0_reg (.CLK(rx_lclk0), .D(d), .QN(rx_lclk0_q));
+  DFFHQNx1_ASAP7_75t_L u_rx_lclk1_reg (.CLK(rx_lclk1), .D(d), .QN(rx_lclk1_q));
+  DFFHQNx1_ASAP7_75t_L u_rx_lclk2_reg (.CLK(rx_lclk2), .D(d), .QN(rx_lclk2_q));
+  DFFHQNx1_ASAP7_75t_L u_rx_lclk3_reg (.CLK(rx_lclk3), .D(d), .QN(rx_lclk3_q));
+  DFFHQNx1_ASAP7_75t_L u_core_clk_reg (.CLK(core_clk), .D(d), .QN(core_clk_q));
+  DFFHQNx1_ASAP7_75t_L u_tx_clk_reg (.CLK(tx_clk), .D(d), .QN(tx_clk_q));
+  DFFHQNx1_ASAP7_75t_L u_core_late_reg (.CLK(core_branch11), .D(d), .QN(q));
+endmodule
