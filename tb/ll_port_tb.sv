@@ -1,0 +1,902 @@
+// Longitude-LL port testbench
+module ll_port_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import ll_ref_pkg::*;
+  import ll_score_pkg::*;
+  import ll_partner_pkg::*;
+  import ll_crossbar_pkg::*;
+
+  // Clocks and resets
+  logic core_clk = 0;
+  logic tx_clk = 0;
+  logic [3:0] rx_lclk = 0;
+  logic rst_core_n = 0;
+  logic rst_tx_n = 0;
+  logic [3:0] rst_rx_n = 0;
+  real lane_period [4];
+  bit [3:0] lane_run;
+  real lane_phase [4];
+
+  // SerDes side
+  logic [63:0] rx_data [4];
+  logic [3:0] rx_valid = 0;
+  logic [3:0] rx_os = 0;
+  logic [63:0] tx_data [4];
+  logic [3:0] tx_os;
+  logic [3:0] tx_elecidle;
+
+  // Crossbar side
+  logic xb_port_ready;
+  logic pm_l1_req = 0;
+  logic pm_l1_ack;
+  logic [11:0] cfg_port_id = 0;
+  logic ig_valid;
+  logic ig_ready = 0;
+  logic [255:0] ig_data;
+  logic ig_first;
+  logic ig_last;
+  logic [3:0] ig_dest;
+  logic [1:0] ig_vc;
+  logic [3:0] ig_credit = 0;
+  logic [15:0] eg_req = 0;
+  logic [31:0] eg_req_vc = 0;
+  logic [15:0] eg_gnt;
+  logic eg_valid = 0;
+  logic [255:0] eg_data = 0;
+  logic eg_first = 0;
+  logic eg_last = 0;
+  logic eg_abort = 0;
+  logic [15:0] scan_out;
+
+  ll_port dut (
+    .rx_lclk0(rx_lclk[0]), .rst_rx0_n(rst_rx_n[0]), .rx0_data(rx_data[0]), .rx0_valid(rx_valid[0]),
+    .rx0_os(rx_os[0]), .tx0_data(tx_data[0]), .tx0_os(tx_os[0]), .tx0_elecidle(tx_elecidle[0]),
+    .rx_lclk1(rx_lclk[1]), .rst_rx1_n(rst_rx_n[1]), .rx1_data(rx_data[1]), .rx1_valid(rx_valid[1]),
+    .rx1_os(rx_os[1]), .tx1_data(tx_data[1]), .tx1_os(tx_os[1]), .tx1_elecidle(tx_elecidle[1]),
+    .rx_lclk2(rx_lclk[2]), .rst_rx2_n(rst_rx_n[2]), .rx2_data(rx_data[2]), .rx2_valid(rx_valid[2]),
+    .rx2_os(rx_os[2]), .tx2_data(tx_data[2]), .tx2_os(tx_os[2]), .tx2_elecidle(tx_elecidle[2]),
+    .rx_lclk3(rx_lclk[3]), .rst_rx3_n(rst_rx_n[3]), .rx3_data(rx_data[3]), .rx3_valid(rx_valid[3]),
+    .rx3_os(rx_os[3]), .tx3_data(tx_data[3]), .tx3_os(tx_os[3]), .tx3_elecidle(tx_elecidle[3]),
+    .tx_clk(tx_clk), .rst_tx_n(rst_tx_n),
+    .core_clk(core_clk), .rst_core_n(rst_core_n), .xb_port_ready(xb_port_ready),
+    .pm_l1_req(pm_l1_req), .pm_l1_ack(pm_l1_ack), .cfg_port_id(cfg_port_id),
+    .ig_valid(ig_valid), .ig_ready(ig_ready), .ig_data(ig_data), .ig_first(ig_first), .ig_last(ig_last),
+    .ig_dest(ig_dest), .ig_vc(ig_vc), .ig_credit(ig_credit),
+    .eg_req(eg_req), .eg_req_vc(eg_req_vc), .eg_gnt(eg_gnt), .eg_valid(eg_valid), .eg_data(eg_data),
+    .eg_first(eg_first), .eg_last(eg_last), .eg_abort(eg_abort),
+    .scan_en(1'b0), .scan_in(16'h0000), .scan_out(scan_out)
+  );
+
+  partner link;
+  crossbar xbar;
+  string test;
+  int seed;
+  real watchdog_ns = 20000.0;
+  bit judging;
+  bit tx_judging;
+  real tx_reset_end = -1000.0;
+  real tx_reset_start;
+  real l1_exit_time = -1000.0;
+  int skew_words = -1;
+  int tolerance_words = 6;
+  real lane_lag = -1.0;
+
+  // Clocks
+
+  initial begin
+    real next_edge;
+    next_edge = 0.2;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      next_edge += core_period / 2.0;
+    end
+  end
+
+  initial begin
+    real next_edge;
+    next_edge = 0.37;
+    forever begin
+      #(next_edge - $realtime);
+      tx_clk = ~tx_clk;
+      next_edge += tx_period / 2.0;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : lanes
+    initial begin
+      real next_edge;
+      forever begin
+        wait (lane_run[lane]);
+        next_edge = $realtime + lane_phase[lane];
+        while (lane_run[lane] || rx_lclk[lane]) begin
+          #(next_edge - $realtime);
+          rx_lclk[lane] = ~rx_lclk[lane];
+          next_edge += lane_period[lane] / 2.0;
+        end
+      end
+    end
+
+    // Partner drives one lane
+    always @(posedge rx_lclk[lane]) begin
+      lane_out_t word;
+      word = link.lane_edge(lane, $realtime);
+      rx_data[lane] <= word.data;
+      rx_valid[lane] <= word.valid;
+      rx_os[lane] <= word.os;
+    end
+  end
+
+  // Partner receives the transmit lanes
+
+  always @(posedge tx_clk) begin
+    link.idle_allowed = !rst_tx_n || $realtime < tx_reset_end + 60.0 * tx_period || pm_l1_req ||
+                        pm_l1_ack || $realtime < l1_exit_time + 60.0 * tx_period;
+    if (tx_judging && !rst_tx_n && $realtime > tx_reset_start + 4.0 * tx_period && tx_elecidle != 4'hF)
+      fail("tx lanes not in electrical idle during transmit reset");
+    link.tx_cycle({tx_data[3], tx_data[2], tx_data[1], tx_data[0]}, tx_os, tx_elecidle, $realtime);
+  end
+
+  // Crossbar at each core edge
+
+  always @(posedge core_clk) begin
+    xb_sense_t sense;
+    xb_drive_t drive;
+    sense.xb_port_ready = xb_port_ready;
+    sense.ig_valid = ig_valid;
+    sense.ig_data = ig_data;
+    sense.ig_first = ig_first;
+    sense.ig_last = ig_last;
+    sense.ig_dest = ig_dest;
+    sense.ig_vc = ig_vc;
+    sense.eg_gnt = eg_gnt;
+    sense.pm_l1_req = pm_l1_req;
+    if (judging) begin
+      if (pm_l1_ack && pm_l1_req && tx_elecidle != 4'hF) fail("pm_l1_ack high while the tx lanes are not idle");
+      if (pm_l1_ack && !pm_l1_req && $realtime > l1_exit_time + 200.0)
+        fail("pm_l1_ack high without pm_l1_req");
+      if (!rst_core_n && xb_port_ready && core_low_cycles > 6)
+        fail("xb_port_ready high 6 cycles into a core reset");
+    end
+    drive = xbar.step(sense, judging, $realtime);
+    ig_ready <= drive.ig_ready;
+    ig_credit <= drive.ig_credit;
+    eg_req <= drive.eg_req;
+    eg_req_vc <= drive.eg_req_vc;
+    eg_valid <= drive.eg_valid;
+    eg_data <= drive.eg_data;
+    eg_first <= drive.eg_first;
+    eg_last <= drive.eg_last;
+    eg_abort <= drive.eg_abort;
+  end
+
+  int core_low_cycles;
+  always @(posedge core_clk) core_low_cycles <= rst_core_n ? 0 : core_low_cycles + 1;
+
+  // Sequencing tasks
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(real ns);
+    #(ns);
+  endtask
+
+  function automatic real slowest_period();
+    real p;
+    p = core_period;
+    if (tx_period > p) p = tx_period;
+    for (int lane = 0; lane < 4; lane++) if (lane_period[lane] > p) p = lane_period[lane];
+    return p;
+  endfunction
+
+  // Lane period from an offset in ppm against 1.0 GHz
+  function automatic real ppm_period(real ppm);
+    return 1.0 / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  task automatic start_lanes();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_phase[lane] = 0.05 + real'($urandom_range(900)) / 1000.0;
+      if (lane_lag >= 0.0) lane_phase[lane] = (lane == 3) ? 0.05 + lane_lag : 0.05;
+      lane_run[lane] = 1;
+    end
+  endtask
+
+  task automatic wait_link_up(real limit);
+    real start;
+    start = $realtime;
+    while (!(link.active() && port_rx.exact() && port_rx.state() == LINK_ACTIVE && xb_port_ready)) begin
+      cycles(8);
+      if ($realtime - start > limit) fail($sformatf("link not up after %0.0f ns", limit));
+    end
+    cycles(40);
+    say("link up");
+  endtask
+
+  // Everything sent has arrived, been acknowledged and returned its credit
+  function automatic bit quiet();
+    if (link.queued() > 0 || link.unacked() > 0 || xbar.eg_queued() > 0 || grant_q.size() > 0) return 0;
+    if (link.port_next != link.rx.expected) return 0;
+    if (link.pending_free.size() > 0) return 0;
+    for (int v = 0; v < 4; v++) if (link.outstanding(v) != 0) return 0;
+    for (int v = 0; v < 4; v++) if (xbar.occupancy[v] != 0 || xbar.pending_return[v] != 0) return 0;
+    if (xbar.in_flit) return 0;
+    if (undelivered(0) > 0) return 0;
+    return 1;
+  endfunction
+
+  task automatic drain(real limit, string what);
+    real start;
+    start = $realtime;
+    while (!quiet()) begin
+      cycles(16);
+      if ($realtime - start > limit) begin
+        say($sformatf("partner queued %0d unacked %0d; crossbar queued %0d grants %0d; port next %0d partner expects %0d",
+                      link.queued(), link.unacked(), xbar.eg_queued(), grant_q.size(), link.port_next,
+                      link.rx.expected));
+        for (int v = 0; v < 4; v++)
+          say($sformatf("vc %0d: partner outstanding %0d, crossbar occupancy %0d credit %0d", v,
+                        link.outstanding(v), xbar.occupancy[v], xbar.credit[v]));
+        void'(undelivered(1));
+        fail($sformatf("traffic did not drain after %0.0f ns (%s)", limit, what));
+      end
+    end
+    cycles(60);
+    prune_open();
+    say($sformatf("drained: %s", what));
+  endtask
+
+  // Route table for a set of destinations, through configuration writes
+  bit [11:0] routed_ids [$];
+
+  task automatic configure_routes(int count);
+    bit [11:0] id;
+    bit [31:0] entry;
+    routed_ids.delete();
+    while (routed_ids.size() < count) begin
+      id = (routed_ids.size() > 0 && $urandom_range(3) == 0) ?
+           {routed_ids[$urandom_range(routed_ids.size() - 1)][11:4], 4'($urandom)} : 12'($urandom);
+      if (id == port_id || id inside {routed_ids}) continue;
+      routed_ids.push_back(id);
+      entry = {27'($urandom), 4'($urandom), 1'b1};
+      link.queue_config(16'(id), entry, $urandom_range(3));
+    end
+  endtask
+
+  task automatic queue_partner(int count, bit [3:0] vc_mask);
+    int vc;
+    bit [3:0] mclass;
+    for (int n = 0; n < count; n++) begin
+      do vc = $urandom_range(3); while (!vc_mask[vc]);
+      mclass = 4'($urandom);
+      if (link.fixed_vc >= 0) mclass = {mclass[3:2], 2'(link.fixed_vc)};
+      link.queue_payload(routed_ids[$urandom_range(routed_ids.size() - 1)], mclass, vc);
+    end
+  endtask
+
+  // Reset every domain at once for the given time
+  task automatic power_on(real hold);
+    rst_core_n = 0;
+    rst_tx_n = 0;
+    rst_rx_n = 0;
+    start_lanes();
+    link.stream_on = 1;
+    wait_ns(hold * 0.5);
+    judging = 1;
+    tx_judging = 1;
+    link.mon_on = 1;
+    link.need_skp = 1;
+    wait_ns(hold * 0.5);
+    fork
+      begin
+        #($urandom_range(3000) / 1000.0);
+        rst_core_n = 1;
+      end
+      begin
+        #($urandom_range(3000) / 1000.0);
+        rst_tx_n = 1;
+        tx_reset_end = $realtime;
+      end
+      begin
+        #($urandom_range(3000) / 1000.0);
+        rst_rx_n = 4'hF;
+      end
+    join
+    link.port_reset($realtime);
+    link.settle($realtime + 40.0);
+    grant_checks = 1;
+  endtask
+
+  task automatic bring_up(int routes);
+    power_on(40.0);
+    wait_link_up(3000.0);
+    configure_routes(routes);
+    drain(3000.0, "route table written");
+  endtask
+
+  // One domain's reset alone, for a given time
+  task automatic pulse_reset(string which, real hold);
+    real t;
+    t = $realtime;
+    case (which)
+      "core": begin
+        rst_core_n = 0;
+        port_core_reset(t);
+        link.port_reset(t);
+        link.cut_ok_until = t + hold + 40.0;
+        wait_ns(hold);
+        rst_core_n = 1;
+        link.settle($realtime + 60.0);
+        grant_checks = 1;
+      end
+      "tx": begin
+        rst_tx_n = 0;
+        tx_reset_start = t;
+        link.cut_ok_until = t + hold + 20.0;
+        link.tx_gap_until = t + hold + 400.0;
+        wait_ns(hold);
+        rst_tx_n = 1;
+        tx_reset_end = $realtime;
+      end
+      default: begin
+        int lane;
+        lane = which.atoi();
+        rst_rx_n[lane] = 0;
+        link.disturb(t);
+        wait_ns(hold);
+        rst_rx_n[lane] = 1;
+        link.settle($realtime + 40.0);
+      end
+    endcase
+  endtask
+
+  task automatic finish_pass();
+    drain(6000.0, "end of test");
+    if (undelivered(1) > 0) fail("flits acknowledged by the port never reached the crossbar");
+    say($sformatf("partner sent %0d flits (%0d payload, %0d corrected, %0d bad, %0d replays, %0d Naks, %0d SKP sets)",
+                  link.sent_flits, link.sent_payloads, link.corrections_sent, link.bad_sent,
+                  link.partner_replays, link.partner_naks, link.skp_sets));
+    say($sformatf("%0d port headers checked against the receive reference, %0d for freed counts",
+                  link.headers_checked, link.freed_checked));
+    say($sformatf("receive latency at most %0.2f ns over %0d flits (bound %0.2f ns)", xbar.latency_max,
+                  xbar.latency_checked, xbar.latency_bound));
+    say($sformatf("port sent %0d flits (%0d new, %0d replays, %0d by timer, %0d Naks seen); crossbar %0d grants, %0d aborts, %0d cancels, %0d ig flits",
+                  link.port_flits, link.port_payloads, link.port_replays, link.timer_replays_seen,
+                  link.port_naks_seen, xbar.grants, xbar.aborts, xbar.cancels, xbar.ig_flits));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic report_throughput();
+    real rx_figure;
+    real tx_figure;
+    rx_figure = link.rx_figure();
+    tx_figure = link.tx_figure();
+    say($sformatf("receive %0d flits at %0.3f lane cycles each, transmit %0d flits at %0.3f tx cycles each (%0d SKP words in %0d flits)",
+                  link.rx_measured, rx_figure, link.tx_measured, tx_figure, link.tx_skp_last - link.tx_skp_first,
+                  link.tx_flits_last - link.tx_flits_first));
+    if (link.rx_measured < 200 || link.tx_measured < 200)
+      fail($sformatf("too few flits measured for the throughput figure (port sent %0d, crossbar granted %0d)",
+                     link.port_payloads, xbar.grants));
+    $display("FIGURE cycles_per_flit %0.3f", rx_figure > tx_figure ? rx_figure : tx_figure);
+  endtask
+
+  task automatic start_measure();
+    link.rx_measure = 1;
+    link.tx_measure = 1;
+    link.rx_mark_first = -1;
+    link.tx_mark_first = -1;
+    link.rx_measured = 0;
+    link.tx_measured = 0;
+  endtask
+
+  task automatic stop_measure();
+    link.rx_measure = 0;
+    link.tx_measure = 0;
+  endtask
+
+  // Tests
+
+  task automatic test_workload(int count, bit [3:0] rx_vcs, bit [3:0] tx_vcs);
+    bring_up(24);
+    say($sformatf("sustained traffic: %0d flits each way", count));
+    queue_partner(count, rx_vcs);
+    xbar.queue_flits(count, tx_vcs);
+    start_measure();
+    drain(20000.0, "sustained traffic");
+    stop_measure();
+    report_throughput();
+  endtask
+
+  task automatic test_fec();
+    int fields [$];
+    bring_up(16);
+    link.rx_permille_bad = 15;
+    xbar.queue_flits(300, 4'hF);
+    say("correctable errors in every header field and the body");
+    for (int field = 0; field < FIELD_COUNT; field++) fields.push_back(field);
+    foreach (fields[i]) begin
+      error_plan_t plan;
+      plan.kind = ERR_FIX;
+      plan.field = fields[i];
+      plan.numbered_only = 1;
+      link.planned.push_back(plan);
+      plan.numbered_only = 0;
+      link.planned.push_back(plan);
+    end
+    queue_partner(80, 4'hF);
+    drain(8000.0, "correctable errors");
+    say("uncorrectable errors in every header field and the body");
+    foreach (fields[i]) begin
+      error_plan_t plan;
+      plan.kind = ERR_UNFIXABLE;
+      plan.field = fields[i];
+      plan.numbered_only = i % 2;
+      link.planned.push_back(plan);
+    end
+    queue_partner(60, 4'hF);
+    drain(8000.0, "uncorrectable errors");
+    say("CRC failures in every header field and the body");
+    foreach (fields[i]) begin
+      error_plan_t plan;
+      plan.kind = ERR_CRC;
+      plan.field = fields[i];
+      plan.numbered_only = i % 2;
+      link.planned.push_back(plan);
+    end
+    queue_partner(60, 4'hF);
+    drain(8000.0, "CRC failures");
+    say("random correctable errors, sets ending in either half of a word");
+    link.permille_fix = 150;
+    link.odd_sets_ok = 1;
+    link.skp_vary = 1;
+    queue_partner(120, 4'hF);
+    xbar.queue_flits(120, 4'hF);
+  endtask
+
+  task automatic test_replay();
+    int replays;
+    bring_up(16);
+    say("flits dropped, corrupted and lost in both directions");
+    link.permille_unfixable = 20;
+    link.permille_crc = 20;
+    link.permille_drop = 15;
+    link.rx_permille_bad = 20;
+    link.rx_permille_lost = 10;
+    link.free_delay_max = 60.0;
+    xbar.ready_permille = 700;
+    queue_partner(400, 4'hF);
+    xbar.queue_flits(400, 4'hF);
+    drain(20000.0, "errors in both directions");
+    link.permille_unfixable = 0;
+    link.permille_crc = 0;
+    link.permille_drop = 0;
+    link.rx_permille_bad = 0;
+    link.rx_permille_lost = 0;
+    say("partner and crossbar slow to free their buffers");
+    link.free_delay_min = 300.0;
+    link.free_delay_max = 500.0;
+    xbar.drain_min = 100.0;
+    xbar.drain_max = 300.0;
+    queue_partner(120, 4'h3);
+    xbar.queue_flits(120, 4'h6);
+    drain(20000.0, "credit-limited traffic");
+    link.free_delay_min = 2.0;
+    link.free_delay_max = 10.0;
+    xbar.drain_min = 4.0;
+    xbar.drain_max = 20.0;
+    say("replay timer at 300 cycles");
+    link.queue_config(CFG_REPLAY_TIMEOUT, 300, 0);
+    drain(3000.0, "timeout written");
+    replays = link.port_replays;
+    for (int n = 0; n < 3; n++) begin
+      xbar.queue_flits(6, 4'hF);
+      while (grant_q.size() == 0) cycles(1);
+      link.rx_drop_numbered = 6;
+      drain(4000.0, "tail lost, replayed by the timer");
+    end
+    if (link.port_replays - replays < 3 || link.timer_replays_seen == 0)
+      fail($sformatf("%0d replays after lost tails, %0d by the timer", link.port_replays - replays,
+                     link.timer_replays_seen));
+    say("replay timer stopped");
+    link.queue_config(CFG_REPLAY_TIMEOUT, 0, 1);
+    drain(3000.0, "timeout cleared");
+    xbar.queue_flits(3, 4'hF);
+    while (grant_q.size() == 0) cycles(1);
+    link.rx_drop_numbered = 3;
+    wait_ns(2500.0);
+    if (link.rx.expected == link.port_next) fail("lost flits came back although the timer is stopped");
+    link.rx_permille_bad = 1000;
+    wait_ns(20.0);
+    link.rx_permille_bad = 0;
+    drain(3000.0, "Nak after the timer stopped");
+    link.queue_config(CFG_REPLAY_TIMEOUT, 1024, 2);
+    say("sequence numbers wrap past 1023");
+    while (link.partner_wraps == 0 || link.port_wraps == 0) begin
+      if (link.queued() < 20) queue_partner(40, 4'hF);
+      if (xbar.eg_queued() < 20) xbar.queue_flits(40, 4'hF);
+      cycles(64);
+    end
+    queue_partner(80, 4'hF);
+    xbar.queue_flits(80, 4'hF);
+  endtask
+
+  task automatic test_config();
+    bit [11:0] x;
+    bit [11:0] y;
+    power_on(40.0);
+    wait_link_up(3000.0);
+    x = port_id ^ 12'h5A5;
+    routed_ids.delete();
+    routed_ids.push_back(x);
+    say("a flit to an unwritten entry right after reset");
+    link.queue_payload(x, 4'd1, 1);
+    say("write entry X, then a flit to X, then a flit to another entry of the same word");
+    y = {x[11:4], x[3:0] ^ 4'h3};
+    link.queue_config(16'(x), 32'h0000_0013, 1);
+    link.queue_payload(x, 4'd2, 1);
+    link.queue_payload(y, 4'd3, 1);
+    link.queue_config(16'(y), 32'h0000_0007, 1);
+    link.queue_payload(y, 4'd3, 1);
+    link.queue_payload(x, 4'd0, 1);
+    say("rewrite entry X as invalid, then a flit to X");
+    link.queue_config(16'(x), 32'h0000_0010, 1);
+    link.queue_payload(x, 4'd1, 1);
+    link.queue_config(16'(x), 32'h0000_001F, 1);
+    link.queue_payload(x, 4'd1, 1);
+    say("VC_REMAP racing the next flit");
+    link.queue_config(CFG_VC_REMAP, 32'h1B1B_1B1B, 2);
+    for (int c = 0; c < 4; c++) link.queue_payload(x, 4'(c), 2);
+    link.queue_config(CFG_VC_REMAP, 32'hE4E4_E4E4, 2);
+    link.queue_payload(y, 4'd5, 2);
+    say("writes to unused addresses");
+    link.queue_config(16'h1002, 32'hFFFF_FFFF, 3);
+    link.queue_config(16'h2000, 32'hFFFF_FFFF, 3);
+    link.queue_config(16'hFFFF, 32'hFFFF_FFFF, 3);
+    link.queue_payload(x, 4'd6, 3);
+    drain(4000.0, "configuration races");
+    configure_routes(20);
+    drain(4000.0, "route table written");
+    say("configuration writes mixed into traffic on every VC");
+    for (int n = 0; n < 40; n++) begin
+      bit [11:0] id;
+      id = routed_ids[$urandom_range(routed_ids.size() - 1)];
+      link.queue_config(16'(id), {27'($urandom), 4'($urandom), 1'($urandom_range(3) != 0)}, n % 4);
+      link.queue_payload(id, 4'($urandom), n % 4);
+      link.queue_payload({id[11:4], 4'($urandom)}, 4'($urandom), n % 4);
+    end
+    queue_partner(80, 4'hF);
+    xbar.queue_flits(100, 4'hF);
+    drain(8000.0, "configuration in traffic");
+    say("core reset, then a flit to an entry written before it");
+    pulse_reset("core", 30.0);
+    link.queue_payload(x, 4'd1, 1);
+    wait_link_up(4000.0);
+    drain(4000.0, "flit after reset");
+    configure_routes(8);
+    queue_partner(40, 4'hF);
+    xbar.queue_flits(40, 4'hF);
+  endtask
+
+  // Keep traffic flowing in both directions
+  task automatic keep_busy(int count);
+    if (link.queued() < count / 2) queue_partner(count, 4'hF);
+    if (xbar.eg_queued() < count / 2) xbar.queue_flits(count, 4'hF);
+  endtask
+
+  task automatic test_resets();
+    string names [6] = '{"0", "1", "2", "3", "tx", "core"};
+    bring_up(16);
+    foreach (names[i]) begin
+      keep_busy(60);
+      wait_ns(300.0);
+      say($sformatf("reset %s alone in mid-traffic", names[i]));
+      pulse_reset(names[i], 25.0 + $urandom_range(20));
+      if (names[i] == "core") begin
+        wait_link_up(4000.0);
+        configure_routes(16);
+      end
+      keep_busy(60);
+      wait_ns(600.0);
+      drain(8000.0, $sformatf("after reset %s", names[i]));
+    end
+    keep_busy(60);
+  endtask
+
+  task automatic test_reset_min();
+    real low;
+    low = 16.0 * slowest_period() + 0.01;
+    say($sformatf("every reset at its minimum length %0.2f ns from power-on", low));
+    power_on(low);
+    wait_link_up(3000.0);
+    configure_routes(12);
+    drain(3000.0, "route table written");
+    for (int offset = 0; offset < 4; offset++) begin
+      string names [3];
+      names = '{"core", "tx", $sformatf("%0d", offset)};
+      foreach (names[i]) begin
+        keep_busy(40);
+        wait_ns(150.0);
+        align_reset(names[i], offset);
+        say($sformatf("reset %s at minimum length, %0d cycles into a transfer", names[i], offset));
+        pulse_reset(names[i], low);
+        if (names[i] == "core") begin
+          wait_link_up(4000.0);
+          configure_routes(12);
+        end
+        drain(8000.0, $sformatf("after reset %s", names[i]));
+      end
+    end
+    say("every reset together at minimum length in mid-traffic");
+    keep_busy(40);
+    wait_ns(200.0);
+    port_core_reset($realtime);
+    link.port_reset($realtime);
+    link.cut_ok_until = $realtime + low + 40.0;
+    link.tx_gap_until = $realtime + low + 400.0;
+    rst_core_n = 0;
+    rst_tx_n = 0;
+    tx_reset_start = $realtime;
+    rst_rx_n = 0;
+    wait_ns(low);
+    rst_core_n = 1;
+    rst_tx_n = 1;
+    rst_rx_n = 4'hF;
+    tx_reset_end = $realtime;
+    link.settle($realtime + 60.0);
+    grant_checks = 1;
+    wait_link_up(4000.0);
+    configure_routes(12);
+    keep_busy(40);
+  endtask
+
+  // Start a reset a given number of destination cycles after a word crosses
+  task automatic align_reset(string which, int offset);
+    case (which)
+      "core": begin
+        @(posedge rx_lclk[0]);
+        repeat (offset) @(posedge core_clk);
+      end
+      "tx": begin
+        wait (eg_valid);
+        repeat (offset + 1) @(posedge tx_clk);
+      end
+      default: begin
+        @(posedge rx_lclk[which.atoi()]);
+        repeat (offset) @(posedge core_clk);
+      end
+    endcase
+    #0.1;
+  endtask
+
+  task automatic test_init();
+    say("partner silent for 400 ns after reset");
+    link.stream_on = 0;
+    fork
+      power_on(40.0);
+      begin
+        wait_ns(400.0);
+        link.stream_on = 1;
+      end
+    join
+    wait_link_up(3000.0);
+    configure_routes(12);
+    drain(3000.0, "route table written");
+    say("partner reset while the crossbar holds the port's ingress buffer");
+    keep_busy(60);
+    xbar.ready_permille = 0;
+    wait_ns(300.0);
+    grant_checks = 0;
+    link.reset_link($realtime);
+    wait_ns(600.0);
+    xbar.ready_permille = 1000;
+    wait_link_up(4000.0);
+    keep_busy(60);
+    wait_ns(500.0);
+    drain(8000.0, "after the partner's reset");
+    say("partner reset in mid-traffic");
+    keep_busy(60);
+    wait_ns(300.0);
+    grant_checks = 0;
+    link.reset_link($realtime);
+    wait_link_up(4000.0);
+    keep_busy(60);
+    drain(8000.0, "after the partner's reset");
+    say("core reset in mid-traffic");
+    keep_busy(60);
+    wait_ns(300.0);
+    pulse_reset("core", 40.0);
+    wait_link_up(4000.0);
+    configure_routes(12);
+    keep_busy(60);
+  endtask
+
+  task automatic test_abort();
+    bring_up(16);
+    say("source resets at every beat of a flit");
+    for (int b = 0; b < 8; b++) begin
+      xbar.queue_flits(1, 4'hF, 16'hFFFF, b);
+      xbar.queue_flits(2, 4'hF);
+      drain(4000.0, $sformatf("abort in place of beat %0d", b));
+    end
+    say("null flits from the partner");
+    for (int n = 0; n < 8; n++) begin
+      link.queue_null(n % 4);
+      queue_partner(2, 4'hF);
+    end
+    drain(4000.0, "null flits");
+    say("random aborts in traffic");
+    xbar.abort_permille = 100;
+    xbar.queue_flits(200, 4'hF);
+    queue_partner(100, 4'hF);
+  endtask
+
+  task automatic test_skew();
+    int skew;
+    bit [9:0] stuck_base;
+    int stuck_flits;
+    bring_up(16);
+    skew = skew_words >= 0 ? skew_words : tolerance_words;
+    say($sformatf("lane 3 held back %0d words and %0.1f of a lane cycle", skew, lane_lag));
+    link.gap[3] += skew;
+    keep_busy(100);
+    wait_ns(1500.0);
+    drain(8000.0, $sformatf("skew %0d words", skew));
+    say($sformatf("lane 3 held back %0d words: the port must not align", skew + 1));
+    grant_checks = 1;
+    link.disturb($realtime);
+    link.gap[3] += 1;
+    keep_busy(60);
+    wait_ns(500.0);
+    stuck_base = link.base;
+    stuck_flits = xbar.ig_flits;
+    keep_busy(60);
+    wait_ns(1000.0);
+    if (link.base != stuck_base || xbar.ig_flits != stuck_flits)
+      fail($sformatf("port still takes flits with lane 3 held back %0d words", skew + 1));
+    link.gap[0] += skew + 1;
+    link.gap[1] += skew + 1;
+    link.gap[2] += skew + 1;
+    link.settle($realtime + 40.0);
+    say("lanes aligned again");
+    drain(10000.0, "after skew");
+    keep_busy(60);
+  endtask
+
+  task automatic wait_for_ack(bit level, real limit);
+    real start;
+    start = $realtime;
+    while (pm_l1_ack != level) begin
+      cycles(1);
+      if ($realtime - start > limit) fail($sformatf("pm_l1_ack not %0d after %0.0f ns", level, limit));
+    end
+  endtask
+
+  task automatic test_l1();
+    bring_up(16);
+    keep_busy(100);
+    drain(6000.0, "traffic before L1");
+    say("L1 entry");
+    pm_l1_req = 1;
+    wait_for_ack(1, 2000.0);
+    if (tx_elecidle != 4'hF) fail("pm_l1_ack before the tx lanes went idle");
+    link.stream_on = 0;
+    while (link.max_queue() > 0) cycles(1);
+    wait_ns(20.0);
+    lane_run = 0;
+    $display("FIGURE l1_start_ns %0.0f", $realtime);
+    say("lane clocks stopped");
+    wait_ns(2200.0);
+    $display("FIGURE l1_end_ns %0.0f", $realtime);
+    say("L1 exit");
+    link.disturb($realtime);
+    start_lanes();
+    link.stream_on = 1;
+    wait_ns(30.0);
+    pm_l1_req = 0;
+    l1_exit_time = $realtime;
+    link.settle($realtime + 60.0);
+    wait_for_ack(0, 500.0);
+    keep_busy(100);
+  endtask
+
+  task automatic test_ppm();
+    for (int lane = 0; lane < 4; lane++) lane_period[lane] = ppm_period(300.0);
+    tx_period = ppm_period(-300.0);
+    link.skp_vary = 1;
+    link.gap[1] = 1;
+    bring_up(16);
+    say("lanes at +300 ppm, transmit clock at -300 ppm");
+    queue_partner(300, 4'hF);
+    xbar.queue_flits(300, 4'hF);
+    drain(12000.0, "traffic at +300 ppm");
+    say("lanes at -300 ppm, transmit clock at +300 ppm");
+    for (int lane = 0; lane < 4; lane++) lane_period[lane] = ppm_period(-300.0);
+    tx_period = ppm_period(300.0);
+    queue_partner(300, 4'hF);
+    xbar.queue_flits(300, 4'hF);
+    drain(12000.0, "traffic at -300 ppm");
+    link.odd_sets_ok = 1;
+    queue_partner(100, 4'hF);
+    xbar.queue_flits(100, 4'hF);
+  endtask
+
+  initial begin
+    scoreboard_init();
+    link = new();
+    xbar = new();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
+    void'($value$plusargs("skew=%d", skew_words));
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9433;
+    void'($urandom(seed));
+    for (int lane = 0; lane < 4; lane++) lane_period[lane] = ppm_period(300.0);
+    tx_period = 1.0;
+    port_id = 12'($urandom);
+    cfg_port_id = port_id;
+    say($sformatf("test %s seed %0d core period %0.4f ns port id %03x", test, seed, core_period, port_id));
+    self_test();
+    xbar.latency_bound = 3.0 * lane_period[0] + 16.0 * core_period;
+    case (test)
+      "workload": test_workload(640, 4'hF, 4'hF);
+      "one_vc": begin
+        link.fixed_vc = 1;
+        test_workload(320, 4'h2, 4'h4);
+      end
+      "fec": test_fec();
+      "replay": begin
+        watchdog_ns = 40000.0;
+        test_replay();
+      end
+      "config": test_config();
+      "resets": test_resets();
+      "reset_min": test_reset_min();
+      "init": test_init();
+      "abort": test_abort();
+      "skew": begin
+        lane_lag = 0.9;
+        test_skew();
+      end
+      "l1": test_l1();
+      "ppm": test_ppm();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_pass();
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog expired at %0.0f ns", watchdog_ns));
+  end
+
+  // Codec against vectors computed outside the bench
+  task automatic self_test();
+    flit_t f;
+    flit_t fixed;
+    fec_result_t r;
+    for (int v = 0; v < ll_flit_vectors::COUNT; v++) begin
+      f = ll_flit_vectors::pattern(v);
+      f = encode(f);
+      if (crc_field(f) != ll_flit_vectors::CRC[v] || f[2047:2000] != ll_flit_vectors::CHECK[v])
+        fail($sformatf("codec differs from vector %0d: crc %016x check %012x", v, crc_field(f), f[2047:2000]));
+    end
+    f = encode(ll_flit_vectors::pattern(1));
+    for (int j = 0; j < 256; j++) begin
+      fixed = f;
+      fixed[8*j +: 8] ^= 8'h5A;
+      if (!flit_good(fixed, fixed) || fixed != f) fail($sformatf("codec cannot correct byte %0d", j));
+    end
+    fixed = f;
+    fixed[8*3 +: 8] ^= 8'h11;
+    fixed[8*6 +: 8] ^= 8'h11;
+    r = fec_decode(fixed);
+    if (!r.uncorrectable) fail("codec takes a double error for a single one");
+    say("codec matches the reference vectors");
+  endtask
+
+endmodule
