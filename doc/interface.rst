@@ -235,8 +235,12 @@ starts a flit only with a crossbar credit for its output VC.
 A request on ``eg_req`` is held until ``eg_gnt`` grants it. After a grant
 the crossbar streams the flit's eight beats on consecutive cycles with
 ``eg_valid`` high, the first between 2 and 6 cycles after the grant. It may
-end the flit early with ``eg_abort`` in place of a beat. The port never
-stalls ``eg_*``.
+end the flit early with ``eg_abort`` in place of a beat. The abort takes the
+place of every remaining beat: ``eg_*`` carries nothing else until the cycle
+in which the aborted flit's eighth beat would have come, so the next flit's
+first beat comes at the earliest in the cycle after that. The port fills the
+aborted flit's remaining beats in those cycles. The port never stalls
+``eg_*``.
 
 While ``xb_port_ready`` is low the crossbar neither requests, streams beats
 nor returns credits, and it discards and retries a flit that it was
