@@ -59,6 +59,7 @@ package ll_crossbar_pkg;
     int request_permille = 1000;
     int abort_permille;
     int quiet_grant_slack = 24;
+    int start_delay = -1;
 
     // Ingress side
     int credit [4];
@@ -91,6 +92,9 @@ package ll_crossbar_pkg;
     bit pm_hist [8];
     longint cycle;
     longint last_grant_cycle = -100;
+    longint eg_free_cycle;
+    bit last_stream_aborted;
+    int tight_after_abort;
     int last_granted = -1;
     stream_t streams [$];
     int grants;
@@ -305,6 +309,8 @@ package ll_crossbar_pkg;
       grant_q.delete();
       grant_total = 0;
       last_granted = -1;
+      eg_free_cycle = 0;
+      last_stream_aborted = 0;
     endfunction
 
     function void stream_beat(ref xb_drive_t next);
@@ -371,11 +377,15 @@ package ll_crossbar_pkg;
       g.abort_beat = st.item.abort_beat;
       g.grant_time = t;
       g.cancelled = st.item.abort_beat == 0;
+      // Start no earlier than the cycle after the last flit's eighth beat, aborted or not
       earliest = cycle + 2;
-      if (streams.size() > 0 && streams[streams.size() - 1].start + 8 > earliest)
-        earliest = streams[streams.size() - 1].start + 8;
+      if (eg_free_cycle > earliest) earliest = eg_free_cycle;
       if (earliest > cycle + 6) fail("bench crossbar: grants too close to stream both flits");
       st.start = earliest + $urandom_range(int'(cycle + 6 - earliest));
+      if (start_delay >= 0) st.start = (cycle + start_delay > earliest) ? cycle + start_delay : earliest;
+      if (last_stream_aborted && st.start == eg_free_cycle) tight_after_abort++;
+      eg_free_cycle = st.start + 8;
+      last_stream_aborted = st.item.abort_beat >= 0;
       st.grant = g;
       st.source = s;
       streams.push_back(st);

@@ -207,6 +207,10 @@ package ll_partner_pkg;
     real port_reset_time = -1000.0;
     bit new_flit_seen;
     bit [3:0] trigger_nak;
+    real port_done_time = -1.0;
+    real last_done_sent = -1.0;
+    real done_dropped_time = -1.0e12;
+    string done_dropped;
 
     // Transmit monitor
     bit mon_on;
@@ -429,13 +433,14 @@ package ll_partner_pkg;
           timer_start = t;
         end
       end else begin
-        fail($sformatf("port acknowledged %0d, beyond the partner's next sequence number %0d (base %0d)",
-                       h.ack, next_seq, base));
+        fail($sformatf("port acknowledged %0d, beyond the partner's next sequence number %0d (base %0d)%s",
+                       h.ack, next_seq, base, done_hint(t)));
       end
       for (int v = 0; v < 4; v++) begin
         o = int'(8'(sent_vc[v] - h.freed[v]));
         if (o > 16)
-          fail($sformatf("port freed%0d is %0d, more than the %0d flits sent", v, h.freed[v], sent_vc[v]));
+          fail($sformatf("port freed%0d is %0d, more than the %0d flits sent%s", v, h.freed[v], sent_vc[v],
+                         done_hint(t)));
       end
       peer_freed = h.freed;
       if (h.nak_count != peer_nak_seen) begin
@@ -443,6 +448,11 @@ package ll_partner_pkg;
         replay_pending = 1;
         port_naks_seen++;
       end
+    endfunction
+
+    // Name a recent fall of init_done, the usual cause of counts from a cleared link
+    function string done_hint(real t);
+      return t < done_dropped_time + 300.0 ? done_dropped : "";
     endfunction
 
     function void free_slots(real t);
@@ -674,6 +684,20 @@ package ll_partner_pkg;
       disturb(t);
     endfunction
 
+    // One lane delivers an extra word, so its data lags the other lanes by a word from now on
+    function void slip(int lane, real t);
+      push_front_group(lane, 32'($urandom));
+      push_front_group(lane, 32'($urandom));
+      disturb(t);
+    endfunction
+
+    function void push_front_group(int lane, bit [31:0] symbols);
+      group_t g;
+      g = '0;
+      g.symbols = symbols;
+      lane_q[lane].push_front(g);
+    endfunction
+
     // Flits from now on may be lost until a marker after end_time
     function void disturb(real t);
       rx_disturbed = 1;
@@ -773,6 +797,7 @@ package ll_partner_pkg;
                      (done.size() == 0 || held[0].t <= done[0].done_time)) begin
           if (held[0].reset) begin
             port_rx.reset(held[0].t);
+            port_done_time = -1.0;
             freed_blind_until = held[0].t + header_window;
           end else begin
             check_header(held[0].f, header_of(held[0].f), held[0].t);
@@ -786,6 +811,7 @@ package ll_partner_pkg;
 
     // A partner flit has left the pins on every lane: what the port may use at once
     function void sent_out(wire_flit w, real t);
+      if (verbose > 1) trace($sformatf("partner flit %s at the pins%s", header_text(w.header), w.good ? "" : " (bad)"));
       if (tx_resync && init0_time < 0.0 && w.kind == KIND_INIT && !w.header.init_done) init0_time = t;
       note_partner_header(t, w.header, w.good, w.certain);
       if (w.rec != null && w.good) w.rec.done_times.push_back(t);
@@ -909,6 +935,16 @@ package ll_partner_pkg;
         hh.reset = 0;
         held.push_back(hh);
       end
+      if (crc_ok && h.kind == KIND_INIT && h.init_done) begin
+        last_done_sent = t0;
+      end else if (crc_ok && h.kind == KIND_INIT && last_done_sent >= 0.0) begin
+        done_dropped = $sformatf(" (the port sent init_done 0 at %0.3f ns after init_done 1 at %0.3f ns)", t0,
+                                 last_done_sent);
+        done_dropped_time = t0;
+        last_done_sent = -1.0;
+      end else if (crc_ok) begin
+        last_done_sent = -1.0;
+      end
       if (tx_resync && crc_ok && h.kind == KIND_INIT) begin
         if (!tx_resync_inits && tx_resync_clear < 0.0) tx_resync_clear = t0;
         tx_resync_inits = 1;
@@ -945,6 +981,19 @@ package ll_partner_pkg;
         if (h.freed != 0) fail($sformatf("port init flit carries freed counts (%s)", header_text(h)));
         if (h.init_done && buffer_busy)
           fail("port sent init_done 1 while its ingress buffer still held flits");
+      end
+
+      // Hold init_done once sent: a port in ACK with an empty buffer cannot fill it again without going ACTIVE
+      // A partner flit needs well over 20 ns from the pins to a transmitted header, so later flits are left out.
+      if (h.kind == KIND_INIT && h.init_done) begin
+        port_done_time = t;
+      end else if (h.kind == KIND_INIT && port_done_time >= 0.0) begin
+        if (!port_rx.active_between(port_done_time - 40.0, t - 20.0))
+          fail($sformatf("port sent init_done 0 at %0.3f ns after init_done 1 at %0.3f ns, still in ACK with an empty ingress buffer",
+                         t, port_done_time));
+        port_done_time = -1.0;
+      end else begin
+        port_done_time = -1.0;
       end
       headers_checked++;
       if (!port_rx.check_header(t, h))

@@ -47,6 +47,7 @@ module ll_port_tb;
   logic eg_first = 0;
   logic eg_last = 0;
   logic eg_abort = 0;
+  logic scan_en = 0;
   logic [15:0] scan_out;
 
   ll_port dut (
@@ -65,7 +66,7 @@ module ll_port_tb;
     .ig_dest(ig_dest), .ig_vc(ig_vc), .ig_credit(ig_credit),
     .eg_req(eg_req), .eg_req_vc(eg_req_vc), .eg_gnt(eg_gnt), .eg_valid(eg_valid), .eg_data(eg_data),
     .eg_first(eg_first), .eg_last(eg_last), .eg_abort(eg_abort),
-    .scan_en(1'b0), .scan_in(16'h0000), .scan_out(scan_out)
+    .scan_en(scan_en), .scan_in(16'h0000), .scan_out(scan_out)
   );
 
   partner link;
@@ -284,7 +285,17 @@ module ll_port_tb;
     rst_rx_n = 0;
     start_lanes();
     link.stream_on = 1;
-    wait_ns(hold * 0.5);
+
+    // Open the clock gates through their test enable while every domain is in reset
+    // It falls 30 ns before any reset ends, so the synchronous resets act again after it.
+    if (hold >= 40.0) begin
+      scan_en = 1;
+      wait_ns(hold - 30.0);
+      scan_en = 0;
+      wait_ns(30.0 - hold * 0.5);
+    end else begin
+      wait_ns(hold * 0.5);
+    end
     judging = 1;
     tx_judging = 1;
     link.mon_on = 1;
@@ -363,9 +374,9 @@ module ll_port_tb;
                   link.headers_checked, link.freed_checked));
     say($sformatf("receive latency at most %0.2f ns over %0d flits (bound %0.2f ns)", xbar.latency_max,
                   xbar.latency_checked, xbar.latency_bound));
-    say($sformatf("port sent %0d flits (%0d new, %0d replays, %0d by timer, %0d Naks seen); crossbar %0d grants, %0d aborts, %0d cancels, %0d ig flits",
+    say($sformatf("port sent %0d flits (%0d new, %0d replays, %0d by timer, %0d Naks seen); crossbar %0d grants, %0d aborts (%0d followed at once), %0d cancels, %0d ig flits",
                   link.port_flits, link.port_payloads, link.port_replays, link.timer_replays_seen,
-                  link.port_naks_seen, xbar.grants, xbar.aborts, xbar.cancels, xbar.ig_flits));
+                  link.port_naks_seen, xbar.grants, xbar.aborts, xbar.tight_after_abort, xbar.cancels, xbar.ig_flits));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -501,6 +512,15 @@ module ll_port_tb;
     if (link.port_replays - replays < 3 || link.timer_replays_seen == 0)
       fail($sformatf("%0d replays after lost tails, %0d by the timer", link.port_replays - replays,
                      link.timer_replays_seen));
+    say("partner headers lost until the port's timer replay is under way, then an Ack ahead of it");
+    replays = link.timer_replays_seen;
+    xbar.queue_flits(24, 4'hF);
+    while (grant_q.size() == 0) cycles(1);
+    link.permille_crc = 1000;
+    wait_ns(350.0);
+    link.permille_crc = 0;
+    drain(4000.0, "Ack during a timer replay");
+    if (link.timer_replays_seen == replays) fail("no timer replay while the partner's headers were lost");
     say("replay timer stopped");
     link.queue_config(CFG_REPLAY_TIMEOUT, 0, 1);
     drain(3000.0, "timeout cleared");
@@ -715,13 +735,24 @@ module ll_port_tb;
   endtask
 
   task automatic test_abort();
+    int delays [2] = '{2, 6};
+    int next_source;
     bring_up(16);
-    say("source resets at every beat of a flit");
-    for (int b = 0; b < 8; b++) begin
-      xbar.queue_flits(1, 4'hF, 16'hFFFF, b);
-      xbar.queue_flits(2, 4'hF);
-      drain(4000.0, $sformatf("abort in place of beat %0d", b));
+    say("source resets at every beat of a flit, next flit as early as the aborted slot allows");
+    foreach (delays[i]) begin
+      xbar.start_delay = delays[i];
+      for (int b = 0; b < 8; b++) begin
+        // Queue the aborted flit on the source that the round robin reaches first
+        next_source = (xbar.last_granted + 1) % 16;
+        xbar.queue_flits(1, 4'hF, 1 << next_source, b);
+        xbar.queue_flits(1, 4'hF, 1 << ((next_source + 1) % 16));
+        xbar.queue_flits(1, 4'hF, 1 << ((next_source + 2) % 16));
+        drain(4000.0, $sformatf("abort in place of beat %0d, first beats %0d cycles after grant", b, delays[i]));
+      end
     end
+    xbar.start_delay = -1;
+    say($sformatf("%0d of 16 aborted flits were followed in the first cycle allowed", xbar.tight_after_abort));
+    if (xbar.tight_after_abort == 0) fail("no flit followed an abort in the first cycle allowed");
     say("null flits from the partner");
     for (int n = 0; n < 8; n++) begin
       link.queue_null(n % 4);
@@ -736,6 +767,7 @@ module ll_port_tb;
 
   task automatic test_skew();
     int skew;
+    int sets;
     bit [9:0] stuck_base;
     int stuck_flits;
     bring_up(16);
@@ -763,6 +795,14 @@ module ll_port_tb;
     link.settle($realtime + 40.0);
     say("lanes aligned again");
     drain(10000.0, "after skew");
+    say("lane 1 slips by one word: the port must find the markers apart and align again");
+    keep_busy(60);
+    wait_ns(200.0);
+    sets = link.skp_sets;
+    link.slip(1, $realtime);
+    while (link.skp_sets == sets) cycles(1);
+    link.settle($realtime);
+    drain(10000.0, "after the slip");
     keep_busy(60);
   endtask
 
@@ -777,6 +817,14 @@ module ll_port_tb;
 
   task automatic test_l1();
     bring_up(16);
+    say("L1 request withdrawn in mid-traffic");
+    keep_busy(100);
+    wait_ns(200.0);
+    pm_l1_req = 1;
+    cycles(12);
+    if (pm_l1_ack) fail("pm_l1_ack 12 cycles after pm_l1_req in mid-traffic");
+    pm_l1_req = 0;
+    l1_exit_time = $realtime;
     keep_busy(100);
     drain(6000.0, "traffic before L1");
     say("L1 entry");

@@ -294,6 +294,22 @@ package ll_score_pkg;
       return 1;
     endfunction
 
+    // Some reading may have been ACTIVE between two times
+    function bit active_between(real from, real to);
+      real latest;
+      foreach (cands[i]) begin
+        latest = -1.0e12;
+        foreach (cands[i].history[k]) begin
+          if (cands[i].history[k].t < from && cands[i].history[k].t > latest) latest = cands[i].history[k].t;
+          if (cands[i].history[k].t >= from && cands[i].history[k].t <= to &&
+              cands[i].history[k].state == LINK_ACTIVE) return 1;
+        end
+        foreach (cands[i].history[k])
+          if (cands[i].history[k].t == latest && cands[i].history[k].state == LINK_ACTIVE) return 1;
+      end
+      return 0;
+    endfunction
+
     function string describe();
       string text;
       text = "";
