@@ -59,8 +59,9 @@ bits ``[95:0]``.
      - 0 idle, 1 payload, 2 init, 3 null
    * - 2
      - init_done
-     - in an init flit: the sender has received an init flit since its own
-       link state was cleared
+     - in an init flit: the sender is in ACK with its ingress buffer empty
+       since it entered ACK, or ACTIVE, so the receiver may take the full
+       set of credits
    * - 3
      - reserved
      - sent as 0, ignored

@@ -149,15 +149,15 @@ module ll_link_ctrl
   assign link_up = link_state == STATE_ACTIVE;
 
   // send init_done once the ingress buffer has emptied
-  // It holds until the next clear, and stays high in ACTIVE, because an
+  // It holds through a clear in ACK and stays high in ACTIVE, because an
   // init flit with init_done 0 clears a partner that has gone ACTIVE, and
   // the transmitter can still be sending one as the state changes.
   always_ff @(posedge clk) begin
     if (reset) begin
       init_done <= 1'b0;
     end else begin
-      init_done <= ~clear & ((link_state == STATE_ACTIVE) | activate
-                             | ((link_state == STATE_ACK) & (init_done | buffer_empty)));
+      init_done <= (~clear & ((link_state == STATE_ACTIVE) | activate))
+                   | ((link_state == STATE_ACK) & (init_done | buffer_empty));
     end
   end
 

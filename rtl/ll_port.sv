@@ -1,7 +1,7 @@
 // Longitude-LL port
 
 module ll_port #(
-  parameter int EB_DEPTH = 12
+  parameter int EB_DEPTH = 8
 ) (
   // lane 0
   input  logic        rx_lclk0,
