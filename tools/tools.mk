@@ -1,0 +1,23 @@
+# Tools of the flow and their command lines
+
+# synthesis
+SYNTHESIS := gatesyn
+SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
+
+# placement and routing
+LAYOUT := laypnr
+PLACE_AND_ROUTE = $(LAYOUT) -exit
+
+# simulation
+SIMULATOR := poppy
+
+# equivalence
+EQUIVALENCE := eqcheck
+PROVE = $(EQUIVALENCE) --config
+
+# Write the reference of the RTL for the equivalence check, without the
+# scan outputs, which the RTL ties low and the layout stitches.
+REFERENCE = $(SYNTHESIS) ref --top ll_port --remove-port scan_out
+
+# versions, which the stage fingerprints include
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version; $(LAYOUT) --version; $(EQUIVALENCE) --version)
