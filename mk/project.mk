@@ -1,0 +1,40 @@
+# bench, protocol models, sign-off and continuous integration
+
+SIGNOFF_CONFIG := signoff/ll_port.toml
+SIGNOFF := signoff
+MODEL_DIR := $(BUILD)/model
+MODELS_MURPHI := $(wildcard model/*.m)
+
+.PHONY: bench mutants model signoff early ci
+
+# bench and mutants on the RTL, as sign-off judges them
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/mutants
+
+# model-check the link protocol, outside CI
+model: $(patsubst model/%.m,$(MODEL_DIR)/%.log,$(MODELS_MURPHI))
+$(MODEL_DIR)/%.log: model/%.m
+	@mkdir -p $(MODEL_DIR)
+	@echo "== model $*"
+	@rumur --output $(MODEL_DIR)/$*.c $<
+	@cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	@timeout 300 $(MODEL_DIR)/$* --threads 4 > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@grep -E "states|No error found" $@.new | tail -3
+	@mv $@.new $@
+
+# constraints and taps on the placed layout
+early: $(PNR)/3_2_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR)/3_2_place.def --out $(BUILD)/signoff/early
+
+# whole sign-off of the finished layout, then the project's own reports
+signoff: finish
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) reports
+
+# the landing test
+ci:
+	$(MAKE) mutants
+	$(MAKE) check-sdc place check-floorplan check-floorplan-bad equiv early
