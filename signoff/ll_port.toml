@@ -1,0 +1,50 @@
+# Longitude-LL port sign-off
+
+include = "signoff/ll_port.limits.toml"
+design = "design.json"
+
+# the build folder of the flow, so that a run can judge another build
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/ll_port.v"
+def = "$build/pnr/final.def"
+gds = "$build/pnr/final.gds"
+
+# functional and scan-shift modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# memories, with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chained after the first global placement"
+
+# power from the workload run, fed at the chip's bump pads on the M9 straps
+# The pads are assumed on a 50 um pitch for each rail, 16 um wide, until the
+# switch's bump map is fixed: each point is a strap under a pad.
+[power]
+workload = "test=workload"
+sources.VDD = [["M9", 19.320, 25.0], ["M9", 23.320, 25.0], ["M9", 27.320, 25.0], ["M9", 31.320, 25.0], ["M9", 67.320, 25.0], ["M9", 71.320, 25.0], ["M9", 75.320, 25.0], ["M9", 79.320, 25.0], ["M9", 119.320, 25.0], ["M9", 123.320, 25.0], ["M9", 127.320, 25.0], ["M9", 131.320, 25.0], ["M9", 167.320, 25.0], ["M9", 171.320, 25.0], ["M9", 175.320, 25.0], ["M9", 179.320, 25.0], ["M9", 219.320, 25.0], ["M9", 19.320, 75.0], ["M9", 23.320, 75.0], ["M9", 27.320, 75.0], ["M9", 31.320, 75.0], ["M9", 67.320, 75.0], ["M9", 71.320, 75.0], ["M9", 75.320, 75.0], ["M9", 79.320, 75.0], ["M9", 119.320, 75.0], ["M9", 123.320, 75.0], ["M9", 127.320, 75.0], ["M9", 131.320, 75.0], ["M9", 167.320, 75.0], ["M9", 171.320, 75.0], ["M9", 175.320, 75.0], ["M9", 179.320, 75.0], ["M9", 219.320, 75.0], ["M9", 19.320, 125.0], ["M9", 23.320, 125.0], ["M9", 27.320, 125.0], ["M9", 31.320, 125.0], ["M9", 67.320, 125.0], ["M9", 71.320, 125.0], ["M9", 75.320, 125.0], ["M9", 79.320, 125.0], ["M9", 119.320, 125.0], ["M9", 123.320, 125.0], ["M9", 127.320, 125.0], ["M9", 131.320, 125.0], ["M9", 167.320, 125.0], ["M9", 171.320, 125.0], ["M9", 175.320, 125.0], ["M9", 179.320, 125.0], ["M9", 219.320, 125.0]]
+sources.VSS = [["M9", 45.320, 50.0], ["M9", 49.320, 50.0], ["M9", 53.320, 50.0], ["M9", 57.320, 50.0], ["M9", 93.320, 50.0], ["M9", 97.320, 50.0], ["M9", 101.320, 50.0], ["M9", 105.320, 50.0], ["M9", 145.320, 50.0], ["M9", 149.320, 50.0], ["M9", 153.320, 50.0], ["M9", 157.320, 50.0], ["M9", 193.320, 50.0], ["M9", 197.320, 50.0], ["M9", 201.320, 50.0], ["M9", 205.320, 50.0], ["M9", 45.320, 100.0], ["M9", 49.320, 100.0], ["M9", 53.320, 100.0], ["M9", 57.320, 100.0], ["M9", 93.320, 100.0], ["M9", 97.320, 100.0], ["M9", 101.320, 100.0], ["M9", 105.320, 100.0], ["M9", 145.320, 100.0], ["M9", 149.320, 100.0], ["M9", 153.320, 100.0], ["M9", 157.320, 100.0], ["M9", 193.320, 100.0], ["M9", 197.320, 100.0], ["M9", 201.320, 100.0], ["M9", 205.320, 100.0]]
