@@ -110,6 +110,5 @@ global_connect
 save_stage 4_cts
 estimate_parasitics -placement
 report_stage 4_cts
-report_clock_skew -setup -digits 1 >> $reports/4_cts.rpt
-report_clock_skew -hold -digits 1 >> $reports/4_cts.rpt
-report_clock_latency -digits 1 >> $reports/4_cts.rpt
+report_clock_skew -setup -corner slow -digits 1 >> $reports/4_cts.rpt
+report_clock_skew -hold -corner fast -digits 1 >> $reports/4_cts.rpt

@@ -11,7 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Run the rails on M1 and M2 along the rows and join them by via stacks to
 # M9 straps across the rows. The straps end on a ring of M8 across and M9
 # up and down. M8 carries no straps over the rows, because every stack from
-# a rail beside one would be blocked by it. The M9 straps are the supply pins.
+# a rail beside one would be blocked by it, and narrow M8 straps laid over
+# rails of their own net left channels between the replay macros that the
+# grid generator could not repair. The M9 straps are the supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_ring -grid core -layers {M8 M9} -widths [list $ring_width $ring_width] \
     -spacings [list $ring_spacing $ring_spacing] -core_offsets [list $ring_offset $ring_offset]

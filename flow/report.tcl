@@ -15,6 +15,26 @@ proc report_stage {name} {
     }
     puts $out ""
 
+    # insertion and spread of each tree over its registers and memories, late at the slow corner
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        puts $out [format "%-10s %8s %8s %8s %8s %8s" clock sinks earliest mean latest spread]
+        foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+            set times {}
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                set time [get_property $pin arrival_max_rise]
+                if {$time ne ""} {
+                    lappend times $time
+                }
+            }
+            if {![llength $times]} continue
+            set times [lsort -real $times]
+            puts $out [format "%-10s %8d %8.1f %8.1f %8.1f %8.1f" $clock [llength $times] [lindex $times 0] \
+                [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end] \
+                [expr {[lindex $times end] - [lindex $times 0]}]]
+        }
+        puts $out ""
+    }
+
     # count cells by flavour, and the core utilization
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

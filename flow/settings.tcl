@@ -31,11 +31,13 @@ set tap_distance 25
 set pin_layer_hor M4
 set pin_layer_ver M5
 
-# power grid: straps on M8 and M9 only
-set ring_width 0.9
+# power grid: a ring on M8 and M9, straps on M9, all in um
+# Widths stay under 0.64 um, because the via stacks from the rails take the
+# strap's width on M7, whose widest allowed wire is 0.64 um.
+set ring_width 0.6
 set ring_spacing 0.5
 set ring_offset 1.2
-set strap_width 0.8
+set strap_width 0.6
 set strap_pitch 4.0
 
 # scan
