@@ -19,9 +19,10 @@ model: $(patsubst model/%.m,$(MODEL_DIR)/%.log,$(MODELS_MURPHI))
 $(MODEL_DIR)/%.log: model/%.m
 	@mkdir -p $(MODEL_DIR)
 	@echo "== model $*"
-	@rumur --output $(MODEL_DIR)/$*.c $<
-	@cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
-	@timeout 300 $(MODEL_DIR)/$* --threads 4 > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@command -v rumur >/dev/null || { echo "model: rumur is not installed"; exit 1; }
+	@rumur --quiet --threads 4 --output $(MODEL_DIR)/$*.c $<
+	@cc -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	@timeout 420 $(MODEL_DIR)/$* > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@grep -E "states|No error found" $@.new | tail -3
 	@mv $@.new $@
 

@@ -99,3 +99,40 @@ reason = "elastic-buffer words are read only behind the synchronized write point
 scheme = "qualified"
 from = ["u_txfifo.g_slice[*].entry"]
 reason = "transmit FIFO words are read only behind the synchronized write pointer"
+
+# port budgets the locked limits leave to the project
+# Configuration strap and power management, on the core clock like the crossbar
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "pm_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.470]
+
+# the crossbar budgets hold in the shift mode too
+[[timing.port]]
+name = "ig_*"
+modes = ["shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "eg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "xb_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+# drivers and loads of every port, as the constraints set them
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
