@@ -8,7 +8,7 @@ pass worked concrete cases through the plan cycle by cycle, recomputed its
 area, pin and timing budgets, and kept only the faults that it could show
 with a failing case. The plan was then fixed, and the fixed plan went
 through a second round in the same way, which found six more cases (S1 to
-S6). The fixes are now part of the Longitude-LL port specification.
+S6). The protocol models and the unit tests found six more (M1 to M6). The fixes are now part of the Longitude-LL port specification.
 
 Each row gives the failing case, its severity, the fix (or the reason for
 none), and the bench run or sign-off item that covers it. Bench runs are
@@ -195,6 +195,61 @@ Murphi models of the link protocol.
        reset two cycles later.
      - ``test=resets``, ``test=reset_min``, and the constraints, which time
        ``xb_port_ready`` as a normal output
+   * - M1
+     - The Murphi message model: a port in ACK that takes an init flit with
+       ``init_done`` 1 as ACTIVE while its ingress buffer still holds flits
+       lets the partner overrun it with a fresh set of credits.
+     - serious
+     - A port in ACK goes ACTIVE on ``init_done`` 1 only with its ingress
+       buffer empty.
+     - ``test=init`` (partner reset while the crossbar holds the buffer),
+       the message model
+   * - M2
+     - The message model: after a core reset, an init or payload flit sent
+       before the reset, still in flight, reaches the handshake and moves
+       the port to ACTIVE while the partner has not cleared its state.
+       Flits are lost and credits leak.
+     - serious
+     - Open. The fix that the model proved is a quiet time after a core
+       reset, longer than the link's round trip, in which the port sends
+       init flits and ignores what it receives. It is not in the
+       specification or the RTL yet, because the reference model has to
+       take it first.
+     - the message model; no bench run yet
+   * - M3
+     - The message model: a granted flit sent as a good numbered flit while
+       the link is not ACTIVE moves a partner in ACK to ACTIVE with flits
+       still held.
+     - serious
+     - A flit granted before a clear is sent with an inverted CRC and
+       replayed as a null flit, so no good numbered flit leaves outside
+       ACTIVE.
+     - ``test=init``, ``test=resets``
+   * - M4
+     - The message model: ``init_done`` falling back to 0 within one ACK
+       period, across a clear in ACK, makes a partner that has gone ACTIVE
+       clear again.
+     - serious
+     - ``init_done`` holds in ACK from the first empty buffer on, and in
+       ACTIVE.
+     - ``test=init`` at seeds 5, 7, 8 and 10, and the bench check that
+       ``init_done`` never returns to 0 in ACK
+   * - M5
+     - The transmitter model: the next granted flit starts on ``eg_*``
+       inside the slot of a flit that was aborted early, while the
+       transmitter still fills the aborted flit.
+     - serious
+     - ``eg_abort`` takes the place of every remaining beat, so the next
+       flit starts after the aborted flit's slot (the Longitude-LL port
+       interface, section Crossbar handshakes).
+     - ``test=abort``, the transmitter model
+   * - M6
+     - A unit test of the link ends back to back: before L1, both ends stop
+       sending idle flits once their own flits are acknowledged, so the
+       last Ack never goes out and the partner waits in L1 entry.
+     - minor
+     - An idle flit still goes out while an Ack is owed.
+     - ``test=l1``
 
 Found sound
 -----------

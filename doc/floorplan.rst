@@ -9,10 +9,26 @@ crossbar enter in the north-east, pass the transmitter beside the replay
 store on the east edge, and return south into the transmit FIFO slices
 beside their lane pins.
 
-Every figure below that comes from the plan's size estimate, in the
-Longitude-LL port sizes and margins document, is an estimate until the
-first synthesis replaces it. The floorplan script takes the synthesized
-cell area and recomputes the outline by the same rule.
+The floorplan script takes the synthesized cell area and computes the
+outline by the rule below. The first table shows the rule on the plan's
+estimate. The second gives the outline that the flow computed from the
+synthesis at ``EB_DEPTH`` 8 (run record "Run 1").
+
+.. list-table:: Outline of the built layout
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - cells at the floorplan
+     - 10,871.5 um2
+   * - macros
+     - 5,337.0 um2
+   * - core
+     - 218.592 x 142.830 um (31,221.5 um2)
+   * - die
+     - 227.232 x 151.470 um (34,419.3 um2)
+   * - starting utilization
+     - 51.9%
 
 Outline
 -------
@@ -361,18 +377,19 @@ domain after the first global placement.
 
    * - chains
      - clock
-     - flip-flops (estimate)
+     - flip-flops (run 2)
    * - 0 to 3
      - ``rx_lclk0`` to ``rx_lclk3``
-     - about 1,000 each
+     - 701 each
    * - 4
      - ``tx_clk``
-     - about 550
+     - 554
    * - 5 to 15
      - ``core_clk``
-     - about 1,040 each
+     - 1,234 each (13,574 in all)
 
 The flip-flops of the reset synchronizers have an asynchronous reset and
 stay out of scan. No chain ends on the first stage of a synchronizer. The
 scan ports are on the west edge. At 100 MHz the longest chain shifts in
-about 11 us.
+12.3 us. The chain lengths are those that the flow's stitching reported for
+run 2 (``EB_DEPTH`` 8).

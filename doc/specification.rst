@@ -202,7 +202,7 @@ are never replayed and carry no sequence number.
    * - ACK
      - init, init_done 1
      - clear the link state, stay
-     - go to ACTIVE
+     - go to ACTIVE if the ingress buffer is empty
      - go to ACTIVE, then handle the flit
    * - ACTIVE
      - idle, payload, null
@@ -213,8 +213,19 @@ are never replayed and carry no sequence number.
 Entering ACK clears the link state. A port in ACK sends init flits with
 init_done 1 only once its ingress buffer holds no flit, because the partner
 takes the full credit set as soon as it sees init_done 1. Until then it sends
-init flits with init_done 0. Granted flits that are still in flight when the
-link state is cleared are sent as null flits with the new numbering.
+init flits with init_done 0. Once it has sent init_done 1 it keeps sending
+it, through a further clear in ACK and in ACTIVE, because an init flit with
+init_done 0 clears a partner that has gone ACTIVE. Granted flits that are
+still in flight when the link state is cleared are numbered in the new
+numbering, sent with an inverted CRC and replayed as null flits, so no good
+numbered flit leaves outside ACTIVE. Naks are sent only in ACTIVE.
+
+One case is still open. An init or payload flit sent before a core reset and
+still in flight can reach the handshake after the reset and move the port to
+ACTIVE before the partner has cleared its state. The protocol model showed
+that a quiet time after a core reset, longer than the link's round trip, in
+which the port sends init flits and ignores every flit it receives, closes
+it. The port does not have it yet.
 
 Sequence numbers, Ack and Nak
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is a run that decided something. The record named in the last
+column gives the paths or report lines, the diagnosis and the fix. Timing is
+the flow's own report at the slow corner with scan flip-flops, clock gates,
+5% OCV and the specification's uncertainty, unless the row says sign-off.
+WNS and hold are the worst slack over all clocks in ps (``core_clk`` sets
+both), TNS in ps, overflow in tracks over real capacity, DRC as the router's
+markers, area as standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - cells
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - bench bring-up
+     - 53f7353 to 2424199
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench_bringup.rst``
+   * - first synthesis
+     - 54ec037
+     - synthesis
+     - 71,333 (depth 8), 75,117 (depth 12)
+     - -233 (estimate)
+     - -14,206 (estimate)
+     -
+     -
+     -
+     - 16,088 (depth 8)
+     - ``first_synthesis.rst``
+   * - trial layout, depth 12
+     - 53f7353
+     - GDS
+     - 90,888
+     - +0.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     -
+     - ``trial_layout.rst``
+   * - run1, depth 8 with clock gating
+     - 54ec037
+     - GDS
+     - 85,152
+     - +24.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 10,872 at the floorplan
+     - ``run1.rst``
