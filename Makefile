@@ -11,8 +11,8 @@ export PLATFORM_DIR
 BUILD ?= build
 SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
-LOGS := $(PNR)/logs
-REPORTS := $(PNR)/reports
+PNR_LOGS := $(PNR)/logs
+PNR_REPORTS := $(PNR)/reports
 EQUIV := $(BUILD)/equiv
 
 RTL ?= rtl/ll_pkg.sv $(filter-out rtl/ll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -38,11 +38,11 @@ endef
 # Run one layout stage script, with its log. A stage that fails leaves no
 # database behind, so that the next run does it again.
 define layout
-	@mkdir -p $(PNR) $(LOGS) $(REPORTS)
+	@mkdir -p $(PNR) $(PNR_LOGS) $(PNR_REPORTS)
 	@echo "== $(1)"
-	@env RESULTS_DIR=$(PNR) REPORTS_DIR=$(REPORTS) SDC_FILE=$(SDC) $(2) \
-	    $(PLACE_AND_ROUTE) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
-	    || { rm -f $@; tail -30 $(LOGS)/$(1).log; exit 1; }
+	@env RESULTS_DIR=$(PNR) REPORTS_DIR=$(PNR_REPORTS) SDC_FILE=$(SDC) $(2) \
+	    $(PLACE_AND_ROUTE) flow/$(1).tcl > $(PNR_LOGS)/$(1).log 2>&1 \
+	    || { rm -f $@; tail -30 $(PNR_LOGS)/$(1).log; exit 1; }
 endef
 
 # synthesis
@@ -82,14 +82,14 @@ $(PNR)/3_1_scan_chains.sha: $(PNR)/2_3_scan.sha FORCE
 	$(call fingerprint,$< $(LAYOUT_COMMON) flow/scan_chains.tcl)
 $(PNR)/3_1_scan_chains.odb: $(PNR)/3_1_scan_chains.sha $(PNR)/2_3_scan.odb
 	$(call layout,scan_chains,INPUT_DB=$(PNR)/2_3_scan.odb)
-	@cat $(REPORTS)/scan_chains.rpt
+	@cat $(PNR_REPORTS)/scan_chains.rpt
 
 place: $(PNR)/3_2_place.odb
 $(PNR)/3_2_place.sha: $(PNR)/3_1_scan_chains.sha FORCE
 	$(call fingerprint,$< $(LAYOUT_COMMON) flow/place.tcl)
 $(PNR)/3_2_place.odb: $(PNR)/3_2_place.sha $(PNR)/3_1_scan_chains.odb
 	$(call layout,place,INPUT_DB=$(PNR)/3_1_scan_chains.odb)
-	@head -12 $(REPORTS)/3_2_place.rpt
+	@head -12 $(PNR_REPORTS)/3_2_place.rpt
 
 # clock trees
 cts: $(PNR)/4_cts.odb
@@ -97,7 +97,7 @@ $(PNR)/4_cts.sha: $(PNR)/3_2_place.sha FORCE
 	$(call fingerprint,$< $(LAYOUT_COMMON) flow/cts.tcl)
 $(PNR)/4_cts.odb: $(PNR)/4_cts.sha $(PNR)/3_2_place.odb
 	$(call layout,cts,INPUT_DB=$(PNR)/3_2_place.odb)
-	@head -12 $(REPORTS)/4_cts.rpt
+	@head -12 $(PNR_REPORTS)/4_cts.rpt
 
 # routing
 route: $(PNR)/5_2_route.odb
@@ -105,7 +105,7 @@ $(PNR)/5_2_route.sha: $(PNR)/4_cts.sha FORCE
 	$(call fingerprint,$< $(LAYOUT_COMMON) flow/route.tcl)
 $(PNR)/5_2_route.odb: $(PNR)/5_2_route.sha $(PNR)/4_cts.odb
 	$(call layout,route,INPUT_DB=$(PNR)/4_cts.odb)
-	@head -12 $(REPORTS)/5_2_route.rpt
+	@head -12 $(PNR_REPORTS)/5_2_route.rpt
 
 # fill, final database and GDS
 finish: $(PNR)/final.gds
@@ -113,11 +113,11 @@ $(PNR)/final.sha: $(PNR)/5_2_route.sha FORCE
 	$(call fingerprint,$< $(LAYOUT_COMMON) flow/finish.tcl flow/merge_gds.py)
 $(PNR)/final.def: $(PNR)/final.sha $(PNR)/5_2_route.odb
 	$(call layout,finish,INPUT_DB=$(PNR)/5_2_route.odb)
-	@head -12 $(REPORTS)/6_final.rpt
+	@head -12 $(PNR_REPORTS)/6_final.rpt
 $(PNR)/final.gds: $(PNR)/final.def
 	@echo "== GDS"
-	@$(PYTHON) flow/merge_gds.py $(PNR)/final.def $@ > $(LOGS)/merge_gds.log 2>&1 \
-	    || { tail -20 $(LOGS)/merge_gds.log; exit 1; }
+	@$(PYTHON) flow/merge_gds.py $(PNR)/final.def $@ > $(PNR_LOGS)/merge_gds.log 2>&1 \
+	    || { tail -20 $(PNR_LOGS)/merge_gds.log; exit 1; }
 
 # engineering change on the routed database
 eco: $(PNR)/7_eco.odb
@@ -147,7 +147,7 @@ image: doc/images/placement.png
 doc/images/placement.png: $(PNR)/3_2_place.odb
 	@mkdir -p $(@D)
 	@env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR)/3_2_place.def IMAGE_FILE=$@ \
-	    $(OPENROAD) -exit -no_splash flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+	    $(OPENROAD) -exit -no_splash flow/image.tcl > $(PNR_LOGS)/image.log 2>&1 || { tail -20 $(PNR_LOGS)/image.log; exit 1; }
 
 # Read each mode's constraints on the synthesized netlist, with no warning.
 check-sdc: $(SYNTH)/ll_port.v
