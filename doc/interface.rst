@@ -9,7 +9,9 @@ the Longitude-LL port specification.
 Ports
 -----
 
-All outputs are registered. Input budgets count from the mean clock arrival
+All outputs come from registers. ``ig_valid`` and ``eg_gnt`` pass one AND
+gate with the ``xb_port_ready`` register, so that neither is offered in the
+two cycles between ``xb_port_ready`` falling and the core reset. Input budgets count from the mean clock arrival
 at the registers for the crossbar links, and from the clock pin for the
 SerDes lanes, as the timing table below gives.
 
