@@ -623,7 +623,24 @@ module ll_port_tb;
       wait_ns(600.0);
       drain(8000.0, $sformatf("after reset %s", names[i]));
     end
+    for (int delay = 14; delay <= 38; delay += 3) reset_after_nak(delay);
     keep_busy(60);
+  endtask
+
+  // Core reset while the replay that a Nak asked for is pending or running
+  task automatic reset_after_nak(int delay);
+    say($sformatf("core reset %0d cycles after a Nak reaches the port", delay));
+    keep_busy(40);
+    while (grant_q.size() == 0) cycles(1);
+    link.rx_permille_bad = 1000;
+    wait_ns(10.0);
+    link.rx_permille_bad = 0;
+    while (link.triggers.size() == 0) cycles(1);
+    cycles(delay);
+    pulse_reset("core", 30.0);
+    wait_link_up(4000.0);
+    configure_routes(12);
+    drain(8000.0, "after the reset behind a Nak");
   endtask
 
   task automatic test_reset_min();
@@ -731,7 +748,32 @@ module ll_port_tb;
     pulse_reset("core", 40.0);
     wait_link_up(4000.0);
     configure_routes(12);
+    drain(8000.0, "after the core reset");
+    fill_ingress(3);
     keep_busy(60);
+  endtask
+
+  // Fill the ingress buffer to the last partner credit
+  // Each payload follows an idle flit that still holds its slot, so the last
+  // one needs the sixteenth slot, and idle flits pass through every slot.
+  task automatic fill_ingress(int rounds);
+    int held;
+    for (int round = 0; round < rounds; round++) begin
+      say($sformatf("crossbar holds ig_* while the partner spends all %0d credits, round %0d",
+                    SLOTS_SHARED + 4, round));
+      xbar.ready_permille = 0;
+      for (int n = 0; n < SLOTS_SHARED + 4; n++) begin
+        queue_partner(1, 4'(1 << (n % 4)));
+        wait_ns(30.0 + real'($urandom_range(20)));
+      end
+      wait_ns(300.0);
+      held = 0;
+      for (int v = 0; v < 4; v++) held += link.outstanding(v);
+      if (link.queued() != 0 || held != SLOTS_SHARED + 4)
+        fail($sformatf("partner holds %0d credits with %0d flits still queued", held, link.queued()));
+      xbar.ready_permille = 1000;
+      drain(6000.0, $sformatf("ingress buffer full, round %0d", round));
+    end
   endtask
 
   task automatic test_abort();
@@ -803,6 +845,13 @@ module ll_port_tb;
     while (link.skp_sets == sets) cycles(1);
     link.settle($realtime);
     drain(10000.0, "after the slip");
+    say("every lane pauses for one word at once, at every word of a flit");
+    for (int n = 0; n < 40; n++) begin
+      keep_busy(40);
+      for (int lane = 0; lane < 4; lane++) link.gap[lane] += 1;
+      repeat (3 + $urandom_range(13)) @(posedge rx_lclk[0]);
+    end
+    drain(10000.0, "after the pauses");
     keep_busy(60);
   endtask
 
@@ -901,7 +950,10 @@ module ll_port_tb;
         test_replay();
       end
       "config": test_config();
-      "resets": test_resets();
+      "resets": begin
+        watchdog_ns = 30000.0;
+        test_resets();
+      end
       "reset_min": test_reset_min();
       "init": test_init();
       "abort": test_abort();
