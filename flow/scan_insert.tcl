@@ -34,7 +34,27 @@ foreach inst [$block getInsts] {
     [$twin findITerm SE] connect $scan_en
     incr swapped
 }
-global_connect
 puts "Scan flip-flops: $swapped swapped, $kept synchronizer stages kept plain"
+
+# Open every clock gate in shift mode. Synthesis ties the test enable of the
+# gates it infers low, which stops the gated flip-flops' clocks while the
+# chains shift; the RTL's own gates already have scan_en there.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq "NULL" || [$net getName] eq [$scan_en getName]} continue
+    $test_enable disconnect
+    $test_enable connect $scan_en
+    incr opened
+    if {[llength [$net getITerms]] == 1} {
+        set tie [[lindex [$net getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+global_connect
+puts "Clock gates opened to scan_en: $opened"
 
 save_stage 2_3_scan
