@@ -1,6 +1,10 @@
 Runs
 ====
 
+``signoff.csv`` holds the main figures of the last recorded whole sign-off
+run; it is written by ``signoff run signoff/ll_port.toml --record`` (run 2)
+and compared by sign-off's ``record`` check.
+
 Each row is a run that decided something. The record named in the last
 column gives the paths or report lines, the diagnosis and the fix. Timing is
 the flow's own report at the slow corner with scan flip-flops, clock gates,
@@ -67,3 +71,25 @@ markers, area as standard-cell area in um2.
      - 0
      - 10,872 at the floorplan
      - ``run1.rst``
+   * - run2, straps at 0.6 um
+     - 54ec037
+     - GDS, whole sign-off
+     - 71,612 synthesized
+     - +42.1 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 72 (M5.W.3)
+     - 13,363
+     - ``run2.rst``
+   * - run3, scan stage ties clock gates to scan_en
+     - 54ec037
+     - GDS, own scan shift only
+     -
+     - +23.7
+     - 0
+     - +10.0
+     - 0
+     - not run
+     -
+     - ``run2.rst`` (last item)
