@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL is frozen at commit 54ec037, the RTL of runs 1 to 3. A later RTL
+change needs a reason from a report, a review or a failing test, and its
+record names it.
+
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run; it is written by ``signoff run signoff/ll_port.toml --record`` (run 2)
 and compared by sign-off's ``record`` check.
