@@ -4,9 +4,10 @@
 SYNTHESIS := gatesyn
 SYNTHESIZE = $(SYNTHESIS) tools/synth.tcl
 
-# placement and routing
+# placement and routing, with the steps that use the router's own commands
 LAYOUT := laypnr
-PLACE_AND_ROUTE = $(LAYOUT) -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+PLACE_AND_ROUTE = env LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -exit
 
 # simulation
 SIMULATOR := poppy
