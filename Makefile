@@ -18,13 +18,13 @@ EQUIV := $(BUILD)/equiv
 RTL ?= rtl/ll_pkg.sv $(filter-out rtl/ll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/func.sdc
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl $(SDC)
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl $(LAYOUT_HOOKS) $(SDC)
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan pdn scan chains place cts route finish eco equiv image check-sdc check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all synth floorplan pdn scan chains place cts route finish eco equiv image check-sdc check-floorplan check-floorplan-bad check-grid-bad clean FORCE
 all: finish
 
 # Write a fingerprint of a stage's inputs and tools. The file is rewritten
@@ -66,7 +66,7 @@ $(PNR)/2_1_floorplan.odb: $(PNR)/2_1_floorplan.sha $(SYNTH)/ll_port.v
 
 pdn: $(PNR)/2_2_pdn.odb
 $(PNR)/2_2_pdn.sha: $(PNR)/2_1_floorplan.sha FORCE
-	$(call fingerprint,$< $(LAYOUT_COMMON) flow/pdn.tcl)
+	$(call fingerprint,$< $(LAYOUT_COMMON) flow/pdn.tcl flow/check_grid.tcl)
 $(PNR)/2_2_pdn.odb: $(PNR)/2_2_pdn.sha $(PNR)/2_1_floorplan.odb
 	$(call layout,pdn,INPUT_DB=$(PNR)/2_1_floorplan.odb)
 
@@ -166,6 +166,18 @@ check-floorplan-bad:
 	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
 	    --chains tests/cases/floorplan_bad_chains.txt; test $$? -eq 1
 	@echo "check-floorplan rejects tests/cases/floorplan_bad.def, as it must"
+
+# Show the grid's width check failing on a floorplan whose macros are left
+# where a strap covers the ends of the rails beside them.
+GRID_BAD := $(BUILD)/grid_bad
+check-grid-bad: $(SYNTH)/ll_port.v
+	@mkdir -p $(GRID_BAD)
+	@env RESULTS_DIR=$(GRID_BAD) REPORTS_DIR=$(GRID_BAD) SDC_FILE=$(SDC) NETLIST=$(SYNTH)/ll_port.v MACRO_STRAP_CLEARANCE=0 \
+	    $(PLACE_AND_ROUTE) flow/floorplan.tcl > $(GRID_BAD)/floorplan.log 2>&1 || { tail -20 $(GRID_BAD)/floorplan.log; exit 1; }
+	@if env RESULTS_DIR=$(GRID_BAD) REPORTS_DIR=$(GRID_BAD) SDC_FILE=$(SDC) INPUT_DB=$(GRID_BAD)/2_1_floorplan.odb \
+	    $(PLACE_AND_ROUTE) flow/pdn.tcl > $(GRID_BAD)/pdn.log 2>&1; then echo "check-grid-bad: the grid passed"; exit 1; fi
+	@grep -m 3 "forbidden width" $(GRID_BAD)/pdn.log
+	@echo "the grid's width check rejects the floorplan without strap clearance, as it must"
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(EQUIV)

@@ -79,10 +79,12 @@ dict for {name iterms} $memories {
 detailed_placement
 
 # even out the tree, the memories' pins included
-repair_clock_tree -max_skew $clock_skew
+balance_clock_tree $clock_skew
 
-# Route the upper clock nets on M5 to M7 at double width and spacing.
-create_ndr -name clock_double -width {M5:M7 *2} -spacing {M5:M7 *2}
+# Route the upper clock nets on M5 to M7 at double spacing. The kit allows
+# no double width there: its rules forbid even multiples of the minimum
+# width, and the router's width table offers five times the minimum next.
+create_ndr -name clock_double -spacing {M5:M7 *2}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set registers 0

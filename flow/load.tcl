@@ -1,6 +1,7 @@
 # Design and libraries for a layout stage
 
 source [file dirname [info script]]/settings.tcl
+source $::env(LAYOUT_HOOKS)
 set_thread_count 4
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)

@@ -28,8 +28,7 @@ set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -drou
 detailed_route {*}$route_args -output_drc $reports/route_drc.rpt
 
 # repair again on the extracted wires, and route what changes
-repair_routed_timing -hold_margin $hold_margin -route_args $route_args \
-    -extract_args "-for_timing -ext_model_file $platform/rcx_patterns.rules"
+repair_routed_design $hold_margin $route_args [list -for_timing -ext_model_file $platform/rcx_patterns.rules]
 check_antennas -report_file $reports/antenna.rpt
 save_stage 5_2_route
 
