@@ -10,6 +10,7 @@ import sys
 STATEMENT_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 SCOPE = "idle_power_dump/bench/dut"
+CLOCK_PORTS = ["core_clk", "rx_lclk0", "rx_lclk1", "rx_lclk2", "rx_lclk3", "tx_clk"]
 
 
 def stop(message):
@@ -48,6 +49,7 @@ def spread_to_pins(source, target, pins):
     changes stay as they are, once for each net.
     """
     codes = {}
+    changes = {}
     depth = 0
     port_depth = len(SCOPE.split("/"))
     written = 0
@@ -68,11 +70,21 @@ def spread_to_pins(source, target, pins):
             out.write(line)
             if words[:1] == ["$enddefinitions"]:
                 break
-        for chunk in iter(lambda: vcd.read(1 << 20), ""):
-            out.write(chunk)
+        clocks = {codes[name]: name for name in CLOCK_PORTS if name in codes}
+        for line in vcd:
+            out.write(line)
+            if line[:1] in "01xzXZ" and line[1:].strip() in clocks:
+                name = clocks[line[1:].strip()]
+                changes[name] = changes.get(name, 0) + 1
     if not codes:
         stop(f"{source} holds no nets of {SCOPE}")
-    return len(codes), written
+    missing = [name for name in CLOCK_PORTS if name not in codes]
+    if missing:
+        stop(f"{source} holds no clock port {', '.join(missing)}")
+    # A running clock changes thousands of times in a window; a stopped one
+    # shows its value at the window's start and an edge or two at its ends.
+    stopped = [name for name in CLOCK_PORTS if changes.get(name, 0) < 10]
+    return len(codes), written, stopped
 
 
 parser = argparse.ArgumentParser()
@@ -118,9 +130,9 @@ windows = {}
 for phase in ("l1", "workload"):
     pins_vcd = os.path.join(args.work, f"{phase}_pins.vcd")
     if given[phase]:
-        nets, declared = spread_to_pins(given[phase], pins_vcd, pins)
+        nets, declared, stopped = spread_to_pins(given[phase], pins_vcd, pins)
         print(f"idle_power: {phase}: {nets} nets and {declared} pins from {given[phase]}")
-        windows[phase] = pins_vcd
+        windows[phase] = (pins_vcd, stopped)
         continue
 
     # simulate the bench's run and dump the phase's window
@@ -164,16 +176,19 @@ for phase in ("l1", "workload"):
             stop(f"the L1 window is {length:.1f} ns long, the bench's L1 stretch {stretch:.1f} ns")
 
     # spread the net activity onto the pins
-    nets, declared = spread_to_pins(nets_vcd, pins_vcd, pins)
+    nets, declared, stopped = spread_to_pins(nets_vcd, pins_vcd, pins)
     print(f"idle_power: {phase}: {nets} nets and {declared} pins in {pins_vcd}, {length:.1f} ns")
-    windows[phase] = pins_vcd
+    windows[phase] = (pins_vcd, stopped)
 
 # Measure both windows at once, two threads each, since the power report
 # itself runs on one thread and takes minutes.
 runs = {}
-for phase, pins_vcd in windows.items():
+for phase, (pins_vcd, stopped) in windows.items():
     power_log = os.path.join(args.work, f"{phase}_power.log")
-    environment = dict(os.environ, NETLIST=args.netlist, SPEF=args.spef, SDC=args.sdc, VCD=pins_vcd, SCOPE=SCOPE)
+    for name in stopped:
+        print(f"idle_power: {phase}: {name} has no edge in the window and is taken as stopped")
+    environment = dict(os.environ, NETLIST=args.netlist, SPEF=args.spef, SDC=args.sdc, VCD=pins_vcd, SCOPE=SCOPE,
+                       STOPPED_CLOCKS=" ".join(stopped))
     print(f"idle_power: measuring {phase} power at the typical corner, log {power_log}")
     out = open(power_log, "w")
     runs[phase] = (power_log, out, subprocess.Popen([args.openroad, "-exit", "-no_splash", "-threads", "2", args.power_script],

@@ -68,6 +68,12 @@ link_design ll_port
 puts "idle_power: reading $sdc"
 set clock_tree_built 1
 read_sdc $sdc
+# Drop the clocks that stand still in the window. The power report takes a
+# clock network's activity from the clock's period, not from the VCD.
+foreach name [expr {[info exists ::env(STOPPED_CLOCKS)] ? $::env(STOPPED_CLOCKS) : ""}] {
+    puts "idle_power: $name stopped, its clock removed"
+    delete_clock [get_clocks $name]
+}
 set_propagated_clock [all_clocks]
 puts "idle_power: reading $spef"
 read_spef $spef
