@@ -167,17 +167,13 @@ check-floorplan-bad:
 	    --chains tests/cases/floorplan_bad_chains.txt; test $$? -eq 1
 	@echo "check-floorplan rejects tests/cases/floorplan_bad.def, as it must"
 
-# Show the grid's width check failing on a floorplan whose macros are left
-# where a strap covers the ends of the rails beside them.
-GRID_BAD := $(BUILD)/grid_bad
-check-grid-bad: $(SYNTH)/ll_port.v
-	@mkdir -p $(GRID_BAD)
-	@env RESULTS_DIR=$(GRID_BAD) REPORTS_DIR=$(GRID_BAD) SDC_FILE=$(SDC) NETLIST=$(SYNTH)/ll_port.v MACRO_STRAP_CLEARANCE=0 \
-	    $(PLACE_AND_ROUTE) flow/floorplan.tcl > $(GRID_BAD)/floorplan.log 2>&1 || { tail -20 $(GRID_BAD)/floorplan.log; exit 1; }
-	@if env RESULTS_DIR=$(GRID_BAD) REPORTS_DIR=$(GRID_BAD) SDC_FILE=$(SDC) INPUT_DB=$(GRID_BAD)/2_1_floorplan.odb \
-	    $(PLACE_AND_ROUTE) flow/pdn.tcl > $(GRID_BAD)/pdn.log 2>&1; then echo "check-grid-bad: the grid passed"; exit 1; fi
-	@grep -m 3 "forbidden width" $(GRID_BAD)/pdn.log
-	@echo "the grid's width check rejects the floorplan without strap clearance, as it must"
+# Show the grid's width check failing on a stack cut to 0.336 um on M5,
+# as a strap over the end of a rail cuts it.
+check-grid-bad:
+	@if env GRID_DEF=tests/cases/grid_cut_stack.def $(OPENROAD) -exit -no_splash scripts/check_grid.tcl \
+	    > $(BUILD)/check_grid_bad.log 2>&1; then echo "check-grid-bad: the cut stack passed"; exit 1; fi
+	@grep "check_grid: FAIL" $(BUILD)/check_grid_bad.log
+	@echo "the grid's width check rejects tests/cases/grid_cut_stack.def, as it must"
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(EQUIV)

@@ -50,6 +50,36 @@ proc macros_of {master} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Move a macro by whole steps of 0.144 um, keeping it on the tracks and in
+# the core, until the ends of the rails beside it and of its supply pins lie
+# clear of the M9 straps. A strap over such an end takes a via stack cut to
+# part of its width, and the rules forbid most widths of the cut pieces.
+proc clear_of_straps {x width} {
+    set clearance $::strap_clearance
+    set half_pitch [expr {$::strap_pitch / 2}]
+    set reach [expr {$::strap_width / 2 + $clearance}]
+    foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8 -9 9 -10 10 -11 11 -12 12 -13 13 -14 14} {
+        set moved [expr {$x + 0.144 * $step}]
+        if {$moved < $::core_x0 || $moved + $width > $::core_x1} continue
+        set clear 1
+        foreach end [list [expr {$moved - $::macro_halo}] [expr {$moved + 0.048}] \
+                [expr {$moved + $width - 0.048}] [expr {$moved + $width + $::macro_halo}]] {
+            if {$end <= $::core_x0 || $end >= $::core_x1} continue
+            set phase [expr {fmod($end - $::core_x0 - $::strap_offset, $half_pitch)}]
+            if {$phase < 0} {
+                set phase [expr {$phase + $half_pitch}]
+            }
+            if {$phase < $reach || $phase > $half_pitch - $reach} {
+                set clear 0
+            }
+        }
+        if {$clear} {
+            return $moved
+        }
+    }
+    error "no place near x = $x clears the straps"
+}
+
 # Place a macro near x y, with the edge that holds its pins where the M3 and
 # M5 tracks cross the pins, and its pins on M4 tracks. Off the tracks the
 # router cannot reach the dense M4 pins without spacing faults.
@@ -64,6 +94,7 @@ proc put_macro {inst x y orientation channel_side} {
         set snapped [expr {$snapped + 0.144}]
     }
     set x [expr {$x + $snapped - $pin_edge}]
+    set x [clear_of_straps $x $width]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     set y [expr {0.048 * ceil($y / 0.048 - 0.0001)}]
     if {$y + $height > $::core_y1} {

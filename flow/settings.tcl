@@ -22,6 +22,7 @@ set aspect_ratio 1.5
 set core_margin 4.32
 set south_strip_height 45.0
 set macro_halo 2.0
+set strap_clearance 0.1
 set pin_channel 10.0
 set stack_gap 4.0
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -31,14 +32,21 @@ set tap_distance 25
 set pin_layer_hor M4
 set pin_layer_ver M5
 
-# power grid: a ring on M8 and M9, straps on M9, all in um
-# Widths stay under 0.64 um, because the via stacks from the rails take the
-# strap's width on M7, whose widest allowed wire is 0.64 um.
+# power grid: a ring on M8 and M9, straps on M8 across and M9 up, in um
+# The M9 straps stay under 0.64 um, because the via stacks from the rails
+# take the strap's width on M7, whose widest allowed wire is 0.64 um. Each
+# M8 strap lies over one rail of its own net and clears the stacks of the
+# rails beside it. The straps of the two nets stand five rows apart, so
+# that their long edges keep 1 um of spacing, and the first is on VSS.
 set ring_width 0.6
 set ring_spacing 0.5
 set ring_offset 1.2
 set strap_width 0.6
 set strap_pitch 4.0
+set strap_offset [expr {$strap_pitch / 4}]
+set cross_strap_width 0.24
+set cross_strap_pitch 2.7
+set cross_strap_offset 0.54
 
 # scan
 set scan_chain_count 16
