@@ -24,7 +24,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan pdn scan chains place cts route finish eco equiv image check-sdc check-floorplan check-floorplan-bad check-grid-bad clean FORCE
+.PHONY: all synth floorplan pdn scan chains place cts route finish eco equiv image congestion check-sdc check-floorplan check-floorplan-bad check-grid-bad clean FORCE
 all: finish
 
 # Write a fingerprint of a stage's inputs and tools. The file is rewritten
@@ -148,6 +148,14 @@ doc/images/placement.png: $(PNR)/3_2_place.odb
 	@mkdir -p $(@D)
 	@env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR)/3_2_place.def IMAGE_FILE=$@ \
 	    $(OPENROAD) -exit -no_splash flow/image.tcl > $(PNR_LOGS)/image.log 2>&1 || { tail -20 $(PNR_LOGS)/image.log; exit 1; }
+
+# congestion picture, from the open router's global routing of the
+# placement that the flow routed
+congestion: doc/images/congestion.png
+doc/images/congestion.png: $(PNR)/5_1_grt.odb
+	@mkdir -p $(@D)
+	@env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR)/5_1_grt.def IMAGE_FILE=$@ IMAGE_REPORT=$(PNR_REPORTS)/congestion_image.rpt \
+	    $(OPENROAD) -exit -no_splash flow/congestion.tcl > $(PNR_LOGS)/congestion.log 2>&1 || { tail -20 $(PNR_LOGS)/congestion.log; exit 1; }
 
 # Read each mode's constraints on the synthesized netlist, with no warning.
 check-sdc: $(SYNTH)/ll_port.v
