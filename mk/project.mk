@@ -5,14 +5,21 @@ SIGNOFF := signoff
 MODEL_DIR := $(BUILD)/model
 MODELS_MURPHI := $(wildcard model/*.m)
 
-.PHONY: bench mutants model signoff early ci
+.PHONY: bench mutants model signoff early ci views
+
+# The memories' timing views for sign-off: the kit's, without the
+# placeholder power figures, since the specification estimates their power.
+VIEWS := $(BUILD)/views
+views: $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lib)
+$(VIEWS)/%.lib: scripts/macro_views.py
+	@$(PYTHON) scripts/macro_views.py --lib $(PLATFORM_DIR)/lib/NLDM/$*.lib --out $@
 
 # bench and mutants on the RTL, as sign-off judges them
-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
+bench: views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
 
-mutants:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/mutants
+mutants: views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/mutants
 
 # model-check the link protocol, outside CI
 model: $(patsubst model/%.m,$(MODEL_DIR)/%.log,$(MODELS_MURPHI))
@@ -27,15 +34,15 @@ $(MODEL_DIR)/%.log: model/%.m
 	@mv $@.new $@
 
 # constraints and taps on the placed layout
-early: $(PNR)/3_2_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR)/3_2_place.def --out $(BUILD)/signoff/early
+early: $(PNR)/3_2_place.odb views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PNR)/3_2_place.def --out $(BUILD)/signoff/early
 
 # whole sign-off of the finished layout, then the project's own reports
-signoff: finish
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8
+signoff: finish views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/ll_port
 	$(MAKE) reports
 
 # the landing test
 ci:
 	$(MAKE) mutants
-	$(MAKE) check-sdc place check-floorplan check-floorplan-bad equiv early
+	$(MAKE) check-sdc place check-floorplan check-floorplan-bad check-grid-bad equiv early

@@ -21,18 +21,23 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# memories, with the project's own behavioural models
+# Memories, with the project's own behavioural models. Their timing views
+# are the kit's without its placeholder power figures (make views), so that
+# their power is the specification's estimate alone, as macro_mw gives it.
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
+lib = "$build/views/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
+lib = "$build/views/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+lib = "$build/views/fakeregfile_128x64.lib"
 
 # scan is stitched in the layout
 [[inserted]]
