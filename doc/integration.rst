@@ -157,6 +157,21 @@ electrical idle with zero data, in L1 or during a transmit reset.
 In L1 the SerDes may stop the lane clocks once ``pm_l1_ack`` is high.
 ``tx_clk`` must keep running.
 
+The link partner
+----------------
+
+After a core reset the block ignores every flit it receives for 1,024 core
+cycles (the quiet time in the specification's section on initialization),
+so that no flit sent before the reset can reach the new handshake. The
+round trip of the link must be shorter: from a flit leaving ``txN_data``,
+through the channel and the partner's receive and transmit paths, to the
+partner's answer arriving on ``rxN_data``, less than 1,024 core cycles less
+the block's own paths. The testbench measured 13 to 14 core cycles from a
+flit's last word on ``rxN_data`` to the link control, and at least 11 from
+a grant to the first beat on ``txN_data``; allow 40 for the two. The link
+comes up no earlier than 1,024 core cycles after the core reset ends, which
+is when ``xb_port_ready`` rises.
+
 Scan
 ----
 

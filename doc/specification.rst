@@ -194,7 +194,12 @@ are never replayed and carry no sequence number.
      - on a good init flit with init_done 0
      - on a good init flit with init_done 1
      - on a good idle, payload or null flit
-   * - RESET (after a core reset)
+   * - RESET, quiet time (the first 1,024 core cycles after a core reset)
+     - init, init_done 0
+     - drop it
+     - drop it
+     - drop it
+   * - RESET, after the quiet time
      - init, init_done 0
      - go to ACK
      - go to ACTIVE
@@ -220,12 +225,20 @@ still in flight when the link state is cleared are numbered in the new
 numbering, sent with an inverted CRC and replayed as null flits, so no good
 numbered flit leaves outside ACTIVE. Naks are sent only in ACTIVE.
 
-One case is still open. An init or payload flit sent before a core reset and
-still in flight can reach the handshake after the reset and move the port to
-ACTIVE before the partner has cleared its state. The protocol model showed
-that a quiet time after a core reset, longer than the link's round trip, in
-which the port sends init flits and ignores every flit it receives, closes
-it. The port does not have it yet.
+After a core reset the port stays in RESET for a quiet time of 1,024 core
+cycles, counted from the first cycle in which the core is out of reset,
+the edge at which ``xb_port_ready`` rises. In it
+the port sends init flits with init_done 0 and drops every flit it receives,
+init flits included: it changes no state on them, returns no Ack, Nak or
+freed count, and writes nothing to the ingress buffer. An init or payload
+flit that the partner sent before the reset, and that is still in flight,
+therefore reaches only the quiet time, never the handshake. The quiet time
+must exceed the link's round trip, so the port's transmit path, both lane
+channels, the partner's answer and the port's receive path up to the link
+control must together take less than 1,024 core cycles; the integration
+notes carry this as a requirement on the partner. Once the quiet time has passed,
+the port handles init flits as the table gives, so the link comes up no
+earlier than 1,024 core cycles after a core reset ends.
 
 Sequence numbers, Ack and Nak
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
