@@ -57,6 +57,10 @@ module ll_link_ctrl
   localparam logic [1:0] POWER_IDLE = 2'd2;
   localparam logic [1:0] POWER_WAKE = 2'd3;
 
+  localparam logic [9:0] QUIET_LAST = 10'd1023;
+
+  logic [9:0]  quiet_count;
+  logic        quiet;
   logic [1:0]  link_state;
   logic [1:0]  header_type;
   logic        header_done;
@@ -84,6 +88,19 @@ module ll_link_ctrl
   logic [1:0]  power_state;
   logic        ack_level;
 
+  // count the quiet time after a core reset
+  // The flag is registered to keep the counter's zero test out of the
+  // verdict path.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      quiet_count <= QUIET_LAST;
+      quiet <= 1'b1;
+    end else if (quiet) begin
+      quiet_count <= quiet_count - 10'd1;
+      quiet <= quiet_count != 10'd0;
+    end
+  end
+
   // decode the patched header
   assign header_type = chk_hdr[HDR_TYPE_LSB +: 2];
   assign header_done = chk_hdr[HDR_INIT_DONE];
@@ -92,8 +109,10 @@ module ll_link_ctrl
   assign header_ack = chk_hdr[HDR_ACK_LSB +: SEQ_BITS];
   assign header_freed = chk_hdr[HDR_FREED_LSB +: 32];
 
-  assign good = chk_valid & chk_good;
-  assign bad = chk_valid & ~chk_good;
+  // drop every flit in the quiet time
+  assign good = chk_valid & chk_good & ~quiet;
+  assign bad = chk_valid & ~chk_good & ~quiet;
+
   assign is_init = header_type == TYPE_INIT;
   assign numbered = (header_type == TYPE_PAYLOAD) | (header_type == TYPE_NULL);
   assign live = link_state != STATE_RESET;
@@ -248,5 +267,8 @@ module ll_link_ctrl
   // check the state encodings and the Nak rule
   assert property (@(posedge clk) disable iff (reset) link_state != 2'd3);
   assert property (@(posedge clk) disable iff (reset) accept |-> !nak_event);
+
+  // check that the link stays in RESET through the quiet time
+  assert property (@(posedge clk) disable iff (reset) quiet |-> link_state == STATE_RESET);
 
 endmodule
