@@ -82,6 +82,7 @@ package ll_crossbar_pkg;
     real credit_empty_time [4];
     real latency_bound;
     real latency_max;
+    real latency_min = 1.0e12;
     int latency_checked;
 
     // Egress side
@@ -284,6 +285,7 @@ package ll_crossbar_pkg;
       latency = offer_time - done;
       latency_checked++;
       if (latency > latency_max) latency_max = latency;
+      if (latency < latency_min) latency_min = latency;
       if (latency_bound > 0.0 && latency > latency_bound)
         fail($sformatf("flit seq %0d reached ig_valid %0.2f ns after its last lane word, over the %0.2f ns bound",
                        r.seq, latency, latency_bound));
@@ -383,6 +385,7 @@ package ll_crossbar_pkg;
       if (earliest > cycle + 6) fail("bench crossbar: grants too close to stream both flits");
       st.start = earliest + $urandom_range(int'(cycle + 6 - earliest));
       if (start_delay >= 0) st.start = (cycle + start_delay > earliest) ? cycle + start_delay : earliest;
+      g.start_cycles = int'(st.start - cycle);
       if (last_stream_aborted && st.start == eg_free_cycle) tight_after_abort++;
       eg_free_cycle = st.start + 8;
       last_stream_aborted = st.item.abort_beat >= 0;

@@ -70,7 +70,8 @@ package ll_partner_pkg;
       FIELD_CRC: return "crc";
       FIELD_CHECK: return "check bytes";
       FIELD_ANY: return "any byte";
-      default: return $sformatf("freed%0d", field - FIELD_FREED0);
+      default: return field >= FIELD_COUNT ? $sformatf("byte %0d", field - FIELD_COUNT) :
+                      $sformatf("freed%0d", field - FIELD_FREED0);
     endcase
   endfunction
 
@@ -89,7 +90,10 @@ package ll_partner_pkg;
       FIELD_CRC: begin position = 242 + $urandom_range(7); mask = 8'hFF; end
       FIELD_CHECK: begin position = 250 + $urandom_range(5); mask = 8'hFF; end
       FIELD_ANY: begin position = $urandom_range(255); mask = 8'hFF; end
-      default: begin position = 4 + field - FIELD_FREED0; mask = 8'hFF; end
+      default: begin
+        position = field >= FIELD_COUNT ? field - FIELD_COUNT : 4 + field - FIELD_FREED0;
+        mask = 8'hFF;
+      end
     endcase
     do value = 8'($urandom) & mask; while (value == 0);
   endfunction
@@ -151,6 +155,7 @@ package ll_partner_pkg;
     int rx_drop_numbered;
     real rx_block_until;
     int fixed_vc = -1;
+    int channel_groups = 24;
 
     // Link state
     link_rx rx;
@@ -205,6 +210,12 @@ package ll_partner_pkg;
     bit [9:0] resync_next;
     real tx_gap_until;
     real port_reset_time = -1000.0;
+    real port_quiet_start = 1.0e12;
+    real port_quiet_end = 1.0e12;
+    real quiet_band_early = 1.0e12;
+    real quiet_band_late = 1.0e12;
+    real first_accept_time = -1.0;
+    int quiet_flits;
     bit new_flit_seen;
     bit [3:0] trigger_nak;
     real port_done_time = -1.0;
@@ -255,6 +266,10 @@ package ll_partner_pkg;
     longint tx_flits_last;
     int tx_measured;
     bit tx_measure;
+    real tx_latency_min = 1.0e12;
+    real tx_latency_max;
+    real tx_own_min = 1.0e12;
+    int tx_latency_count;
 
     // Transmit line cycles per payload flit; SKP words beyond one per 31 flits count as lost
     function real tx_figure();
@@ -676,12 +691,29 @@ package ll_partner_pkg;
       hh.reset = 1;
       held.push_back(hh);
       port_reset_time = t;
+      port_quiet_start = 1.0e12;
+      port_quiet_end = 1.0e12;
+      quiet_band_early = 1.0e12;
+      quiet_band_late = 1.0e12;
       reset_generation = partner_generation;
       foreach (port_store[s]) port_store[s] = null;
       port_next = 0;
       port_replaying = 0;
       triggers.delete();
       disturb(t);
+    endfunction
+
+    // The port's core left reset at t: it drops every flit for the quiet time
+    // A flit reaches the link control about 14 core cycles after its last word
+    // leaves the pins, so a flit done near the end of the quiet time may go
+    // either way, and the receive reference follows both readings there.
+    function void port_quiet(real t, real lane_period);
+      port_quiet_start = t;
+      port_quiet_end = t + QUIET_CYCLES * core_period;
+      quiet_band_early = port_quiet_end - 4.0 * lane_period - 20.0 * core_period;
+      quiet_band_late = port_quiet_end - 4.0 * core_period;
+      port_rx.set_quiet(quiet_band_early, quiet_band_late);
+      trace($sformatf("port quiet time until %0.3f ns", port_quiet_end));
     endfunction
 
     // One lane delivers an extra word, so its data lags the other lanes by a word from now on
@@ -710,6 +742,31 @@ package ll_partner_pkg;
     function void settle(real t);
       realign_after = t;
       force_set = 1;
+    endfunction
+
+    // Partner flits still on their way to the port's pins
+    function int init_done_in_flight();
+      int n;
+      n = 0;
+      foreach (inflight[i]) if (inflight[i].kind == KIND_INIT && inflight[i].header.init_done) n++;
+      return n;
+    endfunction
+
+    function int payload_in_flight();
+      int n;
+      n = 0;
+      foreach (inflight[i]) if (inflight[i].kind == KIND_PAYLOAD && inflight[i].rec != null) n++;
+      return n;
+    endfunction
+
+    // Port flits numbered since the last clear that the partner never accepted
+    function int port_flits_undelivered();
+      int n;
+      n = 0;
+      for (int s = 0; s < int'(port_next); s++)
+        if (port_store[s] != null && port_store[s].grant != null && port_store[s].kind == KIND_PAYLOAD &&
+            !port_store[s].grant.delivered) n++;
+      return n;
     endfunction
 
     function int max_queue();
@@ -741,7 +798,7 @@ package ll_partner_pkg;
       group_t g1;
       o = '0;
       advance(t);
-      while (stream_on && max_backlog() < 24) produce(t);
+      while (stream_on && max_backlog() < channel_groups) produce(t);
       if (!stream_on && lane_q[lane].size() == 1) begin
         push_group(lane, 32'($urandom), 0, 0, 0, 0);
         half_word = 0;
@@ -797,6 +854,7 @@ package ll_partner_pkg;
                      (done.size() == 0 || held[0].t <= done[0].done_time)) begin
           if (held[0].reset) begin
             port_rx.reset(held[0].t);
+            port_rx.set_quiet(quiet_band_early, quiet_band_late);
             port_done_time = -1.0;
             freed_blind_until = held[0].t + header_window;
           end else begin
@@ -928,6 +986,14 @@ package ll_partner_pkg;
       if (!crc_ok && !inverted) fail($sformatf("port flit CRC is wrong (%s)", header_text(h)));
       if (h.reserved_kind || h.reserved_vc) fail($sformatf("port header reserved bits set (%s)", header_text(h)));
       old = t0 < port_reset_time + 30.0;
+
+      // Send only init flits with init_done 0 until the quiet time has passed
+      if (!old && t0 >= port_quiet_start && t0 < port_quiet_end) begin
+        if (!crc_ok || h.kind != KIND_INIT || h.init_done || h.ack != 0 || h.nak_count != 0)
+          fail($sformatf("port sent %s%s %0.1f ns into its quiet time, which ends at %0.3f ns", header_text(h),
+                         crc_ok ? "" : " with an inverted CRC", t0 - port_quiet_start, port_quiet_end));
+        quiet_flits++;
+      end
       if (crc_ok && !old) begin
         held_header_t hh;
         hh.f = f;
@@ -1088,9 +1154,20 @@ package ll_partner_pkg;
       g.numbered = 1;
       g.seq = h.seq;
       port_store[h.seq] = p;
+      if (g.abort_beat < 0) note_tx_latency(g, t);
       port_next++;
       if (port_next == 0) port_wraps++;
       port_payloads++;
+    endfunction
+
+    // Grant on eg_gnt to the flit's first beat on txN_data, both as seen at the pins
+    function void note_tx_latency(grant_rec g, real t);
+      real latency;
+      latency = (t - tx_period) - (g.grant_time - core_period);
+      tx_latency_count++;
+      if (latency < tx_latency_min) tx_latency_min = latency;
+      if (latency > tx_latency_max) tx_latency_max = latency;
+      if (latency - g.start_cycles * core_period < tx_own_min) tx_own_min = latency - g.start_cycles * core_period;
     endfunction
 
     function bit same_flit(flit_t f, header_t h, grant_rec g);
@@ -1248,6 +1325,8 @@ package ll_partner_pkg;
       nak_before = rx.nak_count;
       r = rx.receive(good, h, 0);
       if (r.nak) partner_naks++;
+      if (r.duplicate) check_duplicate(h);
+      if (r.accepted && rx.expected == 10'd1) first_accept_time = t;
       if (r.cleared) begin
         clear_link(t);
         if (!tx_resync) begin
@@ -1258,6 +1337,15 @@ package ll_partner_pkg;
       end
       if (r.apply_counts) apply_counts(h, t);
       if (r.accepted) accept_port(h, t);
+    endfunction
+
+    // A duplicate must be a copy of a flit already accepted, never a new one
+    function void check_duplicate(header_t h);
+      port_sent p;
+      p = port_store[h.seq];
+      if (p != null && p.grant != null && p.kind == KIND_PAYLOAD && !p.grant.delivered)
+        fail($sformatf("partner drops new port flit seq %0d as a duplicate: the two ends' numbering has parted",
+                       h.seq));
     endfunction
 
     function void accept_port(header_t h, real t);

@@ -175,6 +175,23 @@ module ll_port_tb;
   int core_low_cycles;
   always @(posedge core_clk) core_low_cycles <= rst_core_n ? 0 : core_low_cycles + 1;
 
+  // Start the quiet time at the edge that raised xb_port_ready
+  bit ready_low_seen;
+  always @(posedge core_clk) begin
+    if (!xb_port_ready) begin
+      ready_low_seen <= 1;
+    end else if (ready_low_seen) begin
+      ready_low_seen <= 0;
+      link.port_quiet($realtime - core_period, slowest_lane());
+    end
+    if (judging && ig_valid && $realtime >= link.port_quiet_start && $realtime < link.port_quiet_end)
+      fail("ig_valid during the quiet time after a core reset");
+  end
+
+  function automatic real quiet_ns();
+    return QUIET_CYCLES * core_period;
+  endfunction
+
   // Sequencing tasks
 
   task automatic cycles(int n);
@@ -184,6 +201,13 @@ module ll_port_tb;
   task automatic wait_ns(real ns);
     #(ns);
   endtask
+
+  function automatic real slowest_lane();
+    real p;
+    p = lane_period[0];
+    for (int lane = 1; lane < 4; lane++) if (lane_period[lane] > p) p = lane_period[lane];
+    return p;
+  endfunction
 
   function automatic real slowest_period();
     real p;
@@ -209,6 +233,7 @@ module ll_port_tb;
   task automatic wait_link_up(real limit);
     real start;
     start = $realtime;
+    limit += quiet_ns();
     while (!(link.active() && port_rx.exact() && port_rx.state() == LINK_ACTIVE && xb_port_ready)) begin
       cycles(8);
       if ($realtime - start > limit) fail($sformatf("link not up after %0.0f ns", limit));
@@ -305,6 +330,7 @@ module ll_port_tb;
       begin
         #($urandom_range(3000) / 1000.0);
         rst_core_n = 1;
+        link.port_reset($realtime);
       end
       begin
         #($urandom_range(3000) / 1000.0);
@@ -316,7 +342,6 @@ module ll_port_tb;
         rst_rx_n = 4'hF;
       end
     join
-    link.port_reset($realtime);
     link.settle($realtime + 40.0);
     grant_checks = 1;
   endtask
@@ -374,11 +399,26 @@ module ll_port_tb;
                   link.headers_checked, link.freed_checked));
     say($sformatf("receive latency at most %0.2f ns over %0d flits (bound %0.2f ns)", xbar.latency_max,
                   xbar.latency_checked, xbar.latency_bound));
+    report_latency();
     say($sformatf("port sent %0d flits (%0d new, %0d replays, %0d by timer, %0d Naks seen); crossbar %0d grants, %0d aborts (%0d followed at once), %0d cancels, %0d ig flits",
                   link.port_flits, link.port_payloads, link.port_replays, link.timer_replays_seen,
                   link.port_naks_seen, xbar.grants, xbar.aborts, xbar.tight_after_abort, xbar.cancels, xbar.ig_flits));
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // Port latencies in core cycles, from what the pins show
+  // The link control decides at stage 7, three cycles before ig_valid at stage 10.
+  task automatic report_latency();
+    if (xbar.latency_checked > 0)
+      say($sformatf("last word on rxN_data to ig_valid %0.1f to %0.1f core cycles, so to the link control %0.1f to %0.1f",
+                    xbar.latency_min / core_period, xbar.latency_max / core_period,
+                    xbar.latency_min / core_period - 3.0, xbar.latency_max / core_period - 3.0));
+    if (link.tx_latency_count > 0)
+      say($sformatf("eg_gnt to first beat on txN_data %0.1f to %0.1f core cycles over %0d flits, at least %0.1f without the crossbar's own delay",
+                    link.tx_latency_min / core_period, link.tx_latency_max / core_period, link.tx_latency_count,
+                    link.tx_own_min / core_period));
+    if (link.quiet_flits > 0) say($sformatf("%0d port flits checked inside quiet times", link.quiet_flits));
   endtask
 
   task automatic report_throughput();
@@ -440,6 +480,23 @@ module ll_port_tb;
     end
     queue_partner(80, 4'hF);
     drain(8000.0, "correctable errors");
+
+    // Correct each byte position once, so every column of every beat is patched on ig_data
+    for (int pass = 0; pass < 2; pass++) begin
+      say($sformatf("a correctable error at each byte 0 to 249 of forwarded flits, crossbar ready %0d per mille",
+                    pass == 0 ? 1000 : 600));
+      xbar.ready_permille = pass == 0 ? 1000 : 600;
+      for (int j = 0; j < 250; j++) begin
+        error_plan_t plan;
+        plan.kind = ERR_FIX;
+        plan.field = FIELD_COUNT + j;
+        plan.numbered_only = 1;
+        link.planned.push_back(plan);
+      end
+      queue_partner(250, 4'hF);
+      drain(8000.0, "a correction at every byte");
+    end
+    xbar.ready_permille = 1000;
     say("uncorrectable errors in every header field and the body");
     foreach (fields[i]) begin
       error_plan_t plan;
@@ -690,6 +747,75 @@ module ll_port_tb;
     keep_busy(40);
   endtask
 
+  // Every flit sent is accepted once and every credit is back
+  task automatic check_clean(string what);
+    if (link.port_flits_undelivered() > 0)
+      fail($sformatf("%0d port flits numbered since the handshake never reached the partner (%s)",
+                     link.port_flits_undelivered(), what));
+    for (int v = 0; v < 4; v++) begin
+      if (link.outstanding(v) != 0)
+        fail($sformatf("partner still misses %0d credits of VC %0d (%s)", link.outstanding(v), v, what));
+      if (xbar.credit[v] != xbar.capacity)
+        fail($sformatf("port holds %0d of the crossbar's %0d credits of VC %0d (%s)", xbar.credit[v],
+                       xbar.capacity, v, what));
+    end
+    say($sformatf("every flit accepted once and every credit back: %s", what));
+  endtask
+
+  // Core reset with flits that the partner sent before it still in the channel
+  // The channel is made deep enough that these flits outlast a reset of minimum
+  // length, which a quiet time shorter than the round trip would let through.
+  task automatic test_reset_in_flight();
+    int delays [3] = '{0, 5, 11};
+    real low;
+    real start;
+    int in_flight;
+    low = 16.0 * slowest_period() + 0.01;
+    bring_up(16);
+    link.channel_groups = 120;
+    keep_busy(40);
+    drain(8000.0, "deep channel");
+    foreach (delays[i]) begin
+      say($sformatf("core reset, then another %0d ns after the partner accepts the port's first flit", delays[i]));
+      xbar.queue_flits(24, 4'hF);
+      pulse_reset("core", low);
+      start = $realtime;
+      while (link.first_accept_time < start) begin
+        cycles(1);
+        if ($realtime - start > 4000.0 + quiet_ns()) fail("partner accepted no port flit after the core reset");
+      end
+      wait_ns(delays[i]);
+      in_flight = link.init_done_in_flight();
+      say($sformatf("core reset with %0d init flits with init_done 1 in the channel", in_flight));
+      if (in_flight == 0) fail("bench channel holds no init flit with init_done 1 at the reset");
+      pulse_reset("core", low);
+      wait_link_up(4000.0);
+      configure_routes(12);
+      keep_busy(60);
+      drain(8000.0, "after the reset behind the handshake");
+      check_clean("init flits in flight");
+    end
+    for (int round = 0; round < 2; round++) begin
+      queue_partner(80, 4'hF);
+      xbar.queue_flits(40, 4'hF);
+      start = $realtime;
+      while (link.payload_in_flight() < 4) begin
+        cycles(1);
+        if ($realtime - start > 2000.0) fail("bench channel holds no payload flit");
+      end
+      in_flight = link.payload_in_flight();
+      say($sformatf("core reset with %0d payload flits in the channel", in_flight));
+      pulse_reset("core", round == 0 ? low : 40.0);
+      wait_link_up(4000.0);
+      configure_routes(12);
+      keep_busy(60);
+      drain(8000.0, "after the reset with payload in flight");
+      check_clean("payload flits in flight");
+    end
+    link.channel_groups = 24;
+    keep_busy(40);
+  endtask
+
   // Start a reset a given number of destination cycles after a word crosses
   task automatic align_reset(string which, int offset);
     case (which)
@@ -710,12 +836,12 @@ module ll_port_tb;
   endtask
 
   task automatic test_init();
-    say("partner silent for 400 ns after reset");
+    say("partner silent until 400 ns after the port's quiet time");
     link.stream_on = 0;
     fork
       power_on(40.0);
       begin
-        wait_ns(400.0);
+        wait_ns(400.0 + quiet_ns());
         link.stream_on = 1;
       end
     join
@@ -837,6 +963,18 @@ module ll_port_tb;
     link.settle($realtime + 40.0);
     say("lanes aligned again");
     drain(10000.0, "after skew");
+
+    // Hold back each other lane in turn, so every reader waits on an empty buffer
+    for (int lane = 0; lane < 3; lane++) begin
+      say($sformatf("lane %0d held back %0d words", lane, skew));
+      link.gap[lane] += skew;
+      keep_busy(100);
+      wait_ns(1000.0);
+      drain(8000.0, $sformatf("lane %0d held back", lane));
+      for (int other = 0; other < 4; other++) if (other != lane) link.gap[other] += skew;
+      keep_busy(40);
+      drain(8000.0, $sformatf("lane %0d level again", lane));
+    end
     say("lane 1 slips by one word: the port must find the markers apart and align again");
     keep_busy(60);
     wait_ns(200.0);
@@ -900,13 +1038,13 @@ module ll_port_tb;
     keep_busy(100);
   endtask
 
-  task automatic test_ppm();
+  // Lanes and the transmit clock at opposite ends of the SerDes tolerance
+  task automatic test_clock_offsets();
+    say("lanes at +300 ppm, transmit clock at -300 ppm");
     for (int lane = 0; lane < 4; lane++) lane_period[lane] = ppm_period(300.0);
     tx_period = ppm_period(-300.0);
     link.skp_vary = 1;
-    link.gap[1] = 1;
-    bring_up(16);
-    say("lanes at +300 ppm, transmit clock at -300 ppm");
+    link.gap[1] += 1;
     queue_partner(300, 4'hF);
     xbar.queue_flits(300, 4'hF);
     drain(12000.0, "traffic at +300 ppm");
@@ -944,7 +1082,10 @@ module ll_port_tb;
         link.fixed_vc = 1;
         test_workload(320, 4'h2, 4'h4);
       end
-      "fec": test_fec();
+      "fec": begin
+        watchdog_ns = 30000.0;
+        test_fec();
+      end
       "replay": begin
         watchdog_ns = 40000.0;
         test_replay();
@@ -955,14 +1096,16 @@ module ll_port_tb;
         test_resets();
       end
       "reset_min": test_reset_min();
+      "reset_in_flight": test_reset_in_flight();
       "init": test_init();
       "abort": test_abort();
       "skew": begin
+        watchdog_ns = 60000.0;
         lane_lag = 0.9;
         test_skew();
+        test_clock_offsets();
       end
       "l1": test_l1();
-      "ppm": test_ppm();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_pass();

@@ -18,6 +18,7 @@ package ll_ref_pkg;
 
   localparam int SLOTS_SHARED = 11;
   localparam int REPLAY_SLOTS = 32;
+  localparam int QUIET_CYCLES = 1024;
 
   localparam int CFG_VC_REMAP = 16'h1000;
   localparam int CFG_REPLAY_TIMEOUT = 16'h1001;
@@ -321,12 +322,14 @@ package ll_ref_pkg;
   // Receive rules of one link end
   class link_rx;
     link_state_t state;
+    bit quiet;
     bit [9:0] expected;
     bit [3:0] nak_count;
     bit nak_sent;
 
     function new();
       state = LINK_RESET;
+      quiet = 0;
       clear();
     endfunction
 
@@ -338,13 +341,14 @@ package ll_ref_pkg;
 
     function void copy_from(link_rx other);
       state = other.state;
+      quiet = other.quiet;
       expected = other.expected;
       nak_count = other.nak_count;
       nak_sent = other.nak_sent;
     endfunction
 
     function bit same_as(link_rx other);
-      return state == other.state && expected == other.expected &&
+      return state == other.state && quiet == other.quiet && expected == other.expected &&
              nak_count == other.nak_count && nak_sent == other.nak_sent;
     endfunction
 
@@ -361,6 +365,13 @@ package ll_ref_pkg;
       rx_result_t r;
       int diff;
       r = '0;
+
+      // Drop every flit in the quiet time after a core reset
+      if (state == LINK_RESET && quiet) begin
+        r.dropped = 1;
+        return r;
+      end
+
       if (!good) begin
         r.dropped = 1;
         if (state == LINK_ACTIVE || nak_inactive) nak_step(r);

@@ -64,6 +64,7 @@ package ll_score_pkg;
     flit_t flit;
     int abort_beat;
     real grant_time;
+    int start_cycles;
     bit cancelled;
     bit ambiguous;
     bit lost;
@@ -167,12 +168,24 @@ package ll_score_pkg;
       reset(0.0);
     endfunction
 
+    // Flits done at the pins before quiet_early are dropped, after quiet_late handled
+    real quiet_early;
+    real quiet_late;
+
     function void reset(real t);
       rx_candidate c;
       cands.delete();
       c = new();
+      c.rx.quiet = 1;
       c.snap(t);
       cands.push_back(c);
+      quiet_early = 1.0e12;
+      quiet_late = 1.0e12;
+    endfunction
+
+    function void set_quiet(real early, real late);
+      quiet_early = early;
+      quiet_late = late;
     endfunction
 
     function bit exact();
@@ -210,6 +223,22 @@ package ll_score_pkg;
       bit cleared_any;
       rx_candidate c;
       outcome = '0;
+
+      // End the quiet time, surely after the band and in either reading inside it
+      if (t > quiet_late) begin
+        foreach (cands[i]) cands[i].rx.quiet = 0;
+      end else if (t >= quiet_early) begin
+        int count;
+        count = cands.size();
+        for (int i = 0; i < count; i++) begin
+          if (cands[i].rx.quiet) begin
+            c = cands[i].clone();
+            c.rx.quiet = 0;
+            cands.push_back(c);
+          end
+        end
+      end
+
       known = certain && cands.size() == 1;
       staged.delete();
       cleared_all = 1;
