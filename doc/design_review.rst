@@ -143,7 +143,7 @@ Murphi models of the link protocol.
        counts line cycles per flit (limit 8.0, SKP cycles not counted).
        A separate bench assertion checks that each core stage accepts a
        beat in every cycle of a burst.
-     - ``test=workload`` (figure and activity), ``test=ppm``
+     - ``test=workload`` (figure and activity), ``test=skew`` (its clock-offset phases)
    * - S1
      - Every arriving flit takes an ingress slot at beat 0, before its type
        is known. With all 16 slots offered as credits, a credited flit can
@@ -210,12 +210,14 @@ Murphi models of the link protocol.
        the port to ACTIVE while the partner has not cleared its state.
        Flits are lost and credits leak.
      - serious
-     - Open. The fix that the model proved is a quiet time after a core
-       reset, longer than the link's round trip, in which the port sends
-       init flits and ignores what it receives. It is not in the
-       specification or the RTL yet, because the reference model has to
-       take it first.
-     - the message model; no bench run yet
+     - Fixed. After a core reset the port stays in RESET for a quiet time
+       of 1,024 core cycles, sends init flits with init_done 0 and drops
+       every flit it receives (specification, section Initialization).
+       With the quiet time switched off, test=reset_in_flight fails on
+       seeds 1 to 7 with a grant beyond the partner's credits.
+     - test=reset_in_flight (init flits with init_done 1, and payload
+       flits, in flight across a core reset); the bench's quiet-time
+       assertion in every run
    * - M3
      - The message model: a granted flit sent as a good numbered flit while
        the link is not ACTIVE moves a partner in ACK to ACTIVE with flits
