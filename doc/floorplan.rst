@@ -275,20 +275,25 @@ Clocks
 
 The targets are 300 ps insertion and 60 ps skew in every domain, against
 limits of 350 ps and 80 ps. Clock buffers are LVT. Clock nets route on M5
-to M7 with a double-width, double-spacing rule, apart from the last short
-hop to each sink.
+to M7 with a double-spacing rule, apart from the last short hop to each
+sink. The plan's double width cannot be drawn in this kit: its rules forbid
+widths that are even multiples of the minimum on M4 to M7, and the router's
+width table offers five times the minimum as the next width.
 
 Core clock gating
 ~~~~~~~~~~~~~~~~~
 
-Five coarse clock gates sit at the second level of the ``core_clk`` tree,
-one for each datapath group:
+The plan places five coarse clock gates at the second level of the
+``core_clk`` tree. Four are built, one for each of these datapath groups:
 
 - deskew,
 - flit checker,
-- ingress buffer write,
 - transmitter with the CRC/FEC generator,
 - transmit FIFO write.
+
+The ingress buffer has no coarse gate, because it writes its register files
+straight from deskew. Synthesis adds fine gates on the registers with an
+enable.
 
 A gate at the second level sees its clock about half an insertion delay
 before the registers do. An enable computed in the same cycle would lose
@@ -298,7 +303,7 @@ credits, the egress arbiter, link control and every synchronizer stay on
 the free-running tree.
 
 In L1 the lane clocks stop, ``core_clk`` and ``tx_clk`` keep running, and
-the five gates stay closed. The idle power is then the free-running part of
+the four gates stay closed. The idle power is then the free-running part of
 the tree, the control logic and leakage. The target is 15% of the
 full-load standard-cell power or less at TT, measured by the idle power
 report.
@@ -323,22 +328,41 @@ Supply metal is on M8 (horizontal) and M9 (vertical) only, and signals
 use M1 to M7.
 
 - The cell rails run on M1 and M2 along the rows.
-- M9 straps, 0.8 um wide, cross the rows with a strap of each net every
+- M9 straps, 0.6 um wide, cross the rows with a strap of each net every
   4 um. A via stack joins each strap to every rail of its net that it
-  crosses.
-- A ring of M8 and M9 round the core ends the straps. M8 carries no straps
-  over the rows, because an M8 strap would block the via stacks from every
-  rail beside it.
+  crosses. The straps stay under 0.64 um because the stack takes the
+  strap's width on M7, whose widest wire is 0.64 um.
+- M8 straps, 0.24 um wide, run along the rows, each centred on a rail of
+  its own net, with a strap of each net every 2.7 um and the two nets five
+  rows apart. They join every M9 strap of their net and carry current
+  sideways between the straps under the bumps and the others. A wider M8
+  strap would cover rails of the other net, whose stacks it would block
+  along their whole length.
+- A ring of M8 and M9 round the core ends the straps.
 - Over each macro, via stacks from the M9 straps reach the macro's M4
-  supply pins. With a strap of each net every 4 um, even the narrowest
-  macro (8.36 um) has two of each across it.
+  supply pins, and the M8 straps run on over the macro in line with those
+  beside it. Stacks that an M8 strap of the other net would cross are left
+  out. With a strap of each net every 4 um, even the narrowest macro
+  (8.36 um) has two M9 straps of each net across it.
 - The M9 straps are the block's supply pins, ``VDD`` and ``VSS``.
+
+Each macro is moved east or west by whole steps of 0.144 um, which keep its
+pins on the tracks, until the ends of the rails beside it and the ends of
+its supply pins lie at least 0.1 um clear of any M9 strap. A strap over such
+an end cuts the via stack there to part of its width, and the kit's rules
+forbid most widths of the cut pieces (run 3 had 36 such markers on M5). The
+power-grid stage stops on any stack piece on M5 to M7 whose width is an even
+multiple of the layer's minimum width.
 
 Static IR drop is analysed with the supply fed only at the chip's bump
 sites on the M9 straps, not along the whole strap. Until the chip's bump map
-is known, the analysis assumes sites on a 72 um grid, alternating ``VDD``
-and ``VSS``. The limit is 3% per rail (21 mV at the TT supply of 0.70 V).
-The macros have no power model, so their power is taken as an estimate:
+is known, the analysis assumes 16 um bumps on a 50 um pitch for each rail:
+``VDD`` bumps in rows at y = 25, 75 and 125 um and ``VSS`` bumps in rows at
+y = 50 and 100 um, each row offset by half a pitch against the other rail's,
+fed at every strap of the rail under the bump. The limit is 3% per rail
+(21 mV at the TT supply of 0.70 V). The macros have no power model, so
+their power is taken as the estimate below, and sign-off reads their timing
+views without the kit's placeholder power figures.
 
 .. list-table:: Macro power estimates
    :header-rows: 1
