@@ -1,12 +1,14 @@
 Runs
 ====
 
-The RTL is frozen at commit 54ec037, the RTL of runs 1 to 3. A later RTL
+The RTL was frozen at commit 54ec037, the RTL of runs 1 to 3. A later RTL
 change needs a reason from a report, a review or a failing test, and its
-record names it.
+record names it. The one change since, the quiet time after a core reset
+in the link control (commit 1d48fe1, for review case M2), is the RTL of
+runs 4 and 5.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
-run; it is written by ``signoff run signoff/ll_port.toml --record`` (run 2)
+run; it is written by ``signoff run signoff/ll_port.toml --record`` (run 5)
 and compared by sign-off's ``record`` check.
 
 Each row is a run that decided something. The record named in the last
@@ -88,12 +90,34 @@ markers, area as standard-cell area in um2.
      - ``run2.rst``
    * - run3, scan stage ties clock gates to scan_en
      - 54ec037
-     - GDS, own scan shift only
-     -
-     - +23.7
+     - GDS, whole sign-off (not recorded)
+     - 71,612 synthesized
+     - +37.4 (sign-off)
      - 0
-     - +10.0
+     - +4.9 (sign-off)
      - 0
-     - not run
+     - 36 (M5.W.3)
      -
-     - ``run2.rst`` (last item)
+     - ``run3_5.rst``
+   * - run4, M8 mesh with wide straps
+     - 1d48fe1
+     - GDS, stopped at detailed route
+     - 71,796 synthesized
+     - +30.7
+     - 0
+     - +13.5
+     - 117 (repair)
+     - 89,880 (V8 cut spacing)
+     -
+     - ``run3_5.rst``
+   * - run5, M8 mesh over own rails
+     - 1d48fe1
+     - GDS, whole sign-off, recorded
+     - 71,796 synthesized
+     - +33.9 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 13,352
+     - ``run3_5.rst``
