@@ -143,7 +143,8 @@ def check_macros(design, settings, sizes, core):
             orientation = DEF_ORIENT.get(orient, orient)
             check(orientation in ("R0", "MY"), f"{name} is R0 or MY ({orientation})")
             if master == "fakeram_256x128":
-                check(orientation == "MY" and abs(x - core[0]) < dbu / 2 and y >= core[1] + strip - 1,
+                # The floorplan moves a macro by up to 14 steps of 0.144 um to clear the supply straps.
+                check(orientation == "MY" and 0 <= x - core[0] < 2.1 * dbu and y >= core[1] + strip - 1,
                       f"{name} on the west edge above the south strip, pins east")
             elif master == "fakeregfile_128x64":
                 check(abs(y + height - core[3]) < dbu / 2, f"{name} flush with the north edge")
