@@ -45,53 +45,53 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-# SerDes receive, south edge, timed from the lane clock at the pin
+# SerDes receive, south edge, timed from the lane clock at the pin, in both modes
 [[timing.port]]
 name = "rx0_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.450]
 against = "pin"
 
 [[timing.port]]
 name = "rx1_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.450]
 against = "pin"
 
 [[timing.port]]
 name = "rx2_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.450]
 against = "pin"
 
 [[timing.port]]
 name = "rx3_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.450]
 against = "pin"
 
-# SerDes transmit, south edge, timed from tx_clk at the pin
+# SerDes transmit, south edge, timed from tx_clk at the pin, in both modes
 [[timing.port]]
 name = "tx0_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.450]
 against = "pin"
 
 [[timing.port]]
 name = "tx1_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.450]
 against = "pin"
 
 [[timing.port]]
 name = "tx2_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.450]
 against = "pin"
 
 [[timing.port]]
 name = "tx3_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.450]
 against = "pin"
 
@@ -112,6 +112,39 @@ output_ns = [0.0, 0.470]
 name = "xb_*"
 modes = ["func"]
 output_ns = [0.0, 0.470]
+
+# scan ports, west edge, timed from each chain's clock at the pin
+# In shift the tester keeps a fifth of the 10 ns cycle on each side.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+against = "pin"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+against = "pin"
+
+# In function the scan ports carry nothing, so a token budget holds.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+against = "pin"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.1]
+against = "pin"
+
+# outline: a 3:2 die at 52% starting utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 33730
+max = 34420
 
 # sustained line rate: one flit per 8 lane or transmit cycles in each direction
 [[goal]]
