@@ -312,6 +312,14 @@ A slot taken by a flit that is not accepted (bad, idle, init, ahead, or
 duplicate) is freed without a count at stage 7, and a flit cut short by a
 marker frees its slot at the cut.
 
+Only accepted flits are counted, because only numbered flits take a credit
+at the sender and a replay takes none. A payload flit dropped for a CRC or
+FEC failure is counted when its replayed copy is accepted and freed, and a
+duplicate of an accepted flit is never counted again. Idle and init flits
+take no credit and return none. The counts are held at 0 outside ACTIVE and
+start again from 0 when the link state is cleared, as the sender's own counts
+do.
+
 Beat 0 of the next flit can arrive in the cycle after the last beat of a
 flit, so two whole flits can be unchecked at once. With 15 accepted flits
 held, the second of them finds no free slot and is not stored. A partner
@@ -354,9 +362,39 @@ the half-word left over when the next set starts, and the flit in flight is
 lost and replayed.
 
 The lane receiver drops every group, re-packs the remaining symbols into
-64-bit words in arrival order, and marks the first word after each set. The marked word is the marker: the far end sends a SKP ordered
-set on all four lanes at once, and only before beat 0 of a flit, so the
-marker always starts a flit.
+64-bit words in arrival order, and marks the first word after each set. The
+marked word is the marker: the far end sends a SKP ordered set on all four
+lanes at once, and only before beat 0 of a flit, so the marker always starts
+a flit.
+
+The lane receiver classifies an ordered-set word by symbols 0 and 4 alone.
+It never checks for ``0xAA``, so a word whose symbols are neither SKP nor
+SKP_END is handled like any other ordered-set word.
+
+.. list-table:: Ordered-set word (``rxN_valid`` and ``rxN_os`` high)
+   :header-rows: 1
+
+   * - symbol 0
+     - symbol 4
+     - the lane receiver
+   * - ``0xE1``
+     - any
+     - ends the set in the low half; symbols 4 to 7 are the first data
+       symbols and start the marker
+   * - not ``0xE1``
+     - ``0xE1``
+     - ends the set; the next data word is the marker
+   * - not ``0xE1``
+     - not ``0xE1``
+     - drops the whole word and takes the set as continuing, so no marker
+       follows until a later word ends a set
+
+An ordered-set word that replaces the SKP_END word on one lane therefore
+takes that lane's marker away. Deskew then finds the markers apart and
+searches again, and the flits up to the next set are lost and replayed. An
+ordered-set word inside a flit removes eight symbols from that lane, so the
+flit is bad. A word with ``rxN_valid`` low is ignored whatever ``rxN_os``
+holds.
 
 Each lane writes its words and marks into its elastic buffer, an
 asynchronous FIFO of ``EB_DEPTH`` words with Gray-coded pointers, read on
@@ -373,8 +411,63 @@ The skew that the lanes may have against each other is ``EB_DEPTH - 6`` lane
 words: a word takes about 3.5 cycles to reach the reader's head register
 (the two-flop synchronizer, up to a cycle of phase and the head load), a pop
 about 3.5 cycles to free its entry at the writer, and the head register holds
-one word more. A beat read at a marker is
-beat 0 of a flit, and the following seven beats complete it.
+one word more. A beat read at a marker is beat 0 of a flit, and the
+following seven beats complete it.
+
+With more skew than that (``EB_DEPTH - 5`` words or more, so 3 at
+``EB_DEPTH`` 8), the earliest
+lane's elastic buffer overflows while it holds its marker and waits for the
+others. The overflow drops the marker and starts a new search, and the same
+happens at every later set, so deskew never aligns. No beat leaves deskew
+and no flit is received, checked or counted. The port has no status bit,
+register or output for this. You see it at the ports only through its
+effects: once the flits already received have left, ``ig_valid`` stays
+low and the ``ack`` and freed counts in the port's headers stop advancing
+(no Nak is sent, because no bad flit is seen), and a
+link that was not yet ACTIVE stays in RESET or ACK. Every flit sent to the
+port in that time is lost and replayed by the partner once the skew is back
+within the limit.
+
+Realignment
+~~~~~~~~~~~
+
+After a lane reset, an elastic-buffer overflow, a mismatch of the markers or
+the end of L1, deskew is aligned again at the first marker that all four
+lanes hold at once after the event. For a reset of lane N alone the times are
+counted from the rising edge of ``rst_rxN_n``, at the signed-off periods
+(999.7 ps lane, 943.3 ps core).
+
+.. list-table:: Realignment after a lane reset
+   :header-rows: 1
+
+   * - step
+     - at the latest
+   * - lane N's synchronized reset ends
+     - 2 ``rx_lclkN`` cycles (2.0 ns)
+   * - the core sees lane N ready (its flush ends)
+     - 5 ``core_clk`` cycles later (6.7 ns in all)
+   * - lane N's writer stores words again
+     - 3 ``rx_lclkN`` cycles later (9.7 ns in all)
+   * - deskew aligned, from the first marker word on ``rxN_data`` that
+       comes 8 ns or more after the release
+     - 2 lane cycles, 5 core cycles and the lane skew (at most 9 ns)
+   * - deskew aligned, from the release
+     - 280 ns (297 core cycles)
+
+The last line holds because the far end sends a SKP ordered set at least
+once in 257 lane words (32 flits and the set). It assumes that consecutive
+sets are more than ``EB_DEPTH`` data words apart, as they are while flits
+flow. Sets one flit apart, which a transmitter of this design sends when it
+has no whole flit ready, let a lane that holds the marker of one set meet
+the other lanes' marker of the next. The flits read then are bad and the
+elastic buffers overflow, so deskew searches again until two sets come
+further apart. No bound is given for that case.
+
+.. note::
+
+   For verification, deskew is aligned in the first cycle in which
+   ``u_deskew.searching`` is low, which is also the cycle in which beat 0
+   appears on ``u_deskew.beat_valid``.
 
 The pointers use a cyclic Gray code of length ``2 * EB_DEPTH``: the
 reflected binary Gray code of the next power of two, from index
@@ -385,7 +478,8 @@ Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 Stages are counted in core cycles from the cycle in which the last beat of
-a flit leaves deskew (stage 0).
+a flit leaves deskew (stage 0), which is the cycle in which deskew's beat
+register holds beat 7 of the flit.
 
 .. list-table:: Receive pipeline
    :header-rows: 1
@@ -413,10 +507,25 @@ a flit leaves deskew (stage 0).
    * - 10
      - ``ig_valid`` with beat 0
 
-When the crossbar is ready and has credit and no earlier flit waits in the
-same VC queue, ``ig_valid`` with ``ig_first`` comes exactly 10 core cycles
-after the last beat leaves deskew. The beats of a flit then leave on
-consecutive cycles while ``ig_ready`` is high.
+A good, accepted payload flit with a valid route entry is offered with
+``ig_valid`` and ``ig_first`` at stage 10, exactly 10 core cycles after its
+last beat leaves deskew, when nothing holds it:
+
+- no earlier flit is waiting in the ingress buffer or still leaving it,
+- the port holds a crossbar credit for the flit's output VC at stage 8,
+- ``ig_ready`` is high at stage 9, or ``ig_valid`` is low then.
+
+Flits that arrive back to back meet these conditions while ``ig_ready``
+stays high and credits last, so each of them leaves at stage 10. The beats
+of a flit then leave on consecutive cycles while ``ig_ready`` is high.
+Otherwise the flit leaves later, in arrival order within its output VC.
+
+.. note::
+
+   For verification, a beat leaves deskew in the cycle in which
+   ``u_deskew.beat_valid`` is high. Beat 0 has ``u_deskew.beat_first`` high,
+   and stage 0 is the seventh cycle with ``beat_valid`` high after it. The
+   checker flags the same cycle with ``u_check.flit_done``.
 
 Ingress buffer
 ~~~~~~~~~~~~~~
@@ -450,10 +559,40 @@ A good, accepted payload flit whose corrected DPID equals ``cfg_port_id`` is
 a configuration write. It is consumed by the port and never forwarded. Body
 bytes 12 and 13 hold the register address (byte 12 low) and bytes 16 to 19
 the data (byte 16 low). The registers are tabled in the Interface document.
-The route table is written by read-modify-write: the word is read at
-stage 6 and written at stage 8. Flits are at least eight cycles apart, so
-these port cycles never meet, and every flit sees the configuration writes
-of all flits received before it.
+The route table is written by read-modify-write. Each flit owns fixed
+edges of the table's single port, counted from its own last beat: its
+lookup at the edge that ends stage 5, and for a flit addressed to the port
+the read of its configuration word at the edge that ends stage 6 and the
+write at the edge that ends stage 8. The last beats of two flits are at
+least eight cycles apart, so the next flit's lookup comes at the edge that
+ends stage 13 of the one before at the earliest, and the port never serves
+two requests at one edge. ``VC_REMAP`` is written at the edge that ends
+stage 8 and read at stage 6, and ``REPLAY_TIMEOUT`` is written at the edge
+that ends stage 9.
+
+.. list-table:: A configuration write and a lookup of one route entry, last
+   beats eight cycles apart
+   :header-rows: 1
+
+   * - first flit
+     - second flit
+     - outcome
+   * - configuration write to entry ``d``
+     - payload to DPID ``d``
+     - the second flit is routed by the new entry (written at stage 8 of the
+       first, looked up at its stage 13)
+   * - payload to DPID ``d``
+     - configuration write to entry ``d``
+     - the first flit is routed by the old entry, and the second writes the
+       new one
+   * - configuration write to entry ``d``
+     - configuration write to an entry of the same word
+     - the second write merges into the word that holds the first
+
+The same holds at any larger spacing, so every flit sees the configuration
+writes of all flits received before it and none of those after it. A write
+takes effect only if its flit is accepted, so a configuration write that is
+bad, a duplicate or ahead changes nothing until its accepted copy arrives.
 
 Transmit path
 -------------
@@ -473,10 +612,75 @@ needs, in the same cycle:
 - room for a whole flit in the transmit FIFO, counting beats already
   granted.
 
+It also needs the link state ACTIVE and ``pm_l1_req`` low (see L1).
+
 The arbiter grants at most once in eight cycles, and at most two granted
 flits are outstanding. The crossbar streams a granted flit's eight beats on
 consecutive cycles, the first between 2 and 6 cycles after ``eg_gnt``, with
 ``eg_first`` on the first and ``eg_last`` on the eighth.
+
+The one cycle of arbitration runs from the arbiter's request register, which
+holds ``eg_req`` and ``eg_req_vc`` of the cycle before, to the ``eg_gnt``
+register. The transmitter's flags enter it registered, so they show its
+state of the cycle before. At the ports, a request raised on ``eg_req`` in
+cycle n is granted with ``eg_gnt`` in cycle n+2 when, in cycle n+1, the
+transmitter's flags for it are high, no grant was made in the seven cycles
+before n+2, and no requesting source with credit for its VC comes earlier in
+the round-robin order. This is the earliest possible grant.
+
+.. note::
+
+   For verification, the request register is ``u_arb.request``, and the
+   flags are ``u_tx.grant_ok`` (replay slot, no replay, FIFO room, ACTIVE,
+   no L1 request, fewer than two grants outstanding) and
+   ``u_tx.vc_credit_ok[v]`` (partner credit for VC ``v``). If in cycle n+1
+   ``u_tx.grant_ok`` is high, no grant was made in the seven cycles before
+   n+2 and ``xb_port_ready`` is high in cycle n+2, ``eg_gnt`` then is the round-robin
+   choice among the sources set in ``u_arb.request`` whose VC flag is set.
+   Otherwise it is 0.
+
+Two things can hold a request that meets the credit, slot and FIFO
+conditions:
+
+- a replay that is pending or running, which goes first and takes eight
+  cycles for each flit it resends and two more,
+- an init or idle flit that the transmitter is building. It takes the
+  transmitter for at most nine cycles, and a grant can be made in the cycle
+  after its last beat is issued.
+
+Without a replay, in ACTIVE, with ``pm_l1_req`` low and no grant
+outstanding, a request that meets the other conditions from the cycle it is
+raised is therefore granted 2 to 11 cycles after ``eg_req`` rises.
+
+The flags follow the link state a cycle late too:
+
+.. list-table:: Grants and the link state
+   :header-rows: 1
+
+   * - event
+     - grants
+   * - the link state becomes ACTIVE in cycle a
+     - the first grant is possible with ``eg_gnt`` in cycle a+2. A request
+       held on ``eg_req`` since cycle a+9 or earlier that meets the credit,
+       slot and FIFO conditions is granted in cycle a+11 at the latest,
+       unless a replay is pending
+   * - the link state leaves ACTIVE (a clear) and is ACK from cycle c
+     - ``eg_gnt`` can still be high in cycles c and c+1 (one of them, as
+       grants are eight cycles apart), never later while the state is RESET
+       or ACK
+   * - a core reset
+     - ``eg_gnt`` is low in every cycle in which ``xb_port_ready`` is low
+
+A flit granted in cycle c or c+1 is numbered in the new numbering, sent with
+an inverted CRC and kept in the replay store as a null flit, like every
+granted flit that is still in flight at the clear. Its payload is lost. It
+is unacknowledged, so it holds its partner credit and replay slot until the
+replay timer resends it as a null flit in ACTIVE, and it keeps L1 from being
+entered until then.
+
+Credits returned in a received header reach the grant decision late: the
+freed counts of a good header are applied at stage 8 of that flit, and a
+grant that needs them comes with ``eg_gnt`` at stage 11 at the earliest.
 
 Transmitter
 ~~~~~~~~~~~
@@ -518,6 +722,30 @@ numbered flit is acknowledged and the transmit FIFO is empty, drives
 then stop the lane clocks. ``core_clk`` and ``tx_clk`` keep running. When
 ``pm_l1_req`` falls, the lanes leave electrical idle with a SKP ordered set,
 ``pm_l1_ack`` falls, and deskew searches for the marker again.
+
+``pm_l1_req`` is registered once. A grant can still come with ``eg_gnt`` up
+to three cycles after the cycle in which ``pm_l1_req`` is first high, and
+none later until ``pm_l1_req`` has fallen and ``pm_l1_ack`` is low again.
+While L1 is requested and every numbered flit is acknowledged, the
+transmitter starts no idle or init flit, except one idle flit to carry the
+Ack of a numbered flit received after the last header it sent. If
+``pm_l1_req`` falls while the port is still draining, it returns to normal
+operation at once. If it falls after the lanes were set to electrical idle,
+the port leaves L1 as above, whether or not ``pm_l1_ack`` had risen.
+
+An L1 request is honoured in every link state. Before ACTIVE (RESET, the
+quiet time included, or ACK) the port finishes the init flit it is sending,
+sends no more, and enters L1 as soon as the transmit FIFO is empty, so
+initialization stops on the transmit side. The receive side keeps working
+while the lane clocks run, so the link state can still change, even to
+ACTIVE, and the quiet time keeps counting. When ``pm_l1_req`` falls, the
+port sends init or idle flits again as its link state requires. If numbered
+flits are unacknowledged before ACTIVE (flits granted as the link state was
+cleared, see Egress arbiter), the port keeps sending init flits and raises
+``pm_l1_ack`` only once the link is ACTIVE and those flits are acknowledged.
+
+The freed counts that change while L1 is requested are sent in the first
+header after L1 exit, so the partner's credits are complete again only then.
 
 Throughput
 ----------
@@ -583,8 +811,8 @@ step at a time, so no Gray bus ever changes more than one bit in a step.
      - lane N's receiver stops and ignores its inputs. The core flushes
        lane N's elastic buffer and treats the lane as not ready until it
        sees the lane's clocked out-of-reset level; deskew then searches
-       again on all lanes. Flits in flight are lost and replayed by the
-       partner.
+       again on all lanes and is aligned within the time that Realignment
+       gives. Flits in flight are lost and replayed by the partner.
    * - ``rst_core_n``
      - ``xb_port_ready`` falls first, then the core is cleared: ingress
        buffer, credits, link state (the link initializes again), replay
