@@ -26,5 +26,12 @@ the interface document to verify it from its ports.
      - the faults found in the plan, their fixes and the tests that cover
        them
    * - Longitude-LL port integration notes
-     - what the chip team receives and must provide
+     - how the chip team places, connects, times, powers and tests the
+       block
+   * - Longitude-LL port Gray-bus report
+     - arrival and spread of every Gray pointer bit at its first
+       synchronizer, generated from a run
+   * - Longitude-LL port idle-power report
+     - standard-cell power in L1 against full load, by clock domain and
+       by unit, generated from a run
 

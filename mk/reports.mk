@@ -21,7 +21,8 @@ define report
 endef
 
 .PHONY: reports reports-bad clock-report clock-report-slow clock-report-fast gray-report idle-power vt-share outline-report \
-    xcheck xcheck-rtl xcheck-netlist scan-shift $(addsuffix -bad,clock-report gray-report idle-power vt-share outline-report xcheck scan-shift)
+    xcheck xcheck-rtl xcheck-netlist scan-shift $(addsuffix -bad,clock-report gray-report idle-power vt-share outline-report xcheck scan-shift) \
+    gray-doc idle-power-doc
 reports: clock-report gray-report idle-power vt-share outline-report xcheck scan-shift
 reports-bad: clock-report-bad gray-report-bad idle-power-bad vt-share-bad outline-report-bad xcheck-bad scan-shift-bad
 
@@ -53,6 +54,16 @@ xcheck-netlist: $(REPORTS)/cells/models.f
 	$(call report,xcheck_netlist,$(PYTHON) scripts/xcheck.py --label netlist --work $(REPORTS)/xcheck_netlist $(FINAL_NETLIST) $(MODELS))
 scan-shift: $(REPORTS)/cells/models.f
 	$(call report,scan_shift,$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(CHAIN_LIST) --models $(MODELS) --work $(REPORTS)/scan_shift)
+
+# Write the Gray-bus and idle-power pages of the hand-off from the reports
+# of a run, named by the build folder and the checkout's commit.
+RUN ?= $(notdir $(abspath $(BUILD)))
+COMMIT ?= $(shell git rev-parse --short HEAD)
+gray-doc:
+	@$(PYTHON) scripts/gray_doc.py --log $(REPORTS)/gray.log --run $(RUN) --commit $(COMMIT) --out doc/gray_bus.rst
+idle-power-doc:
+	@$(PYTHON) scripts/idle_power_doc.py --breakdown $(REPORTS)/idle_power/breakdown.json --run $(RUN) --commit $(COMMIT) \
+	    --out doc/idle_power.rst
 
 # Show each report failing on a bad input of its own.
 define rejects

@@ -116,3 +116,81 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 set cells [expr {[dict get $power Total] - [dict get $power Macro] - [dict get $power Pad]}]
 puts [format "idle_power: standard-cell power %.6f mW (macros %.6f mW left out)" \
     [expr {$cells * 1e3}] [expr {[dict get $power Macro] * 1e3}]]
+
+# Write every instance's power, with its kind, its clock, the nets that it
+# drives and whether it drives a memory pin, for the breakdown by unit and
+# clock domain. A memory pin's load comes from the memory's typical-only view.
+if {![info exists ::env(INSTANCE_FILE)] || $::env(INSTANCE_FILE) eq ""} {
+    exit 0
+}
+set instance_file $::env(INSTANCE_FILE)
+puts "idle_power: gathering the instances"
+set memories [get_cells -quiet -filter "ref_name =~ fake*" *]
+set memory_drivers {}
+foreach memory $memories {
+    foreach pin [get_pins -of_objects $memory -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || $net eq "NULL"} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set memory_drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+}
+
+# clocks at register clock pins and on the clock network
+set register_clocks {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+    foreach clock [get_property $pin clocks] {
+        dict lappend register_clocks $instance [get_name $clock]
+    }
+}
+set network_clocks {}
+set outputs {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set name [get_full_name $pin]
+    set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+    foreach clock [get_property $pin clocks] {
+        dict lappend network_clocks $instance [get_name $clock]
+    }
+    # An output left open has the net NULL.
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && $net ne "NULL"} {
+        dict lappend outputs $instance [get_full_name $net]
+    }
+}
+
+# write one row for each instance
+set scene [sta::cmd_scene]
+set out [open $instance_file w]
+puts $out [join {instance cell kind clocks drives_memory outputs internal_w switching_w leakage_w total_w} \t]
+set count 0
+foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    set cell [get_property $inst ref_name]
+    if {[string match fake* $cell]} {
+        set kind memory
+        set clocks [expr {[dict exists $register_clocks $name] ? [dict get $register_clocks $name] : {}}]
+    } elseif {[dict exists $network_clocks $name]} {
+        set kind clock
+        set clocks [dict get $network_clocks $name]
+    } elseif {[dict exists $register_clocks $name]} {
+        set kind register
+        set clocks [dict get $register_clocks $name]
+    } elseif {[dict exists $outputs $name]} {
+        set kind logic
+        set clocks {}
+    } else {
+        set kind open
+        set clocks {}
+    }
+    set clocks [lsort -unique $clocks]
+    set driven [expr {[dict exists $outputs $name] ? [dict get $outputs $name] : {}}]
+    lassign [sta::instance_power $inst $scene] internal switching leakage total
+    puts $out [join [list $name $cell $kind [join $clocks ,] [dict exists $memory_drivers $name] [join $driven " "] \
+        $internal $switching $leakage $total] \t]
+    incr count
+}
+close $out
+puts "idle_power: $count instances written to $instance_file"
