@@ -333,11 +333,11 @@ use M1 to M7.
   crosses. The straps stay under 0.64 um because the stack takes the
   strap's width on M7, whose widest wire is 0.64 um.
 - M8 straps, 0.24 um wide, run along the rows, each centred on a rail of
-  its own net, with a strap of each net every 2.7 um and the two nets five
-  rows apart. They join every M9 strap of their net and carry current
-  sideways between the straps under the bumps and the others. A wider M8
-  strap would cover rails of the other net, whose stacks it would block
-  along their whole length.
+  its own net, with a strap of each net every six rows (1.62 um) and the
+  two nets three rows apart. They join every M9 strap of their net and
+  carry current sideways between the straps under the bumps and the
+  others. A wider M8 strap would cover rails of the other net, whose stacks
+  it would block along their whole length.
 - A ring of M8 and M9 round the core ends the straps.
 - Over each macro, via stacks from the M9 straps reach the macro's M4
   supply pins, and the M8 straps run on over the macro in line with those
@@ -354,15 +354,15 @@ forbid most widths of the cut pieces (run 3 had 36 such markers on M5). The
 power-grid stage stops on any stack piece on M5 to M7 whose width is an even
 multiple of the layer's minimum width.
 
-Static IR drop is analysed with the supply fed only at the chip's bump
-sites on the M9 straps, not along the whole strap. Until the chip's bump map
-is known, the analysis assumes 16 um bumps on a 50 um pitch for each rail:
-``VDD`` bumps in rows at y = 25, 75 and 125 um and ``VSS`` bumps in rows at
-y = 50 and 100 um, each row offset by half a pitch against the other rail's,
-fed at every strap of the rail under the bump. The limit is 3% per rail
-(21 mV at the TT supply of 0.70 V). The macros have no power model, so
-their power is taken as the estimate below, and sign-off reads their timing
-views without the kit's placeholder power figures.
+Static IR drop is analysed with the supply fed only at the chip's bumps
+on the M9 straps, not along the whole strap. The block requires a flip-chip
+array of 16 um bumps on a 36 um pitch over it, ``VDD`` and ``VSS``
+alternating as on a checkerboard, so that each rail has a bump every 51 um
+on the diagonals (the integration notes, section Power, give the
+positions). Each bump feeds every strap of its rail under its pad. The
+limit is 3% per rail (21 mV at the TT supply of 0.70 V). The macros have no
+power model, so their power is taken as the estimate below, and sign-off
+reads their timing views without the kit's placeholder power figures.
 
 .. list-table:: Macro power estimates
    :header-rows: 1

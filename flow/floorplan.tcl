@@ -25,6 +25,9 @@ set row_height 0.27
 set site_width 0.054
 set m $core_margin
 set height [expr {(5 * $m + sqrt(25 * $m * $m - 6 * (4 * $m * $m - $core_area))) / 3}]
+if {[info exists die_height]} {
+    set height $die_height
+}
 set height [expr {round($height / $row_height) * $row_height}]
 set width [expr {round($aspect_ratio * $height / $site_width) * $site_width}]
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \

@@ -19,6 +19,11 @@ set free_patterns {HB*}
 # floorplan
 set utilization 0.52
 set aspect_ratio 1.5
+
+# Keep the outline that the frozen RTL set at 52% (10,919 um2 of cells and
+# 5,337 um2 of memories, a die of 227.232 x 151.470 um), so that a later
+# RTL change moves no pin, strap or bump.
+set die_height 151.470
 set core_margin 4.32
 set south_strip_height 45.0
 set macro_halo 2.0
@@ -36,8 +41,10 @@ set pin_layer_ver M5
 # The M9 straps stay under 0.64 um, because the via stacks from the rails
 # take the strap's width on M7, whose widest allowed wire is 0.64 um. Each
 # M8 strap lies over one rail of its own net and clears the stacks of the
-# rails beside it. The straps of the two nets stand five rows apart, so
-# that their long edges keep 1 um of spacing, and the first is on VSS.
+# rails beside it. A strap of each net comes every six rows, the two nets
+# three rows apart, and the first is on VSS. At ten rows the lane strip's
+# drop was 1.47% on VDD; the denser mesh spreads its current to the straps
+# under the bumps.
 set ring_width 0.6
 set ring_spacing 0.5
 set ring_offset 1.2
@@ -45,7 +52,7 @@ set strap_width 0.6
 set strap_pitch 4.0
 set strap_offset [expr {$strap_pitch / 4}]
 set cross_strap_width 0.24
-set cross_strap_pitch 2.7
+set cross_strap_pitch 1.62
 set cross_strap_offset 0.54
 
 # scan

@@ -5,7 +5,7 @@ SIGNOFF := signoff
 MODEL_DIR := $(BUILD)/model
 MODELS_MURPHI := $(wildcard model/*.m)
 
-.PHONY: bench mutants model signoff early ci views
+.PHONY: bench mutants model signoff early ci views bump-map
 
 # The memories' timing views for sign-off: the kit's, without the
 # placeholder power figures, since the specification estimates their power.
@@ -37,10 +37,19 @@ $(MODEL_DIR)/%.log: model/%.m
 early: $(PNR)/3_2_place.odb views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PNR)/3_2_place.def --out $(BUILD)/signoff/early
 
-# whole sign-off of the finished layout, then the project's own reports
+# Whole sign-off of the finished layout, then the project's own reports,
+# which run whatever sign-off's verdict. The target fails if either does.
 signoff: finish views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/ll_port
-	$(MAKE) reports
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/ll_port || status=1; \
+	$(MAKE) reports || status=1; \
+	exit $$status
+
+# Print the supply sources of the bump map that the block requires, for
+# [power] in the sign-off configuration.
+BUMP_MAP := --pitch 36 --size 16 --origin 23.6 21.7 --columns 6 --rows 4 --first VSS
+bump-map: $(PNR)/final.def
+	@$(PYTHON) scripts/bump_map.py --def $(PNR)/final.def $(BUMP_MAP) --format toml
 
 # the landing test
 ci:
