@@ -109,11 +109,11 @@
       "+test=config",
       "+test=resets",
       "+test=reset_min",
-      "+test=reset_in_flight",
       "+test=init",
       "+test=abort",
       "+test=skew +skew=2",
-      "+test=l1"
+      "+test=l1",
+      "+test=slip"
     ]
   },
   "spec": "doc/specification.rst",

@@ -156,6 +156,7 @@ package ll_partner_pkg;
     real rx_block_until;
     int fixed_vc = -1;
     int channel_groups = 24;
+    bit idle_after_numbered;
 
     // Link state
     link_rx rx;
@@ -169,6 +170,7 @@ package ll_partner_pkg;
     bit replaying;
     bit replay_pending;
     bit [9:0] replay_ptr;
+    bit last_numbered;
     real timer_start;
     pending_free_t pending_free [$];
     message_t msg_q [4][$];
@@ -520,7 +522,7 @@ package ll_partner_pkg;
           kind = r.kind;
           replay_ptr++;
           if (replay_ptr == next_seq) replaying = 0;
-        end else if (unacked() < REPLAY_SLOTS) begin
+        end else if (unacked() < REPLAY_SLOTS && !(idle_after_numbered && last_numbered)) begin
           found = 0;
           for (int k = 0; k < 4 && !found; k++) begin
             vc = (rr_vc + k) % 4;
@@ -536,6 +538,7 @@ package ll_partner_pkg;
         end
       end
 
+      last_numbered = r != null;
       h = '0;
       h.kind = kind;
       h.init_done = kind == KIND_INIT && rx.state == LINK_ACK;
@@ -716,11 +719,31 @@ package ll_partner_pkg;
       trace($sformatf("port quiet time until %0.3f ns", port_quiet_end));
     endfunction
 
-    // One lane delivers an extra word, so its data lags the other lanes by a word from now on
-    function void slip(int lane, real t);
-      push_front_group(lane, 32'($urandom));
-      push_front_group(lane, 32'($urandom));
+    // One lane gains a word (words 1) or loses one (words -1), so its data moves a word against the others
+    function void slip(int lane, int words, real t);
+      group_t g;
+      if (words > 0) begin
+        push_front_group(lane, 32'($urandom));
+        push_front_group(lane, 32'($urandom));
+      end else begin
+        while (lane_q[lane].size() < 2) produce(t);
+        for (int k = 0; k < 2; k++) begin
+          g = lane_q[lane].pop_front();
+          mark(g, lane, t);
+        end
+      end
       disturb(t);
+    endfunction
+
+    // Remove the ordered-set words of the next set queued on one lane; 1 when one was found
+    function bit lose_set(int lane, real t);
+      int first;
+      first = -1;
+      foreach (lane_q[lane][i]) if (first < 0 && lane_q[lane][i].skp && i % 2 == 0) first = i;
+      if (first < 0) return 0;
+      while (first < lane_q[lane].size() && lane_q[lane][first].skp) lane_q[lane].delete(first);
+      disturb(t);
+      return 1;
     endfunction
 
     function void push_front_group(int lane, bit [31:0] symbols);
@@ -739,9 +762,10 @@ package ll_partner_pkg;
       freed_lower_from = 1.0e12;
     endfunction
 
-    function void settle(real t);
+    // Flits after the first set from t on are certain; force that set at once unless told not to
+    function void settle(real t, bit force_now = 1);
       realign_after = t;
-      force_set = 1;
+      force_set = force_now;
     endfunction
 
     // Partner flits still on their way to the port's pins

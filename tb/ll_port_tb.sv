@@ -82,6 +82,7 @@ module ll_port_tb;
   int skew_words = -1;
   int tolerance_words = 6;
   real lane_lag = -1.0;
+  int lag_lane = 3;
 
   // Clocks
 
@@ -225,7 +226,7 @@ module ll_port_tb;
   task automatic start_lanes();
     for (int lane = 0; lane < 4; lane++) begin
       lane_phase[lane] = 0.05 + real'($urandom_range(900)) / 1000.0;
-      if (lane_lag >= 0.0) lane_phase[lane] = (lane == 3) ? 0.05 + lane_lag : 0.05;
+      if (lane_lag >= 0.0) lane_phase[lane] = (lane == lag_lane) ? 0.05 + lane_lag : 0.05;
       lane_run[lane] = 1;
     end
   endtask
@@ -391,6 +392,8 @@ module ll_port_tb;
 
   task automatic finish_pass();
     drain(6000.0, "end of test");
+    quiet_partner();
+    spend_all_credits("end of test");
     if (undelivered(1) > 0) fail("flits acknowledged by the port never reached the crossbar");
     say($sformatf("partner sent %0d flits (%0d payload, %0d corrected, %0d bad, %0d replays, %0d Naks, %0d SKP sets)",
                   link.sent_flits, link.sent_payloads, link.corrections_sent, link.bad_sent,
@@ -747,6 +750,20 @@ module ll_port_tb;
     keep_busy(40);
   endtask
 
+  // Stop every error and fault the partner injects
+  task automatic quiet_partner();
+    link.permille_fix = 0;
+    link.permille_unfixable = 0;
+    link.permille_crc = 0;
+    link.permille_drop = 0;
+    link.rx_permille_bad = 0;
+    link.rx_permille_lost = 0;
+    link.odd_sets_ok = 0;
+    link.fixed_vc = -1;
+    xbar.abort_permille = 0;
+    drain(6000.0, "faults off");
+  endtask
+
   // Every flit sent is accepted once and every credit is back
   task automatic check_clean(string what);
     if (link.port_flits_undelivered() > 0)
@@ -771,7 +788,8 @@ module ll_port_tb;
     real start;
     int in_flight;
     low = 16.0 * slowest_period() + 0.01;
-    bring_up(16);
+    configure_routes(16);
+    drain(3000.0, "route table written");
     link.channel_groups = 120;
     keep_busy(40);
     drain(8000.0, "deep channel");
@@ -880,26 +898,54 @@ module ll_port_tb;
   endtask
 
   // Fill the ingress buffer to the last partner credit
-  // Each payload follows an idle flit that still holds its slot, so the last
-  // one needs the sixteenth slot, and idle flits pass through every slot.
   task automatic fill_ingress(int rounds);
+    for (int round = 0; round < rounds; round++) spend_all_credits($sformatf("round %0d", round));
+  endtask
+
+  // Destination with a valid route entry, written if none is left
+  function automatic bit [11:0] valid_destination();
+    bit [11:0] valid [$];
+    foreach (routed_ids[i]) if (shadow.lookup(routed_ids[i]) & 8'h01) valid.push_back(routed_ids[i]);
+    if (valid.size() == 0) return port_id;
+    return valid[$urandom_range(valid.size() - 1)];
+  endfunction
+
+  // Spend the 4 reserved and 11 shared credits while the crossbar holds ig_*
+  // Payloads go out one VC after another, so the outstanding counts end at
+  // 4/4/4/3. The last payload follows an idle flit that still holds its slot,
+  // so it needs the sixteenth slot: a slot that any earlier dropped flit
+  // failed to free leaves it none, and the port then counts it freed at once.
+  task automatic spend_all_credits(string what);
     int held;
-    for (int round = 0; round < rounds; round++) begin
-      say($sformatf("crossbar holds ig_* while the partner spends all %0d credits, round %0d",
-                    SLOTS_SHARED + 4, round));
-      xbar.ready_permille = 0;
-      for (int n = 0; n < SLOTS_SHARED + 4; n++) begin
-        queue_partner(1, 4'(1 << (n % 4)));
-        wait_ns(30.0 + real'($urandom_range(20)));
-      end
-      wait_ns(300.0);
-      held = 0;
-      for (int v = 0; v < 4; v++) held += link.outstanding(v);
-      if (link.queued() != 0 || held != SLOTS_SHARED + 4)
-        fail($sformatf("partner holds %0d credits with %0d flits still queued", held, link.queued()));
-      xbar.ready_permille = 1000;
-      drain(6000.0, $sformatf("ingress buffer full, round %0d", round));
+    int vc;
+    real start;
+    if (valid_destination() == port_id) begin
+      configure_routes(4);
+      drain(3000.0, "routes for the credit check");
     end
+    say($sformatf("crossbar holds ig_* while the partner spends all %0d credits (%s)", SLOTS_SHARED + 4, what));
+    xbar.ready_permille = 0;
+    for (int n = 0; n < SLOTS_SHARED + 4; n++) begin
+      vc = n % 4;
+      if (n == SLOTS_SHARED + 2) link.idle_after_numbered = 1;
+      link.queue_payload(valid_destination(), 4'($urandom), vc);
+      if (n < SLOTS_SHARED + 2) wait_ns(30.0 + real'($urandom_range(20)));
+    end
+    start = $realtime;
+    while (link.queued() > 0) begin
+      cycles(8);
+      if ($realtime - start > 2000.0) fail($sformatf("partner could not spend its credits (%s)", what));
+    end
+    wait_ns(300.0);
+    link.idle_after_numbered = 0;
+    held = 0;
+    for (int v = 0; v < 4; v++) held += link.outstanding(v);
+    if (held != SLOTS_SHARED + 4 || link.unacked() != 0)
+      fail($sformatf("port holds %0d of %0d credits with %0d flits unacknowledged while ig_* is held (%s)", held,
+                     SLOTS_SHARED + 4, link.unacked(), what));
+    xbar.ready_permille = 1000;
+    drain(6000.0, $sformatf("ingress buffer full, %s", what));
+    check_clean(what);
   endtask
 
   task automatic test_abort();
@@ -935,7 +981,6 @@ module ll_port_tb;
 
   task automatic test_skew();
     int skew;
-    int sets;
     bit [9:0] stuck_base;
     int stuck_flits;
     bring_up(16);
@@ -978,10 +1023,7 @@ module ll_port_tb;
     say("lane 1 slips by one word: the port must find the markers apart and align again");
     keep_busy(60);
     wait_ns(200.0);
-    sets = link.skp_sets;
-    link.slip(1, $realtime);
-    while (link.skp_sets == sets) cycles(1);
-    link.settle($realtime);
+    slip_lanes(1, 1);
     drain(10000.0, "after the slip");
     say("every lane pauses for one word at once, at every word of a flit");
     for (int n = 0; n < 40; n++) begin
@@ -990,6 +1032,69 @@ module ll_port_tb;
       repeat (3 + $urandom_range(13)) @(posedge rx_lclk[0]);
     end
     drain(10000.0, "after the pauses");
+    keep_busy(60);
+  endtask
+
+  // Slip lanes by a word each
+  // Deskew meets the lanes again at the first set after the slips, or at the
+  // next one when a slip hit a set or its marker. The flits after the first
+  // set sent after the slips must be received. The set is not forced, since
+  // sets one flit apart can keep deskew searching.
+  task automatic slip_lanes(int first, int first_words, int second = -1, int second_words = 0);
+    link.slip(first, first_words, $realtime);
+    if (second >= 0) begin
+      repeat ($urandom_range(12)) @(posedge rx_lclk[second]);
+      link.slip(second, second_words, $realtime);
+    end
+    link.settle($realtime, 0);
+  endtask
+
+  // Lanes 0 and 2, each to two words behind and back, then two words apart
+  // A slip moves a lane's data a word against the others. The skew stays within
+  // EB_DEPTH - 6 words and 0.9 of a lane cycle, so the port must align again at
+  // a set and lose only the flits before it.
+  task automatic test_slip();
+    int lanes [2] = '{0, 2};
+    int steps [4] = '{1, 1, -1, -1};
+    bring_up(16);
+    foreach (lanes[i]) begin
+      foreach (steps[k]) begin
+        keep_busy(60);
+        wait_ns(100.0 + real'($urandom_range(200)));
+        say($sformatf("lane %0d %s a word", lanes[i], steps[k] > 0 ? "gains" : "loses"));
+        slip_lanes(lanes[i], steps[k]);
+        drain(8000.0, $sformatf("after a slip of lane %0d", lanes[i]));
+      end
+    end
+    for (int round = 0; round < 2; round++) begin
+      keep_busy(60);
+      wait_ns(100.0 + real'($urandom_range(200)));
+      say("lane 0 gains a word and lane 2 loses one, two words apart");
+      slip_lanes(0, 1, 2, -1);
+      drain(8000.0, "lanes 0 and 2 apart");
+      keep_busy(60);
+      wait_ns(100.0 + real'($urandom_range(200)));
+      say("lane 2 gains a word and lane 0 loses one, level again");
+      slip_lanes(2, 1, 0, -1);
+      drain(8000.0, "lanes 0 and 2 level");
+    end
+    // Lanes two words apart, a set lost on one of them and the next set two flits later
+    // Deskew must meet the lanes at that next set, which lies more than EB_DEPTH words on.
+    for (int round = 0; round < 6; round++) begin
+      keep_busy(60);
+      wait_ns(100.0 + real'($urandom_range(200)));
+      say("lane 0 a word behind, lane 2 loses a set, and the next set follows two flits later");
+      link.slip(0, 1, $realtime);
+      while (!link.lose_set(2, $realtime)) cycles(1);
+      link.set_interval = 2;
+      link.settle($realtime, 0);
+      drain(8000.0, "after a lost set");
+      keep_busy(60);
+      wait_ns(100.0 + real'($urandom_range(200)));
+      say("lane 2 gains a word and lane 0 loses one, level again");
+      slip_lanes(2, 1, 0, -1);
+      drain(8000.0, "lanes 0 and 2 level");
+    end
     keep_busy(60);
   endtask
 
@@ -1095,8 +1200,11 @@ module ll_port_tb;
         watchdog_ns = 30000.0;
         test_resets();
       end
-      "reset_min": test_reset_min();
-      "reset_in_flight": test_reset_in_flight();
+      "reset_min": begin
+        watchdog_ns = 45000.0;
+        test_reset_min();
+        test_reset_in_flight();
+      end
       "init": test_init();
       "abort": test_abort();
       "skew": begin
@@ -1106,6 +1214,12 @@ module ll_port_tb;
         test_clock_offsets();
       end
       "l1": test_l1();
+      "slip": begin
+        watchdog_ns = 60000.0;
+        lane_lag = 0.9;
+        lag_lane = 0;
+        test_slip();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_pass();
