@@ -2,15 +2,19 @@ Longitude-LL port integration notes
 ===================================
 
 ``ll_port`` is delivered as one flat hard macro, and the switch places
-sixteen copies of it around the crossbar. These notes tell you what you
-receive, how to place and connect each copy, and what the crossbar and the
-SerDes must do at its ports. The ports themselves are tabled in the
-Longitude-LL port interface.
+sixteen copies of it around the crossbar. Each copy takes four SerDes lanes
+on its south edge and joins the crossbar on its north edge. These notes tell
+you how to place, connect, time, power and test each copy without reading
+the RTL. The ports themselves are tabled in the Longitude-LL port interface.
+
+Figures below name the run that they come from. Run 5 is the latest layout
+that went through the whole sign-off. It is not signed off, and of its
+misses only the ``VSS`` IR drop concerns integration (see Power).
 
 Deliverables
 ------------
 
-The Makefile builds every view from a clean checkout.
+The block is handed over as these views.
 
 .. list-table::
    :header-rows: 1
@@ -30,35 +34,120 @@ The Makefile builds every view from a clean checkout.
      - the routed Verilog netlist
    * - SPEF
      - the routed block's parasitics for each corner, for flat timing
-   * - Gray-bus report
+   * - Longitude-LL port Gray-bus report
      - arrival and spread of every Gray pointer bit at its first
-       synchronizer
-   * - idle-power report
-     - standard-cell power in L1 with no traffic, against full load, at TT
+       synchronizer, at the slow corner
+   * - Longitude-LL port idle-power report
+     - standard-cell power in L1 with no traffic, against full load, at TT,
+       by clock domain and by unit
 
 The memories have typical-only timing views and no power model. Every
 figure that rests on them, in the Liberty views and the reports, is an
-estimate and carries the 10% derate.
+estimate, and their timing carries a 10% derate.
 
 Placing the block
 -----------------
 
-- Use R0, MX, MY or R180 only, so that the block's routing tracks line up
-  with yours. With the crossbar at the die centre, you can place the copies
-  in rows south of it in R0 and north of it in MX, so that the crossbar
-  edge faces the crossbar and the lane pins face the SerDes.
-- MY and R180 put lane 0 in the east. Use them only where the PHY's lane
-  order is mirrored as well.
-- The crossbar pins are on the block's north edge, the SerDes pins on its
-  south edge in the PHY's lane order, and the scan pins on its west edge.
-  The east edge has no pins.
-- The block uses every layer from M1 to M9. Route nothing across it, and
-  connect only to its pins.
-- The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. Feed them
-  from bump sites over the block (see IR drop below).
+The die of run 5 is 227.232 x 151.470 um, with its long edges north and
+south. The core sits 4.32 um inside it on every side.
 
-Clocks and resets
------------------
+Place the block in R0 or MX. Both keep the layers' preferred directions and
+the lane order from west to east, so that the lane pins line up with the
+PHY. R0 puts the crossbar pins north, for a copy south of the crossbar. MX
+puts them south, for a copy north of it. MY and R180 reverse the lane order
+(lane 0 in the east), so use them only where the PHY's lane order is
+mirrored as well. Never rotate the block by 90 degrees, because its pins and
+straps would then lie across the preferred direction of their layers.
+
+Pins
+~~~~
+
+Every signal pin lies on the die edge, 0.024 um wide and 0.084 um deep. The
+pins on the north and south edges are on M5, those on the west edge on M4.
+The east edge has no pins. The table gives each group's span along its edge
+in run 5, from the die's south-west corner in R0. The pin placer ordered
+the pins within each group by wire length, so the bits of a bus are not in
+index order. Take each pin's exact position from the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge and layer
+     - pins
+     - span (um)
+   * - north, M5
+     - ``ig_*`` (270 pins)
+     - x = 14.9 to 100.4
+   * - north, M5
+     - ``cfg_port_id``
+     - x = 100.5 to 101.6
+   * - north, M5
+     - ``core_clk``, ``xb_port_ready``, ``pm_l1_req``, ``pm_l1_ack``,
+       ``rst_core_n``, in that order
+     - x = 103.7 to 120.7
+   * - north, M5
+     - ``eg_*`` (324 pins)
+     - x = 126.8 to 222.7
+   * - south, M5
+     - lane 0 receive: ``rx_lclk0``, ``rst_rx0_n``, ``rx0_*``
+     - x = 15.9 to 31.6
+   * - south, M5
+     - lane 0 transmit: ``tx0_*``
+     - x = 51.7 to 57.9
+   * - south, M5
+     - lane 1 receive: ``rx_lclk1``, ``rst_rx1_n``, ``rx1_*``
+     - x = 60.0 to 66.4
+   * - south, M5
+     - lane 1 transmit: ``tx1_*``
+     - x = 99.3 to 110.6
+   * - south, M5
+     - ``rst_tx_n``, ``tx_clk``
+     - x = 115.5 and 115.6
+   * - south, M5
+     - lane 2 receive: ``rx_lclk2``, ``rst_rx2_n``, ``rx2_*``
+     - x = 116.7 to 123.1
+   * - south, M5
+     - lane 2 transmit: ``tx2_*``
+     - x = 140.9 to 167.2
+   * - south, M5
+     - lane 3 receive: ``rx_lclk3``, ``rst_rx3_n``, ``rx3_*``
+     - x = 169.4 to 175.8
+   * - south, M5
+     - lane 3 transmit: ``tx3_*``
+     - x = 195.7 to 213.4
+   * - west, M4
+     - ``scan_in[0]`` to ``[3]`` and ``[10]`` to ``[15]``
+     - y = 148.8 to 150.6
+   * - west, M4
+     - ``scan_out``, ``scan_en``
+     - y = 61.0 to 69.0
+   * - west, M4
+     - ``scan_in[4]`` to ``[9]``
+     - y = 0.8 to 1.3
+
+The south edge follows the PHY's lane order, lane 0 in the west and lane 3
+in the east, one quarter of the core's width for each lane. Within a lane,
+the receive pins lie in the west half of its quarter and the transmit pins
+in the east half. The lane clock pins are at x = 23.7, 66.4, 123.1 and
+175.8 um.
+
+Layers over the block
+~~~~~~~~~~~~~~~~~~~~~
+
+The block routes its signals on M1 to M7 and its supply on M8 and M9 over
+its whole area, with an M8 and M9 ring in the margin outside its core. Treat
+the whole outline as blocked on M1 to M9, and connect only to the pins. Your
+supply reaches the block only from above, through V9 onto its M9 straps
+(see Power). The layer above M9 is yours over the block, apart from the
+bump sites that feed the block.
+
+Clocks
+------
+
+All six clocks are asynchronous to each other. ``core_clk`` comes from the
+switch's clock tree and is shared with the crossbar, so the crossbar links
+are synchronous. No phase relation between the lane clocks, ``tx_clk`` and
+``core_clk`` is needed or assumed.
 
 .. list-table::
    :header-rows: 1
@@ -66,146 +155,398 @@ Clocks and resets
    * - clock
      - period
      - source
-     - what to provide
+     - may stop
    * - ``core_clk``
-     - 943.3 ps
+     - 943.3 ps (1.06 GHz)
      - switch clock tree, shared with the crossbar
-     - balance your tree so that the block's registers (its pin plus its
-       own insertion, given in the Liberty view) are clocked with the
-       crossbar's registers. The ``ig_*`` and ``eg_*`` budgets count from
-       that mean arrival.
+     - no
    * - ``rx_lclk0`` to ``rx_lclk3``
-     - 999.7 ps at the fastest
+     - 999.7 ps at the fastest (1.0 GHz + 300 ppm)
      - SerDes, recovered
-     - the clock that launches the lane's data
+     - in L1, once ``pm_l1_ack`` is high
    * - ``tx_clk``
      - 1000 ps
      - SerDes transmit PLL
-     - the clock that captures the transmit data
+     - no, not even in L1
    * - every clock in ``shift``
-     - 10 ns
+     - 10 ns (100 MHz)
      - tester
-     - see Scan below
+     - see Scan
+
+The crossbar's ``ig_*`` and ``eg_*`` budgets count from the mean arrival of
+``core_clk`` at the block's registers. Balance your tree so that the
+crossbar's registers are clocked at that time. Until the block's Liberty
+views carry it, take it from run 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival at the registers
+     - port registers from the mean
+     - all ``core_clk`` flip-flops, late
+   * - SS
+     - 265.7 ps
+     - at most 23.6 ps
+     - 275.5 to 313.9 ps
+   * - TT
+     - 200.3 ps
+     - at most 14.2 ps
+     -
+   * - FF
+     - 163.7 ps
+     - at most 8.7 ps
+     - 164.6 to 186.2 ps
+
+The mean and the distance of the 661 registers at the ``core_clk`` ports
+from it are from sign-off's clock check of run 5, midway between early and
+late arrival. The last column is from the clock report of run 5
+(``make clock-report``), with the 5% on-chip variation of the constraints on
+the late side. Each figure counts from ``core_clk`` at the block's pin.
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, as the constraints of each mode
+set it. Minimum delays are 0 throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+     - counted from
+   * - ``rxN_*`` inputs
+     - ``rx_lclkN``
+     - 450 ps
+     - 450 ps
+     - the lane clock at the block's pin
+   * - ``txN_*`` outputs
+     - ``tx_clk``
+     - 450 ps
+     - 450 ps
+     - ``tx_clk`` at the block's pin
+   * - ``ig_ready``, ``ig_credit``, ``eg_*`` inputs, ``pm_l1_req``,
+       ``cfg_port_id``
+     - ``core_clk``
+     - 510 ps
+     - 510 ps
+     - the mean ``core_clk`` arrival at the block's registers
+   * - ``ig_*`` outputs, ``eg_gnt``, ``xb_port_ready``, ``pm_l1_ack``
+     - ``core_clk``
+     - 470 ps
+     - 470 ps
+     - the mean ``core_clk`` arrival at the block's registers
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - the clock of chain ``i``
+     - 100 ps
+     - 2 ns
+     - that clock at the block's pin
+
+The SerDes launches and captures on the clock that it gives the block, so
+its budgets count from the clock pin. The crossbar shares the core clock
+tree, so its budgets count from the clock at the registers. The scan ports
+carry nothing in ``func``, so they get a token 100 ps there.
+
+The resets are asynchronous. Each one is bounded to 500 ps inside the block,
+from its pin to its synchronizer, and has no budget outside it.
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``, and its changes
+are not timed.
+
+Resets
+------
+
+Each clock domain has its own active-low reset: ``rst_rx0_n`` to
+``rst_rx3_n``, ``rst_core_n`` and ``rst_tx_n``. Each may be asserted alone,
+at any time, and released at any time once it has been low for its minimum
+length. The block synchronizes every reset itself.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - minimum low time
-     - effect
+     - what it clears
    * - ``rst_rxN_n``
-     - 16 ``core_clk`` cycles, and 16 ``rx_lclkN`` cycles if it runs
-     - lane N is flushed and deskew searches again
+     - 16 ``core_clk`` cycles, and 16 ``rx_lclkN`` cycles if that clock
+       runs
+     - lane N's receiver, which ignores its inputs. The core flushes lane
+       N's elastic buffer and treats the lane as not ready until it sees the
+       lane out of reset. Deskew then searches again on all lanes, and flits
+       in flight are lost and replayed by the partner.
    * - ``rst_core_n``
      - 16 ``core_clk`` cycles
-     - ``xb_port_ready`` falls, then the core is cleared and the link
-       initializes again
+     - ingress buffer, credits, link state (the link initializes again),
+       replay store, the core sides of every FIFO. Every elastic buffer and
+       the transmit FIFO are flushed.
    * - ``rst_tx_n``
      - 16 ``tx_clk`` cycles and 16 ``core_clk`` cycles
-     - the transmit lanes go to electrical idle and the transmit FIFO is
-       flushed
+     - the transmit lanes, which drive ``txN_elecidle`` high and zero data.
+       The transmit FIFO is flushed, and flits lost are replayed on a Nak or
+       by the replay timer.
 
-Each reset may be asserted alone, at any time.
+A lane reset may be applied while its lane clock is stopped. The core reset
+alone clears the configuration registers and the route table (every entry
+then reads as invalid).
+
+Core reset and ``xb_port_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` passes a two-flop synchronizer at assertion and at release.
+
+- At assertion, ``xb_port_ready`` falls from a ``core_clk`` flip-flop two to
+  three cycles after ``rst_core_n`` falls. The core logic is reset two
+  cycles later. ``ig_valid`` and ``eg_gnt`` are low from the cycle in which
+  ``xb_port_ready`` falls.
+- While ``xb_port_ready`` is low, the crossbar must neither request, stream
+  beats nor return credits, and it must discard and retry a flit that it was
+  streaming into the port.
+- At release, the core leaves reset and ``xb_port_ready`` rises at the same
+  ``core_clk`` edge. The port's crossbar credits start at 0, and the
+  crossbar returns its whole free space for each VC as pulses on
+  ``ig_credit`` once it sees ``xb_port_ready`` high.
+
+``cfg_port_id`` must be steady while ``rst_core_n`` is high.
+
+Quiet time after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For 1,024 ``core_clk`` cycles after ``xb_port_ready`` rises, the port sends
+init flits and drops every flit that it receives (the quiet time in the
+specification's section on initialization). A flit that the partner sent
+before the reset can then reach only the quiet time, never the new
+handshake. The link therefore comes up no earlier than 1,024 core cycles
+after a core reset ends.
+
+The round trip of the link must therefore fit in the quiet time. From a flit
+leaving ``txN_data``, through the channel and the partner's receive and
+transmit paths, to the partner's answer arriving on ``rxN_data``, it must
+take less than 1,024 core cycles less the block's own paths. The testbench
+measured 13 to 14 core cycles from a flit's last word on ``rxN_data`` to the
+link control, and at least 11 from a grant to the first beat on
+``txN_data``. Allow 40 core cycles for the two, which leaves the partner and
+the channel 984 core cycles (928 ns).
 
 Crossbar
 --------
 
 The crossbar must:
 
-- hold each ``eg_req`` until ``eg_gnt`` grants it,
+- hold each ``eg_req`` until ``eg_gnt`` grants it, however long that takes,
 - stream a granted flit's eight beats on consecutive cycles with
-  ``eg_valid``, the first 2 to 6 cycles after ``eg_gnt``, with
-  ``eg_first`` on the first and ``eg_last`` on the eighth, and never pause
-  inside a flit,
+  ``eg_valid``, the first 2 to 6 cycles after ``eg_gnt``, with ``eg_first``
+  on the first and ``eg_last`` on the eighth, and never pause inside a flit,
 - assert ``eg_abort`` in place of the next beat when the flit's source was
   reset (an abort before the first beat cancels the grant),
 - take ``ig_*`` beats in cycles with ``ig_valid`` and ``ig_ready`` both
   high,
 - return one pulse on ``ig_credit`` for each flit slot that it frees in a
-  VC, starting with its whole free space for each VC once
-  ``xb_port_ready`` rises,
-- while ``xb_port_ready`` is low, neither request, stream beats nor return
-  credits, and discard and retry a flit that it was streaming into the
-  port,
-- meet the port budgets (inputs 510 ps, outputs 470 ps),
-- keep ``cfg_port_id`` steady while ``rst_core_n`` is high.
-
-``xb_port_ready`` comes from an ordinary ``core_clk`` flip-flop, so you
-can time it like any other output of the block.
+  VC,
+- keep the rules of the core reset above,
+- meet the port budgets.
 
 SerDes
 ------
 
-The receive side must:
-
-- deliver one 64-bit word per ``rx_lclkN`` cycle in which ``rxN_valid`` is
-  high, symbol ``k`` on bits ``[8k+7:8k]``, within 450 ps of the clock at
-  the pin,
-- mark every word of a SKP ordered set with ``rxN_os``.
-
-The far end must start a SKP ordered set on all four lanes at once, only
-before beat 0 of a flit, and may add or remove SKP groups in it for clock
-compensation.
+The receive side must deliver one 64-bit word per ``rx_lclkN`` cycle in
+which ``rxN_valid`` is high, symbol ``k`` on bits ``[8k+7:8k]``, and mark
+every word of a SKP ordered set with ``rxN_os``. The far end must start a
+SKP ordered set on all four lanes at once, only before beat 0 of a flit,
+and may add or remove SKP groups in it for clock compensation.
 
 The transmit side must take ``txN_data``, ``txN_os`` and ``txN_elecidle``
-on ``tx_clk``. The block keeps them stable from 450 ps before each edge at
-the pin until that edge. ``txN_os`` marks a SKP ordered-set word, which
-carries a SKP group in its low half and a SKP_END group
-(``0xE1 0x00 0x00 0x00``) in its high half. ``txN_elecidle`` high means
-electrical idle with zero data, in L1 or during a transmit reset.
+on ``tx_clk``. ``txN_os`` marks a SKP ordered-set word, which carries a SKP
+group in its low half and a SKP_END group (``0xE1 0x00 0x00 0x00``) in its
+high half. ``txN_elecidle`` high means electrical idle with zero data, in L1
+or during a transmit reset.
 
-In L1 the SerDes may stop the lane clocks once ``pm_l1_ack`` is high.
-``tx_clk`` must keep running.
+L1
+--
 
-The link partner
-----------------
-
-After a core reset the block ignores every flit it receives for 1,024 core
-cycles (the quiet time in the specification's section on initialization),
-so that no flit sent before the reset can reach the new handshake. The
-round trip of the link must be shorter: from a flit leaving ``txN_data``,
-through the channel and the partner's receive and transmit paths, to the
-partner's answer arriving on ``rxN_data``, less than 1,024 core cycles less
-the block's own paths. The testbench measured 13 to 14 core cycles from a
-flit's last word on ``rxN_data`` to the link control, and at least 11 from
-a grant to the first beat on ``txN_data``; allow 40 for the two. The link
-comes up no earlier than 1,024 core cycles after the core reset ends, which
-is when ``xb_port_ready`` rises.
-
-Scan
-----
+The chip's power management enters and leaves L1 through ``pm_l1_req`` and
+``pm_l1_ack``, both on ``core_clk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``scan_in`` and ``scan_out`` bits
-     - chain
-     - clock
-   * - 0 to 3
-     - lanes 0 to 3
-     - ``rx_lclk0`` to ``rx_lclk3``
+   * - step
+     - you
+     - the block
+   * - 1
+     - raise ``pm_l1_req``
+     - stops granting on ``eg_gnt``, sends the flits already granted and
+       waits until the partner has acknowledged every numbered flit and the
+       transmit FIFO is empty
+   * - 2
+     -
+     - drives ``txN_elecidle`` high on all four lanes, then raises
+       ``pm_l1_ack``
+   * - 3
+     - may stop ``rx_lclk0`` to ``rx_lclk3``
+     - runs on ``core_clk`` and ``tx_clk``, which must keep running
    * - 4
-     - transmit
-     - ``tx_clk``
-   * - 5 to 15
-     - core
-     - ``core_clk``
+     - restart the lane clocks, then lower ``pm_l1_req``
+     - leaves electrical idle with a SKP ordered set on all lanes, lowers
+       ``pm_l1_ack``, searches for the lane marker again and grants again
 
-In the ``shift`` mode ``scan_en`` is high and every clock runs at 10 ns
-(100 MHz). That includes the lane clocks, so your test path must be able to
-drive ``rx_lclk0`` to ``rx_lclk3`` as well as ``core_clk`` and ``tx_clk``.
-No chain crosses a clock, so no lock-up latch is needed. ``scan_en`` is also
-the test enable of every clock gate, and it must be held at 0 in functional
-use. The longest chain is about 1,000 flip-flops (estimate), about 11 us
-per load.
+You may lower ``pm_l1_req`` before ``pm_l1_ack`` has risen. The block then
+returns to normal operation without entering L1. The testbench restarts the
+lane clocks 30 ns before it lowers ``pm_l1_req``, and that order is the one
+verified.
+
+While ``pm_l1_req`` or ``pm_l1_ack`` is high, the crossbar must keep
+``core_clk`` running and keep its ``eg_req`` lines held, since no grant comes
+until L1 ends. It must go on taking ``ig_*`` beats and returning
+``ig_credit``, because the port still delivers the flits that it received
+before L1. ``xb_port_ready`` stays high throughout.
+
+Scan
+----
+
+The block has 16 scan chains, split by clock domain, so no chain crosses a
+clock and no lock-up latch is needed. Chain ``i`` runs from ``scan_in[i]``
+to ``scan_out[i]``. The reset synchronizers' flip-flops have an asynchronous
+reset and stay out of the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each (run 5)
+   * - 0 to 3
+     - ``rx_lclk0`` to ``rx_lclk3``
+     - 701
+   * - 4
+     - ``tx_clk``
+     - 554
+   * - 5 to 15
+     - ``core_clk``
+     - 1,235
+
+To shift, hold ``scan_en`` at 1 and run every clock at 10 ns (100 MHz).
+That includes the lane clocks, so your test path must drive ``rx_lclk0`` to
+``rx_lclk3`` as well as ``core_clk`` and ``tx_clk``. ``scan_en`` is also the
+test enable of every clock gate, so the gates stay open while the chains
+shift. The longest chain, 1,235 flip-flops, takes 12.35 us to load at
+100 MHz. ``scan_in`` may change from the edge of the chain's clock at the
+pin until 2 ns after it, and ``scan_out`` settles at the latest 2 ns before
+the next edge. In functional use ``scan_en`` must be held at 0.
+
+The scan shift simulation of run 5 (``make scan-shift``) shifted a pattern
+through all 16 chains of the routed netlist.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and ground, ``VSS``. Both are pins on
+M9: vertical straps, 0.6 um wide, from y = 1.42 to 150.05 um, ``VDD`` at
+x = 7.32 + 4k um and ``VSS`` at x = 5.32 + 4k um in R0, with the vertical
+sides of the ring at both ends. M8 straps join them across the block.
+
+Bump map
+~~~~~~~~
+
+The block requires the chip's flip-chip bump array over it to feed both
+rails evenly. Give each copy 24 bumps of 16 um on a 36 um pitch, ``VDD`` and
+``VSS`` alternating as on a checkerboard, so that each rail has a bump every
+51 um on the diagonals. The centres, in the block's own coordinates (R0,
+origin at the die's south-west corner), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x = 23.6
+     - 59.6
+     - 95.6
+     - 131.6
+     - 167.6
+     - 203.6
+   * - 129.7
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+   * - 93.7
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+   * - 57.7
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+   * - 21.7
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+     - ``VSS``
+     - ``VDD``
+
+Each bump must join every M9 strap of its rail under its pad, four straps
+of each rail. The sites and their rails hold in the block's own coordinates
+in every orientation, so a copy placed in MX needs the chip's rails
+exchanged at the sites against an R0 copy in the same place. Place the
+copies so that the chip's array falls on these sites.
+
+Sign-off feeds the static IR-drop analysis at exactly these bumps (the
+sign-off configuration's power sources, written by ``make bump-map``). A
+sparser array gives more drop. With 16 um bumps on a 50 um checkerboard
+(each rail every 71 um on the diagonals, 15 bumps over the block), the
+routed layout of run 6 dropped 1.85% on ``VDD`` and 1.57% on ``VSS``,
+against 1.28% and 0.80% with the required array, in sign-off runs of the
+IR-drop check alone.
+
+Current
+~~~~~~~
+
+Sign-off's power of run 5 gives 62.76 mW at TT (0.70 V) over the testbench's
+workload run, both directions at line rate. The memories' part is their
+power estimate, so the totals are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+     - current in ``VDD`` and out of ``VSS``
+   * - standard cells
+     - 50.15 mW
+     - 71.6 mA
+   * - memories (estimate)
+     - 12.61 mW
+     - 18.0 mA
+   * - one block
+     - 62.76 mW
+     - 89.7 mA
+   * - sixteen blocks
+     - 1,004 mW
+     - 1.43 A
+
+In L1 the standard cells of run 5 draw 5.6 mW (8.0 mA), about a tenth of
+their full-load power (see the Longitude-LL port idle-power report).
 
 IR drop
--------
+~~~~~~~
 
-The drops of the levels of a hierarchy add. The block's static drop stays
-within 3% of the supply on each rail, measured from bump sites on its M9
-straps with its macros at their power estimates. Until you give the bump
-map, the analysis assumes sites on a 72 um grid, alternating ``VDD`` and
-``VSS``. Your own grid, from the supply to those sites, must then stay
-within your total allowance less the block's 3%, carrying the current of
-all sixteen copies.
+The drops of the levels of a hierarchy add. The block's own static drop is
+limited to 3% of the supply on each rail (21 mV at 0.70 V), measured from
+the bump sites on its M9 straps, with its memories at their power
+estimates. Your grid, from the supply to those bump sites, may therefore
+drop your total allowance less 3% on each rail, carrying the current of all
+sixteen copies.
+
+Run 6 measured 1.28% (9.0 mV) on ``VDD`` and 0.80% (5.6 mV) on ``VSS`` with
+the required bump array. The worst ``VDD`` node is in the south-west corner
+of the lane strip, west of the first column of bumps.
