@@ -160,7 +160,7 @@ doc/images/congestion.png: $(PNR)/5_1_grt.odb
 # Read each mode's constraints on the synthesized netlist, with no warning.
 check-sdc: $(SYNTH)/ll_port.v
 	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
-	    env NETLIST=$(SYNTH)/ll_port.v SDC_FILE=$$sdc $(STA) -exit -no_splash scripts/check_sdc.tcl \
+	    env NETLIST=$(SYNTH)/ll_port.v SDC_FILE=$$sdc $$(test $$sdc = constraints/shift.sdc && echo GATES_HELD_OPEN=1) $(STA) -exit -no_splash scripts/check_sdc.tcl \
 	        > $(SYNTH)/check_$$(basename $$sdc .sdc).log 2>&1 || { tail -20 $(SYNTH)/check_$$(basename $$sdc .sdc).log; exit 1; }; \
 	    tail -1 $(SYNTH)/check_$$(basename $$sdc .sdc).log; \
 	done

@@ -15,16 +15,11 @@ create_clock -name core_clk -period 10000.0 [get_ports core_clk]
 # transmit clock
 create_clock -name tx_clk -period 10000.0 [get_ports tx_clk]
 
-# The clock gates are held open in shift, and the timer passes no edge
-# through a gate whose test enable is constant. Give each gate's output a
-# clock derived from core_clk, which drives every gate, so that the
-# registers behind it are timed. A source on the gate's own input pin
-# stalls the timer.
-foreach gate [get_cells -hierarchical *.u_icg] {
-    set name [get_full_name $gate]
-    create_generated_clock -name gated_[string map {. _} $name] -combinational \
-        -source [get_ports core_clk] -master_clock core_clk [get_pins $name/GCLK]
-}
+# The clock gates are held open by scan_en in this mode. Sign-off and the
+# router pass core_clk through them with the tree's delay up to each gate,
+# so the gated registers need no clock of their own. A generated clock on a
+# gate's output would start there with no latency and hide the hold paths
+# into those registers.
 
 # uncertainty, 3% of the period for setup
 set_clock_uncertainty -setup 300.0 [all_clocks]

@@ -21,6 +21,18 @@ link_design ll_port
 puts "checking $::env(SDC_FILE)"
 with_output_to_variable output {
     read_sdc $::env(SDC_FILE)
+
+    # In the shift mode scan_en holds the clock gates open, and this timer
+    # passes no edge through a gate whose test enable is constant. Sign-off
+    # times the registers behind them through the gates; here each gate's
+    # output gets a clock of its own, so that they count as constrained.
+    if {[info exists ::env(GATES_HELD_OPEN)]} {
+        foreach pin [get_pins -hierarchical *u_icg/GCLK] {
+            set name [get_full_name $pin]
+            create_generated_clock -name held_[string map {. _ / _} $name] -combinational \
+                -source [get_ports core_clk] -master_clock core_clk $pin
+        }
+    }
     check_setup -verbose
 }
 puts $output
