@@ -213,11 +213,12 @@ Murphi models of the link protocol.
      - Fixed. After a core reset the port stays in RESET for a quiet time
        of 1,024 core cycles, sends init flits with init_done 0 and drops
        every flit it receives (specification, section Initialization).
-       With the quiet time switched off, test=reset_in_flight fails on
-       seeds 1 to 7 with a grant beyond the partner's credits.
-     - test=reset_in_flight (init flits with init_done 1, and payload
-       flits, in flight across a core reset); the bench's quiet-time
-       assertion in every run
+       With the quiet time switched off, the in-flight case (then a run of
+       its own, test=reset_in_flight) failed on seeds 1 to 7 with a grant
+       beyond the partner's credits.
+     - test=reset_min, second half (init flits with init_done 1, and
+       payload flits, in flight across a core reset); the bench's
+       quiet-time assertion in every run
    * - M3
      - The message model: a granted flit sent as a good numbered flit while
        the link is not ACTIVE moves a partner in ACK to ACTIVE with flits
