@@ -39,9 +39,11 @@ early: $(PNR)/3_2_place.odb views
 
 # Whole sign-off of the finished layout, then the project's own reports,
 # which run whatever sign-off's verdict. The target fails if either does.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
 signoff: finish views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 --out $(BUILD)/signoff/ll_port || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port || status=1; \
 	$(MAKE) reports || status=1; \
 	exit $$status
 
