@@ -407,6 +407,13 @@ buffer, a flush of any lane, or the end of L1. A lane that overflows while
 it holds a marker drops that marker too, so the lanes meet again at the next
 set.
 
+After it loses a word, an elastic buffer stores nothing but markers until it
+has stored the next one, since deskew would drop those words anyway. Its
+reader then empties it at one word per core cycle, so the lanes that
+overflowed hold no backlog when the next set arrives. The reader also
+reports an overflow as soon as it sees the memory full, a few cycles before
+the writer's own report crosses.
+
 The skew that the lanes may have against each other is ``EB_DEPTH - 6`` lane
 words: a word takes about 3.5 cycles to reach the reader's head register
 (the two-flop synchronizer, up to a cycle of phase and the head load), a pop
@@ -462,6 +469,14 @@ has no whole flit ready, let a lane that holds the marker of one set meet
 the other lanes' marker of the next. The flits read then are bad and the
 elastic buffers overflow, so deskew searches again until two sets come
 further apart. No bound is given for that case.
+
+After an overflow, a buffer holds no word from before it within one lane
+cycle and ``EB_DEPTH + 5`` core cycles of its first lost word (13.3 ns at
+``EB_DEPTH`` 8), and deskew is aligned at the first set whose marker reaches
+every lane after that. When one lane loses a set, the lanes meet at the next
+set if its marker comes at least ``EB_DEPTH`` lane cycles and
+``EB_DEPTH + 2`` core cycles after the lost one (17.4 ns at ``EB_DEPTH`` 8),
+which two flits and a set of four groups always give.
 
 .. note::
 

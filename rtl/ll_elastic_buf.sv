@@ -79,6 +79,8 @@ module ll_elastic_buf #(
   logic  wr_joint_reset;
   logic  wr_full;
   logic  wr_accept;
+  logic  wr_keep;
+  logic  wr_seeking;
   logic  wr_write;
   logic  wr_lost;
   logic  wr_lost_last;
@@ -93,8 +95,9 @@ module ll_elastic_buf #(
   assign wr_joint_reset = wr_reset & reader_reset_seen;
   assign wr_full = rd_gray_sync == wr_full_code;
   assign wr_accept = wr_valid & ~wr_reset & ~reader_flush_seen;
-  assign wr_write = wr_accept & ~wr_full;
-  assign wr_lost = wr_accept & wr_full;
+  assign wr_keep = ~wr_seeking | wr_marker;
+  assign wr_write = wr_accept & wr_keep & ~wr_full;
+  assign wr_lost = wr_accept & wr_keep & wr_full;
 
   assign wr_addr_step = (wr_addr == addr_t'(DEPTH - 1)) ? '0 : wr_addr + 1'b1;
   assign wr_lap_step = wr_lap ^ (wr_addr == addr_t'(DEPTH - 1));
@@ -123,6 +126,20 @@ module ll_elastic_buf #(
     end
   end
 
+  // seek the next marker after a lost word
+  // Deskew drops every word up to the next marker after an overflow anyway.
+  // Dropping them here instead lets the reader empty the buffer before that
+  // marker arrives, so the lanes meet again within the skew tolerance.
+  always_ff @(posedge wr_clk) begin
+    if (wr_reset) begin
+      wr_seeking <= 1'b0;
+    end else if (wr_lost) begin
+      wr_seeking <= 1'b1;
+    end else if (wr_write && wr_marker) begin
+      wr_seeking <= 1'b0;
+    end
+  end
+
   // flag a lost word once for each run of losses
   always_ff @(posedge wr_clk) begin
     if (wr_reset) begin
@@ -147,6 +164,9 @@ module ll_elastic_buf #(
   gray_t wr_gray_sync;
   logic  overflow_sync;
   logic  overflow_seen;
+  gray_t rd_full_code;
+  logic  memory_full;
+  logic  full_seen;
 
   addr_t rd_addr;
   logic  rd_lap;
@@ -175,6 +195,7 @@ module ll_elastic_buf #(
   assign rd_joint_reset = rd_reset & writer_reset_seen;
   assign flush_active = rd_flushing | rd_reset;
   assign memory_nonempty = rd_gray != wr_gray_sync;
+  assign memory_full = rd_full_code == wr_gray_sync;
   assign head_free = ~rd_nonempty | rd_pop;
   assign load = ~flush_active & memory_nonempty & head_free;
   assign discard = flush_active & ~rd_joint_reset & memory_nonempty;
@@ -195,10 +216,12 @@ module ll_elastic_buf #(
       rd_addr <= gray_addr(wr_gray_sync);
       rd_lap <= gray_lap(wr_gray_sync);
       rd_gray <= wr_gray_sync;
+      rd_full_code <= position_gray(~gray_lap(wr_gray_sync), gray_addr(wr_gray_sync));
     end else if (load || discard) begin
       rd_addr <= rd_addr_step;
       rd_lap <= rd_lap_step;
       rd_gray <= position_gray(rd_lap_step, rd_addr_step);
+      rd_full_code <= position_gray(~rd_lap_step, rd_addr_step);
     end
   end
 
@@ -222,9 +245,13 @@ module ll_elastic_buf #(
   assign rd_lane_ready = ~rd_flushing;
 
   // turn each overflow toggle into one pulse
+  // A memory seen full from this side means that the writer is full too and
+  // loses its next word. Reporting it here starts the search about three
+  // cycles before the writer's toggle arrives.
   always_ff @(posedge rd_clk) begin
     overflow_seen <= overflow_sync;
-    rd_overflow <= ~flush_active & (overflow_sync ^ overflow_seen);
+    full_seen <= memory_full;
+    rd_overflow <= ~flush_active & ((overflow_sync ^ overflow_seen) | (memory_full & ~full_seen));
   end
 
   // check one bit per pointer step
