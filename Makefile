@@ -191,3 +191,4 @@ FORCE:
 # bench, models, sign-off, CI and the own reports
 include mk/project.mk
 include mk/reports.mk
+include mk/handoff.mk

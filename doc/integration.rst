@@ -550,3 +550,196 @@ sixteen copies.
 Run 6 measured 1.28% (9.0 mV) on ``VDD`` and 0.80% (5.6 mV) on ``VSS`` with
 the required bump array. The worst ``VDD`` node is in the south-west corner
 of the lane strip, west of the first column of bumps.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of one routed block into a folder of its
+own. It starts from the finished database of a run and never runs a layout
+stage, so you can write the views of an older run by pointing ``BUILD`` at
+that run's build folder and ``HANDOFF`` at an empty folder. The figures in
+this section come from run 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - use
+   * - ``ll_port.gds``
+     - the full layout, with the cells and memories merged in, for the
+       chip's GDS
+   * - ``ll_port.lef``
+     - the abstract for placement and routing: outline, signal pins, the
+       ``VDD`` and ``VSS`` straps on M9, and M1 to M8 obstructed over the
+       whole block
+   * - ``ll_port.def``
+     - the routed layout, for checks that need the block's own shapes
+   * - ``ll_port.v``
+     - the routed netlist without fill and tap cells, for flat timing and
+       simulation
+   * - ``ll_port_physical.v``
+     - the routed netlist with every cell, for LVS
+   * - ``ll_port_CORNER.spef``
+     - the extracted wires, for flat timing
+   * - ``ll_port_MODE_CORNER.lib``
+     - the timing model of one mode at one corner
+   * - ``ll_port_MODE_CORNER.sdc``
+     - the constraints of one mode at one corner
+
+``MODE`` is ``func`` or ``shift``, and ``CORNER`` is ``slow``, ``typical``
+or ``fast``, which read the kit's SS, TT and FF cell libraries. Sign-off
+times setup at SS and hold at SS and FF, so the typical views are for
+reference only.
+
+You can time the block in two ways. For a hierarchical run, read the
+Liberty model of the mode and corner, and the matching SDC for the block's
+own constraints. For flat timing, read ``ll_port.v`` with the SPEF and SDC
+of the same corner. Both ways give the same port slacks (see the check
+below).
+
+Timing models
+~~~~~~~~~~~~~
+
+The layout tool writes each model in a session that loads one corner
+alone, so that no model mixes corners. Every arc counts from the block's
+clock pin, with the block's clock tree inside the arc. The models leave
+out the port drivers, because your tool times the drivers that it places
+at the pins.
+
+Constraints
+~~~~~~~~~~~
+
+Each hand-off SDC stands alone. It needs no script of the flow, and its
+port budgets are plain numbers. The clocks are propagated, the data inputs
+are driven by a ``BUFx2_ASAP7_75t_L`` cell, and every output carries
+3 fF. The clock ports have no driver, since your clock tree drives them.
+
+The crossbar budgets (510 ps in, 470 ps out) count from the arrival of
+``core_clk`` at the block's registers. Each SDC names the register nearest
+the mean arrival at its corner and turns the budgets into delays from the
+clock pin. An input delay is the budget plus the register's late arrival
+for ``-max``, and its early arrival for ``-min``. An output delay is the
+budget less the late arrival for ``-max``, and the early arrival negated
+for ``-min``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival
+     - reference register
+     - early / late
+     - input delay max / min
+     - output delay max / min
+   * - slow
+     - 243.6 ps
+     - ``u_check.in_data[199]``
+     - 225.3 / 261.9 ps
+     - 771.9 / 225.3 ps
+     - 208.1 / -225.3 ps
+   * - typical
+     - 181.0 ps
+     - ``u_txfifo.u_rd_gray_sync.stage_later[2]``
+     - 168.2 / 193.8 ps
+     - 703.8 / 168.2 ps
+     - 276.2 / -168.2 ps
+   * - fast
+     - 146.7 ps
+     - ``u_txfifo.g_slice[3].entry[27][53]``
+     - 135.4 / 158.1 ps
+     - 668.1 / 135.4 ps
+     - 311.9 / -135.4 ps
+
+Both modes of a corner have the same arrivals, because the clock gates pass
+the clock in both. These arrivals count from ``core_clk`` at the block's pin
+with no driver on it. Sign-off drives its clock pins with a
+``BUFx2_ASAP7_75t_L`` cell, so its arrivals are 13 to 17 ps later at the
+slow corner.
+
+In ``shift``, ``scan_en`` holds the test enable of all 235 clock gates at
+1 (223 on ``core_clk`` and three on each lane clock). Sign-off passes the
+clock through an open gate, but a plain OpenSTA reading does not: with the
+test enable constant, it disables the gate's unconditional ``CLK`` to
+``GCLK`` arc, which alone carries the rising edge, so the registers behind
+the gates would have no clock. Each shift SDC therefore gives every gate
+output a generated clock, named after its master (for example
+``core_clk_gated_u_tx_u_gate_u_icg``), with the master's arrival at that
+output as source latency, measured at that corner. A register behind a
+gate then gets the same clock arrival as sign-off gives it through the gate
+(at ``u_tx.in_data[131]``, 228.0 / 264.4 ps at the slow corner either way).
+The exceptions on each clock (``core_clk*``, ``rx_lclkN*``) cover its gated
+clocks by name.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` compares the views with the routed block. The pin
+check finds every pin shape of the layout in the abstract, on the same
+layer, edge and rectangle. The timing check reads each model in a wrapper
+and compares every port's worst setup and hold slack through it with flat
+timing of ``ll_port.v`` and its SPEF, both in OpenROAD with the same SDC.
+A port passes when the two slacks agree within 5 ps, or when neither side
+times it. The clock ports are left to the arcs, and ``scan_en`` is held
+constant. The check ends with one line that gives the verdict of all
+views, the number of failing results and the cause of each listed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - compared
+     - largest difference
+     - result
+   * - pins
+     - 1,184 pins
+     - none
+     - pass
+   * - ``func`` slow
+     - 2,336 slacks
+     - 5.71 ps (``ig_credit[1]`` hold)
+     - fail, 4 results of ``ig_credit``
+   * - ``func`` typical
+     - 2,336 slacks
+     - 3.58 ps
+     - pass
+   * - ``func`` fast
+     - 2,336 slacks
+     - 2.68 ps
+     - pass
+   * - ``shift`` slow
+     - 2,336 slacks
+     - 5.71 ps (``ig_credit[1]`` hold)
+     - fail, 4 results of ``ig_credit``
+   * - ``shift`` typical
+     - 2,336 slacks
+     - 3.58 ps
+     - pass
+   * - ``shift`` fast
+     - 2,336 slacks
+     - 2.68 ps
+     - pass
+
+The six resets are listed with both figures and not judged (see below).
+``make handoff-check-bad`` and ``make handoff-sdc-bad`` show the pin check
+and the SDC generator failing on broken inputs.
+
+Known limits
+~~~~~~~~~~~~
+
+- The 500 ps bound on each reset, from its pin to its synchronizer, ignores
+  clock latency. A model folds the clock tree into its arcs, so it cannot
+  carry that bound. Time the resets flat, or hold them to the bound in your
+  own constraints.
+- The kit has one set of RC rules, so the three SPEF files hold the same
+  wires. Only the cell libraries differ between corners.
+- The memories have a typical view only, which every corner reads with a
+  10% derate. Their arcs, and every model arc through them, are estimates.
+- At the slow corner the ``ig_credit`` slacks through the model are 5.1 to
+  5.7 ps below flat timing, in both modes. The credit inputs pass
+  ``AO332x1_ASAP7_75t_R`` and ``OA332x1_ASAP7_75t_R`` cells, which have 18
+  to 30 state-dependent arcs from each input to ``Y``, and the layout tool,
+  which writes the models, picks other arcs than sign-off's timer. The
+  ``A1`` to ``Y`` rise of the AO332 cell takes 67.04 ps against 61.83 ps,
+  and the ``B1`` to ``Y`` rise of the OA332 cell 23.18 ps against 28.49 ps.
+  The model is pessimistic by that much on these four ports, and the check
+  lists them as failures.
