@@ -121,3 +121,14 @@ markers, area as standard-cell area in um2.
      - 0
      - 13,352
      - ``run3_5.rst``
+   * - run6, M8 mesh every six rows, required bump map
+     - 1d48fe1
+     - GDS, sign-off ir, drc, slack and clocks only
+     - 71,796 synthesized
+     - +37.6 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - 0
+     -
+     - ``ir_drop.rst``, ``constraints.rst``
