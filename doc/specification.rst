@@ -422,18 +422,19 @@ one word more. A beat read at a marker is beat 0 of a flit, and the
 following seven beats complete it.
 
 With more skew than that (``EB_DEPTH - 5`` words or more, so 3 at
-``EB_DEPTH`` 8), the earliest
-lane's elastic buffer overflows while it holds its marker and waits for the
-others. The overflow drops the marker and starts a new search, and the same
-happens at every later set, so deskew never aligns. No beat leaves deskew
-and no flit is received, checked or counted. The port has no status bit,
-register or output for this. You see it at the ports only through its
-effects: once the flits already received have left, ``ig_valid`` stays
-low and the ``ack`` and freed counts in the port's headers stop advancing
-(no Nak is sent, because no bad flit is seen), and a
-link that was not yet ACTIVE stays in RESET or ACK. Every flit sent to the
-port in that time is lost and replayed by the partner once the skew is back
-within the limit.
+``EB_DEPTH`` 8), the port gives no guarantee of reception. The earliest
+lane's elastic buffer can overflow while it holds its marker or within a few
+cycles of alignment, which drops the marker and starts a new search.
+Depending on the clocks' phase, deskew may align at a set and read part of a
+flit, a whole flit, or nothing before the overflow. Every flit read across
+an overflow fails its CRC and is dropped, so what the port does with a flit
+is decided by the flit alone: a good flit that arrives whole is received,
+counted and acknowledged as at any skew, and a bad one is answered with a
+Nak. The link can therefore reach ACTIVE, send Naks and deliver some flits,
+or deliver none. The port never delivers a flit that failed its check, and
+has no status bit, register or output for excess skew. Flits that are lost
+are replayed by the partner, and normal reception resumes at the first set
+after the skew is back within the limit.
 
 Realignment
 ~~~~~~~~~~~
