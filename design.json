@@ -111,7 +111,7 @@
       "+test=reset_min",
       "+test=init",
       "+test=abort",
-      "+test=skew +skew=2",
+      "+test=skew",
       "+test=l1",
       "+test=slip"
     ]

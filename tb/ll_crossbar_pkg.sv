@@ -58,7 +58,6 @@ package ll_crossbar_pkg;
     real drain_max = 20.0;
     int request_permille = 1000;
     int abort_permille;
-    int quiet_grant_slack = 24;
     int start_delay = -1;
 
     // Ingress side
@@ -80,7 +79,8 @@ package ll_crossbar_pkg;
     real offer_time;
     real last_done_time;
     real credit_empty_time [4];
-    real latency_bound;
+    real latency_lo;
+    real latency_hi;
     real latency_max;
     real latency_min = 1.0e12;
     int latency_checked;
@@ -101,7 +101,14 @@ package ll_crossbar_pkg;
     int grants;
     int aborts;
     int cancels;
-    longint quiet_request_cycle = -1;
+    longint watch_rise = -1;
+    int watch_source;
+    int grant_latency_checked;
+    int grant_latency_low = 100;
+    int grant_latency_high;
+    real step_time [$];
+    bit step_request [$];
+    bit step_grant [$];
     longint ready_since;
     longint l1_low_since;
     int next_eg_tag = 1;
@@ -142,6 +149,7 @@ package ll_crossbar_pkg;
       if (judging) begin
         check_ingress(now, t);
         check_grant(now, t);
+        check_watch(now, t);
       end
       if (!now.xb_port_ready) port_not_ready(t);
       for (int k = 2; k > 0; k--) begin
@@ -181,9 +189,19 @@ package ll_crossbar_pkg;
       if (!now.xb_port_ready) req_now = 0;
       next.eg_req = req_now;
       for (int s = 0; s < 16; s++) if (req_now[s]) next.eg_req_vc[2*s +: 2] = sources[s][0].vc;
+      if (judging) watch_request(next.eg_req, req_hist[0], t);
       req_hist[0] = next.eg_req;
       req_vc_hist[0] = next.eg_req_vc;
-      if (judging) check_quiet(next.eg_req, t);
+      // Keep about 4 us of steps, because the first grant after a reset is
+      // judged only once the receive reference is settled, some 500 ns later.
+      step_time.push_back(t);
+      step_request.push_back(next.eg_req != 0);
+      step_grant.push_back(now.eg_gnt != 0);
+      if (step_time.size() > 4096) begin
+        void'(step_time.pop_front());
+        void'(step_request.pop_front());
+        void'(step_grant.pop_front());
+      end
       last = now;
       ready_before = drive.ig_ready;
       drive = next;
@@ -286,9 +304,9 @@ package ll_crossbar_pkg;
       latency_checked++;
       if (latency > latency_max) latency_max = latency;
       if (latency < latency_min) latency_min = latency;
-      if (latency_bound > 0.0 && latency > latency_bound)
-        fail($sformatf("flit seq %0d reached ig_valid %0.2f ns after its last lane word, over the %0.2f ns bound",
-                       r.seq, latency, latency_bound));
+      if (latency < latency_lo || latency > latency_hi)
+        fail($sformatf("flit seq %0d reached ig_valid %0.2f ns after its last lane word, outside %0.2f to %0.2f ns",
+                       r.seq, latency, latency_lo, latency_hi));
     endfunction
 
     // The core is in reset: nothing moves, credits restart from zero
@@ -367,6 +385,7 @@ package ll_crossbar_pkg;
       last_grant_cycle = cycle;
       last_granted = s;
       grants++;
+      grants_to_judge.push_back(t);
       req_now[s] = 0;
       st = new();
       st.item = sources[s].pop_front();
@@ -392,7 +411,6 @@ package ll_crossbar_pkg;
       st.grant = g;
       st.source = s;
       streams.push_back(st);
-      quiet_request_cycle = -1;
       trace($sformatf("grant %0d to source %0d vc %0d, first beat %0d cycles later%s", g.id, s, vc,
                       st.start - cycle, g.abort_beat >= 0 ? $sformatf(", abort in place of beat %0d", g.abort_beat) : ""));
       if (g.cancelled) begin
@@ -414,24 +432,67 @@ package ll_crossbar_pkg;
       end
     endfunction
 
-    // A request must be granted promptly when every grant condition is known to hold
-    function void check_quiet(bit [15:0] requests, real t);
+    // Every grant condition that the pins show holds for a lone new request
+    // The partner has acknowledged and freed every flit the port granted, sent
+    // no new Nak count for 100 ns, and no granted flit is still streaming.
+    function bit grant_expected(real t);
       peer_header_t view;
-      bit quiet;
-      quiet = grant_checks && requests != 0 && cycle - ready_since > 20 && cycle - l1_low_since > 20 &&
-              cycle - last_grant_cycle > 40 && port_rx.exact() && port_rx.state() == LINK_ACTIVE;
-      if (quiet) quiet = partner_view(t - 40.0, view, 1);
-      if (quiet) quiet = int'(10'(10'(grant_total) - view.ack)) == 0;
-      if (quiet)
-        for (int v = 0; v < 4; v++) if (view.freed[v] != 8'(grant_count[v])) quiet = 0;
-      if (!quiet) begin
-        quiet_request_cycle = -1;
+      if (!grant_checks || cycle - ready_since < 20 || cycle - l1_low_since < 20) return 0;
+      if (cycle - last_grant_cycle < 16 || streams.size() > 0 || eg_free_cycle + 2 > cycle) return 0;
+      if (!port_rx.exact() || port_rx.state() != LINK_ACTIVE || t - last_nak_change < 100.0) return 0;
+      if (!partner_view(t - 40.0, view, 1)) return 0;
+      if (int'(10'(10'(grant_total) - view.ack)) != 0) return 0;
+      for (int v = 0; v < 4; v++) if (view.freed[v] != 8'(grant_count[v])) return 0;
+      return 1;
+    endfunction
+
+    // Start timing a request that rises alone while a grant is expected
+    function void watch_request(bit [15:0] requests, bit [15:0] held, real t);
+      bit [15:0] rising;
+      rising = requests & ~held;
+      if (watch_rise >= 0 || rising == 0 || requests != rising || !$onehot(rising)) return;
+      if (!grant_expected(t)) return;
+      watch_rise = cycle;
+      for (int s = 0; s < 16; s++) if (rising[s]) watch_source = s;
+    endfunction
+
+    // eg_req high in cycle n must bring eg_gnt in cycle n+2 to n+11
+    function void check_watch(xb_sense_t now, real t);
+      int late;
+      if (watch_rise < 0) return;
+      late = int'(cycle - 1 - watch_rise);
+      if (!now.xb_port_ready || pm_hist[0]) begin
+        watch_rise = -1;
         return;
       end
-      if (quiet_request_cycle < 0) quiet_request_cycle = cycle;
-      if (cycle - quiet_request_cycle > 2 + quiet_grant_slack)
-        fail($sformatf("request not granted within %0d cycles although every grant condition held",
-                       2 + quiet_grant_slack));
+      if (now.eg_gnt != 0) begin
+        grant_latency_checked++;
+        if (late < grant_latency_low) grant_latency_low = late;
+        if (late > grant_latency_high) grant_latency_high = late;
+        if (late < 2) fail($sformatf("eg_gnt %0d cycles after eg_req rose", late));
+        watch_rise = -1;
+      end else if (late >= 11) begin
+        fail($sformatf("request of source %0d not granted 11 cycles after eg_req rose, with every grant condition that the pins show met",
+                       watch_source));
+      end
+    endfunction
+
+    // Steps whose eg_req was held, and the first grant, after a given time
+    function real first_grant_after(real from);
+      foreach (step_time[i]) if (step_time[i] > from && step_grant[i]) return step_time[i];
+      return -1.0;
+    endfunction
+
+    function bit requests_held(real from, real to);
+      bit seen;
+      seen = 0;
+      foreach (step_time[i]) begin
+        if (step_time[i] >= from - core_period && step_time[i] <= to) begin
+          seen = 1;
+          if (!step_request[i] && !step_grant[i]) return 0;
+        end
+      end
+      return seen;
     endfunction
   endclass
 

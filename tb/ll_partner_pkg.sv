@@ -108,6 +108,8 @@ package ll_partner_pkg;
     rx_rec rec;
     bit [1:0] kind;
     bit measured;
+    bit lost;
+    bit realign;
     real done_time;
   endclass
 
@@ -157,6 +159,17 @@ package ll_partner_pkg;
     int fixed_vc = -1;
     int channel_groups = 24;
     bit idle_after_numbered;
+    int foreign_lane = -1;
+    int foreign_bit;
+    int realign_lane = -1;
+    real realign_pin_after;
+    real realign_release;
+    real realign_margin_min = 1.0e12;
+    real realign_margin_max;
+    int realign_count;
+    bit [3:0] lane_in_set;
+    bit activation_watch;
+    real activations [$];
 
     // Link state
     link_rx rx;
@@ -185,6 +198,13 @@ package ll_partner_pkg;
     int flits_since_set;
     int set_interval = 8;
     bit force_set;
+    bit losing;
+    bit set_after_disturb;
+    int last_word = -1;
+    bit last_config;
+    int adjacent_pairs;
+    int foreign_sets;
+    int lost_flits;
     int next_id = 1;
     wire_flit inflight [$];
     wire_flit done [$];
@@ -433,6 +453,17 @@ package ll_partner_pkg;
       return r;
     endfunction
 
+    // Count consecutive flits that meet on one route-table word, one of them a write
+    function void note_word(message_t m);
+      int word;
+      bit writes;
+      writes = m.config_write && m.address < 16'h1000;
+      word = writes ? int'(m.address[11:4]) : m.config_write ? -1 : int'(m.dpid[11:4]);
+      if (word >= 0 && word == last_word && (writes || last_config)) adjacent_pairs++;
+      last_word = word;
+      last_config = writes;
+    endfunction
+
     function void body_byte(rx_rec r, int j, bit [7:0] value);
       r.body[8*j +: 8] = value;
     endfunction
@@ -495,7 +526,10 @@ package ll_partner_pkg;
       wire_flit w;
       error_plan_t plan;
 
-      if (flits_since_set >= set_interval || force_set) put_set(t);
+      if (flits_since_set >= set_interval || force_set && flits_since_set >= 2) begin
+        put_set(t);
+        last_word = -1;
+      end
       r = null;
       kind = KIND_IDLE;
       free_slots(t);
@@ -534,11 +568,13 @@ package ll_partner_pkg;
             if (unacked() == 0) timer_start = t;
             r = number_new(m, t);
             kind = r.kind;
+            note_word(m);
           end
         end
       end
 
       last_numbered = r != null;
+      if (r == null || replaying) last_word = -1;
       h = '0;
       h.kind = kind;
       h.init_done = kind == KIND_INIT && rx.state == LINK_ACK;
@@ -568,6 +604,9 @@ package ll_partner_pkg;
       w.certain = !rx_disturbed;
       w.rec = r;
       w.kind = kind;
+      w.lost = losing;
+      lost_flits += losing;
+      w.realign = set_after_disturb;
       w.measured = kind == KIND_PAYLOAD && r != null && r.raw.size() == 0;
       if (plan.kind != ERR_NONE)
         trace($sformatf("partner flit %s seq %0d: %s in %s, %s", kind_name(kind), h.seq,
@@ -650,6 +689,7 @@ package ll_partner_pkg;
       int low;
       bit odd;
       odd = odd_sets_ok && $urandom_range(3) == 0;
+      set_after_disturb = rx_disturbed || losing;
       if (half_word) begin
         for (int lane = 0; lane < 4; lane++) push_group(lane, 32'($urandom), 0, 0, 0, 0);
         half_word = 0;
@@ -666,7 +706,13 @@ package ll_partner_pkg;
         end
         if (odd) count[lane] = count[lane] - 1;
       end
+      losing = 0;
       for (int lane = 0; lane < 4; lane++) begin
+        if (lane == foreign_lane && !odd) begin
+          for (int k = 2; k < count[lane]; k++) push_group(lane, SKP_GROUP, 1, 0, 0, 0);
+          put_foreign_word(lane);
+          continue;
+        end
         for (int k = 1; k < count[lane]; k++) push_group(lane, SKP_GROUP, 1, 0, 0, 0);
         push_group(lane, {8'($urandom), 8'($urandom), 8'($urandom), SKP_END_SYMBOL}, 1, 0, 0, 0);
       end
@@ -684,6 +730,24 @@ package ll_partner_pkg;
         rx_disturbed = 0;
         trace("partner flits certain again from this marker");
       end
+    endfunction
+
+    // End one lane's set with a word that ends no set
+    // Symbols 0 and 4 sit one bit away from SKP_END. The lane then shows no
+    // marker at this set, deskew finds the markers apart, and every flit up to
+    // the next set is lost before the port sees it.
+    function void put_foreign_word(int lane);
+      bit [63:0] word;
+      word = {$urandom, $urandom};
+      word[7:0] = foreign_bit % 2 == 0 ? SKP_GROUP[7:0] : SKP_END_SYMBOL ^ 8'(1 << ((foreign_bit + 3) % 8));
+      word[39:32] = SKP_END_SYMBOL ^ 8'(1 << foreign_bit);
+      if (os_word_action(word) != OS_CONTINUES) fail("bench partner built an ordered-set word that ends a set");
+      push_group(lane, word[31:0], 1, 0, 0, 0);
+      push_group(lane, word[63:32], 1, 0, 0, 0);
+      trace($sformatf("partner ends the set on lane %0d with %016x", lane, word));
+      foreign_lane = -1;
+      foreign_sets++;
+      losing = 1;
     endfunction
 
     // The port's core was reset: its receive state restarts in the judged timeline
@@ -762,6 +826,25 @@ package ll_partner_pkg;
       freed_lower_from = 1.0e12;
     endfunction
 
+    // Lane reset released at t: flits from the first marker on that lane 8 ns or more later are certain
+    function void realign_at_pins(int lane, real t);
+      realign_lane = lane;
+      realign_release = t;
+      realign_pin_after = t + 8.0;
+      realign_after = -1.0;
+      force_set = 1;
+    endfunction
+
+    function void realigned(int id, real t);
+      foreach (inflight[i]) if (inflight[i].id >= id) inflight[i].certain = 1;
+      rx_disturbed = 0;
+      if (t - realign_release < realign_margin_min) realign_margin_min = t - realign_release;
+      if (t - realign_release > realign_margin_max) realign_margin_max = t - realign_release;
+      realign_count++;
+      trace($sformatf("lane %0d marker %0.2f ns after its reset: flits certain again", realign_lane, t - realign_release));
+      realign_lane = -1;
+    endfunction
+
     // Flits after the first set from t on are certain; force that set at once unless told not to
     function void settle(real t, bit force_now = 1);
       realign_after = t;
@@ -838,6 +921,9 @@ package ll_partner_pkg;
       g0 = lane_q[lane].pop_front();
       g1 = lane_q[lane].pop_front();
       if (!g0.skp && g1.skp) fail("bench partner placed an ordered set in mid-word");
+      if (lane == realign_lane && !g0.skp && lane_in_set[lane] && g0.first && t >= realign_pin_after)
+        realigned(int'(g0.flit_id), t);
+      lane_in_set[lane] = g0.skp;
       o.data = {g1.symbols, g0.symbols};
       o.valid = 1;
       o.os = g0.skp;
@@ -877,8 +963,10 @@ package ll_partner_pkg;
         end else if (held.size() > 0 && held[0].t + settle_guard <= now &&
                      (done.size() == 0 || held[0].t <= done[0].done_time)) begin
           if (held[0].reset) begin
+            judge_grants(held[0].t + 10.0);
             port_rx.reset(held[0].t);
             port_rx.set_quiet(quiet_band_early, quiet_band_late);
+            activation_watch = 1;
             port_done_time = -1.0;
             freed_blind_until = held[0].t + header_window;
           end else begin
@@ -889,14 +977,30 @@ package ll_partner_pkg;
           break;
         end
       end
+      judge_grants(now - settle_guard - 2.0);
+    endfunction
+
+    // A grant with eg_gnt in cycle g needs the link state ACTIVE in cycle g-2
+    function void judge_grants(real limit);
+      real t;
+      while (grants_to_judge.size() > 0 && grants_to_judge[0] <= limit) begin
+        t = grants_to_judge.pop_front() - 3.0 * core_period;
+        grants_judged++;
+        if (!port_rx.active_between(t - state_max(), t - decide_min()))
+          fail($sformatf("eg_gnt in the cycle from %0.3f ns, when the partner's flits leave the link state RESET or ACK",
+                         t + 2.0 * core_period));
+      end
     endfunction
 
     // A partner flit has left the pins on every lane: what the port may use at once
     function void sent_out(wire_flit w, real t);
       if (verbose > 1) trace($sformatf("partner flit %s at the pins%s", header_text(w.header), w.good ? "" : " (bad)"));
+      if (w.lost) return;
       if (tx_resync && init0_time < 0.0 && w.kind == KIND_INIT && !w.header.init_done) init0_time = t;
       note_partner_header(t, w.header, w.good, w.certain);
-      if (w.rec != null && w.good) w.rec.done_times.push_back(t);
+      // Deskew may align late at a set after a disturbance and then drain a
+      // backlog, so flits up to the next set are not judged for latency.
+      if (w.rec != null && w.good) w.rec.done_times.push_back(w.realign ? -1.0 : t);
       if (w.good && w.header.kind != KIND_INIT && w.header.nak_count != trigger_nak) begin
         trigger_nak = w.header.nak_count;
         note_trigger(t, w.header);
@@ -915,9 +1019,14 @@ package ll_partner_pkg;
       rx_result_t r;
       bit known;
       bit consumed;
+      if (w.lost) return;
       if (!w.certain) forget_certain(t);
       port_rx.buffer_may_hold = old_flits_held();
       known = port_rx.flit(t, w.good, w.header, w.certain, r);
+      if (activation_watch && port_rx.all_active()) begin
+        activations.push_back(port_rx.activation_time());
+        activation_watch = 0;
+      end
       if (!known || !port_rx.exact()) freed_lower_from = t + 2.0 * header_window;
       if (port_rx.last_cleared_any) begin
         trace("port clears its link state (predicted)");

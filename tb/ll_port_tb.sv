@@ -80,7 +80,9 @@ module ll_port_tb;
   real tx_reset_start;
   real l1_exit_time = -1000.0;
   int skew_words = -1;
-  int tolerance_words = 6;
+  // Elastic-buffer depth of the design as built (the bench overrides no parameter)
+  localparam int EB_DEPTH = 8;
+  int tolerance_words = EB_DEPTH - 6;
   real lane_lag = -1.0;
   int lag_lane = 3;
 
@@ -187,7 +189,39 @@ module ll_port_tb;
     end
     if (judging && ig_valid && $realtime >= link.port_quiet_start && $realtime < link.port_quiet_end)
       fail("ig_valid during the quiet time after a core reset");
+    if (judging) judge_grants();
   end
+
+  // Time the first grant after each core reset
+  int activations_judged;
+  int activations_skipped;
+
+  function automatic void judge_grants();
+    real t;
+    real start;
+    real first;
+    // The first grant after ACTIVE comes by cycle a+11 when a request is held from a+9
+    while (link.activations.size() > 0 && link.activations[0] + link.settle_guard + 20.0 <= $realtime) begin
+      start = link.activations.pop_front() + state_max();
+      if (xbar.step_time[0] > start - state_max())
+        fail($sformatf("crossbar steps from %0.3f ns on are no longer kept to time the first grant", start - state_max()));
+      first = xbar.first_grant_after(start - state_max());
+      if (first >= 0.0 && first <= start + 12.0 * core_period + 0.1) begin
+        activations_judged++;
+        continue;
+      end
+      if (!port_rx.always_active(start - state_max(), start - state_max() + 20.0) ||
+          !xbar.requests_held(start + 9.0 * core_period, start + 11.0 * core_period) ||
+          $realtime - l1_exit_time < 400.0 || pm_l1_req) begin
+        activations_skipped++;
+        continue;
+      end
+      activations_judged++;
+      if (first < 0.0 || first > start + 12.0 * core_period + 0.1)
+        fail($sformatf("first grant after the link state became ACTIVE (by %0.3f ns) came %s", start,
+                       first < 0.0 ? "not at all" : $sformatf("at %0.3f ns, after cycle a+11", first - core_period)));
+    end
+  endfunction
 
   function automatic real quiet_ns();
     return QUIET_CYCLES * core_period;
@@ -218,6 +252,20 @@ module ll_port_tb;
     return p;
   endfunction
 
+  // Receive latency window follows the lane periods in use
+  // Three lane cycles capture, re-pack and write the last word. The crossing
+  // and the head load take 3 or 4 core cycles with the phase, and the pipeline 10.
+  function automatic void set_lane_periods();
+    lane_period_min = lane_period[0];
+    lane_period_max = lane_period[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_period[lane] < lane_period_min) lane_period_min = lane_period[lane];
+      if (lane_period[lane] > lane_period_max) lane_period_max = lane_period[lane];
+    end
+    xbar.latency_lo = 3.0 * lane_period_min + 13.0 * core_period - 0.02;
+    xbar.latency_hi = 3.0 * lane_period_max + 14.0 * core_period + 0.02;
+  endfunction
+
   // Lane period from an offset in ppm against 1.0 GHz
   function automatic real ppm_period(real ppm);
     return 1.0 / (1.0 + ppm * 1.0e-6);
@@ -234,6 +282,7 @@ module ll_port_tb;
   task automatic wait_link_up(real limit);
     real start;
     start = $realtime;
+    if (xbar.eg_queued() == 0) xbar.queue_flits(2, 4'hF);
     limit += quiet_ns();
     while (!(link.active() && port_rx.exact() && port_rx.state() == LINK_ACTIVE && xb_port_ready)) begin
       cycles(8);
@@ -385,7 +434,7 @@ module ll_port_tb;
         link.disturb(t);
         wait_ns(hold);
         rst_rx_n[lane] = 1;
-        link.settle($realtime + 40.0);
+        link.realign_at_pins(lane, $realtime);
       end
     endcase
   endtask
@@ -395,14 +444,27 @@ module ll_port_tb;
     quiet_partner();
     spend_all_credits("end of test");
     if (undelivered(1) > 0) fail("flits acknowledged by the port never reached the crossbar");
+    say("lone requests with every grant condition met");
+    for (int n = 0; n < 6; n++) begin
+      wait_ns(200.0 + real'($urandom_range(20)));
+      xbar.queue_flits(1, 4'hF);
+      drain(3000.0, "lone request");
+    end
+    if (xbar.grant_latency_checked == 0) fail("no request was timed against the grant bound");
     say($sformatf("partner sent %0d flits (%0d payload, %0d corrected, %0d bad, %0d replays, %0d Naks, %0d SKP sets)",
                   link.sent_flits, link.sent_payloads, link.corrections_sent, link.bad_sent,
                   link.partner_replays, link.partner_naks, link.skp_sets));
     say($sformatf("%0d port headers checked against the receive reference, %0d for freed counts",
                   link.headers_checked, link.freed_checked));
-    say($sformatf("receive latency at most %0.2f ns over %0d flits (bound %0.2f ns)", xbar.latency_max,
-                  xbar.latency_checked, xbar.latency_bound));
+    say($sformatf("receive latency %0.2f to %0.2f ns over %0d flits (window %0.2f to %0.2f ns)", xbar.latency_min,
+                  xbar.latency_max, xbar.latency_checked, xbar.latency_lo, xbar.latency_hi));
     report_latency();
+    say($sformatf("%0d lone requests granted %0d to %0d cycles after eg_req rose; %0d grants held against the link state; %0d first grants after ACTIVE timed (%0d without a held request)",
+                  xbar.grant_latency_checked, xbar.grant_latency_low, xbar.grant_latency_high, grants_judged,
+                  activations_judged, activations_skipped));
+    if (link.realign_count > 0)
+      say($sformatf("%0d lane resets realigned from a marker %0.2f to %0.2f ns after the release", link.realign_count,
+                    link.realign_margin_min, link.realign_margin_max));
     say($sformatf("port sent %0d flits (%0d new, %0d replays, %0d by timer, %0d Naks seen); crossbar %0d grants, %0d aborts (%0d followed at once), %0d cancels, %0d ig flits",
                   link.port_flits, link.port_payloads, link.port_replays, link.timer_replays_seen,
                   link.port_naks_seen, xbar.grants, xbar.aborts, xbar.tight_after_abort, xbar.cancels, xbar.ig_flits));
@@ -520,6 +582,21 @@ module ll_port_tb;
     end
     queue_partner(60, 4'hF);
     drain(8000.0, "CRC failures");
+    say("ordered-set words that end no set, each lane and each bit of symbol 4 in turn");
+    // Start each with every credit back, so payloads are lost, and resend them soon
+    link.timeout_ns = 300.0;
+    for (int n = 0; n < 32; n++) begin
+      drain(4000.0, "before an ordered-set word that ends no set");
+      queue_partner(40, 4'hF);
+      link.foreign_bit = n / 4;
+      link.foreign_lane = n % 4;
+      while (link.foreign_lane >= 0) cycles(4);
+      while (link.losing) cycles(4);
+    end
+    drain(12000.0, "ordered-set words that end no set");
+    link.timeout_ns = 1500.0;
+    say($sformatf("%0d sets with a word that ends none, %0d partner flits lost with them", link.foreign_sets,
+                  link.lost_flits));
     say("random correctable errors, sets ending in either half of a word");
     link.permille_fix = 150;
     link.odd_sets_ok = 1;
@@ -651,6 +728,33 @@ module ll_port_tb;
     queue_partner(80, 4'hF);
     xbar.queue_flits(100, 4'hF);
     drain(8000.0, "configuration in traffic");
+    say("configuration write and lookup of one entry in consecutive flits, both orders");
+    for (int n = 0; n < 48; n++) begin
+      bit [11:0] id;
+      bit [11:0] other;
+      id = routed_ids[$urandom_range(routed_ids.size() - 1)];
+      other = {id[11:4], id[3:0] ^ 4'(1 + $urandom_range(14))};
+      case (n % 3)
+        0: begin
+          link.queue_config(16'(id), {27'($urandom), 4'($urandom), 1'($urandom_range(3) != 0)}, 0);
+          link.queue_payload(id, 4'($urandom), 0);
+        end
+        1: begin
+          link.queue_payload(id, 4'($urandom), 0);
+          link.queue_config(16'(id), {27'($urandom), 4'($urandom), 1'($urandom_range(3) != 0)}, 0);
+        end
+        default: begin
+          link.queue_config(16'(id), {27'($urandom), 4'($urandom), 1'b1}, 0);
+          link.queue_config(16'(other), {27'($urandom), 4'($urandom), 1'b1}, 0);
+          link.queue_payload(id, 4'($urandom), 0);
+          link.queue_payload(other, 4'($urandom), 0);
+        end
+      endcase
+      while (link.queued() > 0) cycles(4);
+    end
+    drain(8000.0, "write and lookup in consecutive flits");
+    say($sformatf("%0d pairs of consecutive flits on one route-table word", link.adjacent_pairs));
+    if (link.adjacent_pairs < 40) fail("too few consecutive flits met on one route-table word");
     say("core reset, then a flit to an entry written before it");
     pulse_reset("core", 30.0);
     link.queue_payload(x, 4'd1, 1);
@@ -683,9 +787,30 @@ module ll_port_tb;
       wait_ns(600.0);
       drain(8000.0, $sformatf("after reset %s", names[i]));
     end
-    for (int delay = 14; delay <= 38; delay += 3) reset_after_nak(delay);
+    for (int delay = 14; delay <= 38; delay++) reset_after_nak(delay);
     keep_busy(60);
   endtask
+
+  // Request L1 before ACTIVE
+  // An init flit under way, a full transmit FIFO and the handshake with the
+  // transmit lanes take about 60 ns, so 150 ns is allowed.
+  task automatic l1_in_quiet_time();
+    real start;
+    wait_ns(100.0);
+    pm_l1_req = 1;
+    start = $realtime;
+    wait_for_ack(1, 150.0);
+    if (tx_elecidle != 4'hF) fail("pm_l1_ack before the tx lanes went idle");
+    trace($sformatf("pm_l1_ack %0.1f ns after pm_l1_req in the quiet time", $realtime - start));
+    if ($realtime - start > l1_quiet_ack_max) l1_quiet_ack_max = $realtime - start;
+    wait_ns(100.0);
+    pm_l1_req = 0;
+    l1_exit_time = $realtime;
+    wait_for_ack(0, 500.0);
+    if ($realtime > link.port_quiet_end) fail("bench left L1 after the quiet time ended");
+  endtask
+
+  real l1_quiet_ack_max;
 
   // Core reset while the replay that a Nak asked for is pending or running
   task automatic reset_after_nak(int delay);
@@ -698,6 +823,7 @@ module ll_port_tb;
     while (link.triggers.size() == 0) cycles(1);
     cycles(delay);
     pulse_reset("core", 30.0);
+    l1_in_quiet_time();
     wait_link_up(4000.0);
     configure_routes(12);
     drain(8000.0, "after the reset behind a Nak");
@@ -985,32 +1111,18 @@ module ll_port_tb;
     int stuck_flits;
     bring_up(16);
     skew = skew_words >= 0 ? skew_words : tolerance_words;
-    say($sformatf("lane 3 held back %0d words and %0.1f of a lane cycle", skew, lane_lag));
-    link.gap[3] += skew;
+    say($sformatf("lane 0 held back %0d words and %0.1f of a lane cycle, the tolerance of EB_DEPTH %0d", skew,
+                  lane_lag, EB_DEPTH));
+    link.gap[0] += skew;
     keep_busy(100);
     wait_ns(1500.0);
     drain(8000.0, $sformatf("skew %0d words", skew));
-    say($sformatf("lane 3 held back %0d words: the port must not align", skew + 1));
-    grant_checks = 1;
-    link.disturb($realtime);
-    link.gap[3] += 1;
-    keep_busy(60);
-    wait_ns(500.0);
-    stuck_base = link.base;
-    stuck_flits = xbar.ig_flits;
-    keep_busy(60);
-    wait_ns(1000.0);
-    if (link.base != stuck_base || xbar.ig_flits != stuck_flits)
-      fail($sformatf("port still takes flits with lane 3 held back %0d words", skew + 1));
-    link.gap[0] += skew + 1;
-    link.gap[1] += skew + 1;
-    link.gap[2] += skew + 1;
-    link.settle($realtime + 40.0);
-    say("lanes aligned again");
-    drain(10000.0, "after skew");
+    for (int lane = 1; lane < 4; lane++) link.gap[lane] += skew;
+    keep_busy(40);
+    drain(8000.0, "lane 0 level again");
 
-    // Hold back each other lane in turn, so every reader waits on an empty buffer
-    for (int lane = 0; lane < 3; lane++) begin
+    // Hold back each other lane in turn, so lane 0 runs early
+    for (int lane = 1; lane < 4; lane++) begin
       say($sformatf("lane %0d held back %0d words", lane, skew));
       link.gap[lane] += skew;
       keep_busy(100);
@@ -1033,6 +1145,62 @@ module ll_port_tb;
     end
     drain(10000.0, "after the pauses");
     keep_busy(60);
+  endtask
+
+  // Hold lane 0 one word beyond the tolerance
+  // Reception is not guaranteed then, so only the scoreboard judges the
+  // flits that arrive. Once the lanes are level, the flits after the first
+  // set must be received and every lost one replayed.
+  task automatic test_skew_beyond();
+    int skew;
+    int most;
+    int delivered;
+    skew = skew_words >= 0 ? skew_words : tolerance_words;
+    link.skp_vary = 0;
+    link.odd_sets_ok = 0;
+    drain(8000.0, "before the skew beyond the tolerance");
+
+    // Level the words that varied sets added
+    most = 0;
+    for (int lane = 0; lane < 4; lane++) if (link.extra_words[lane] > most) most = link.extra_words[lane];
+    for (int lane = 0; lane < 4; lane++) begin
+      link.gap[lane] += most - link.extra_words[lane];
+      link.extra_words[lane] = most;
+    end
+    link.gap[0] += skew;
+    keep_busy(60);
+    drain(8000.0, $sformatf("lane 0 held back %0d words", skew));
+
+    // Run traffic one word beyond the tolerance
+    say($sformatf("lane 0 held back %0d words: reception is not guaranteed", skew + 1));
+    grant_checks = 1;
+    link.disturb($realtime);
+    link.gap[0] += 1;
+    delivered = xbar.ig_flits;
+    keep_busy(60);
+    wait_ns(1500.0);
+    say($sformatf("%0d flits delivered on ig_* with lane 0 too far behind", xbar.ig_flits - delivered));
+
+    // Reset the core in that state
+    say("core reset with lane 0 still too far behind");
+    pulse_reset("core", 30.0);
+    link.disturb($realtime);
+    keep_busy(40);
+    wait_ns(quiet_ns() + 1300.0);
+
+    // Level the lanes and expect reception from the next set
+    // An overflow under way clears within 13.3 ns of its first lost word, so
+    // the set forced 20 ns after the lanes are level must be received.
+    link.gap[1] += skew + 1;
+    link.gap[2] += skew + 1;
+    link.gap[3] += skew + 1;
+    wait_ns(20.0 + (skew + 1) * slowest_lane());
+    link.settle($realtime);
+    say("lanes level again: the flits after the next set must be received");
+    wait_link_up(4000.0);
+    configure_routes(16);
+    keep_busy(60);
+    drain(8000.0, "lost flits replayed after the skew");
   endtask
 
   // Slip lanes by a word each
@@ -1141,12 +1309,23 @@ module ll_port_tb;
     link.settle($realtime + 60.0);
     wait_for_ack(0, 500.0);
     keep_busy(100);
+    drain(6000.0, "after L1");
+    say("L1 requested in the quiet time after a core reset");
+    keep_busy(40);
+    wait_ns(200.0);
+    pulse_reset("core", 30.0);
+    l1_in_quiet_time();
+    say($sformatf("pm_l1_ack %0.1f ns after pm_l1_req, with the link state RESET", l1_quiet_ack_max));
+    wait_link_up(4000.0);
+    configure_routes(12);
+    keep_busy(60);
   endtask
 
   // Lanes and the transmit clock at opposite ends of the SerDes tolerance
   task automatic test_clock_offsets();
     say("lanes at +300 ppm, transmit clock at -300 ppm");
     for (int lane = 0; lane < 4; lane++) lane_period[lane] = ppm_period(300.0);
+    set_lane_periods();
     tx_period = ppm_period(-300.0);
     link.skp_vary = 1;
     link.gap[1] += 1;
@@ -1155,6 +1334,7 @@ module ll_port_tb;
     drain(12000.0, "traffic at +300 ppm");
     say("lanes at -300 ppm, transmit clock at +300 ppm");
     for (int lane = 0; lane < 4; lane++) lane_period[lane] = ppm_period(-300.0);
+    set_lane_periods();
     tx_period = ppm_period(300.0);
     queue_partner(300, 4'hF);
     xbar.queue_flits(300, 4'hF);
@@ -1180,7 +1360,7 @@ module ll_port_tb;
     cfg_port_id = port_id;
     say($sformatf("test %s seed %0d core period %0.4f ns port id %03x", test, seed, core_period, port_id));
     self_test();
-    xbar.latency_bound = 3.0 * lane_period[0] + 16.0 * core_period;
+    set_lane_periods();
     case (test)
       "workload": test_workload(640, 4'hF, 4'hF);
       "one_vc": begin
@@ -1188,7 +1368,7 @@ module ll_port_tb;
         test_workload(320, 4'h2, 4'h4);
       end
       "fec": begin
-        watchdog_ns = 30000.0;
+        watchdog_ns = 60000.0;
         test_fec();
       end
       "replay": begin
@@ -1197,7 +1377,7 @@ module ll_port_tb;
       end
       "config": test_config();
       "resets": begin
-        watchdog_ns = 30000.0;
+        watchdog_ns = 80000.0;
         test_resets();
       end
       "reset_min": begin
@@ -1210,8 +1390,10 @@ module ll_port_tb;
       "skew": begin
         watchdog_ns = 60000.0;
         lane_lag = 0.9;
+        lag_lane = 0;
         test_skew();
         test_clock_offsets();
+        test_skew_beyond();
       end
       "l1": test_l1();
       "slip": begin

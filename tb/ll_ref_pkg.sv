@@ -110,6 +110,15 @@ package ll_ref_pkg;
     return f;
   endfunction
 
+  // What a lane receiver does with an ordered-set word, from symbols 0 and 4 alone
+  typedef enum int {OS_ENDS_LOW, OS_ENDS_HIGH, OS_CONTINUES} os_action_t;
+
+  function automatic os_action_t os_word_action(bit [63:0] word);
+    if (word[7:0] == SKP_END_SYMBOL) return OS_ENDS_LOW;
+    if (word[39:32] == SKP_END_SYMBOL) return OS_ENDS_HIGH;
+    return OS_CONTINUES;
+  endfunction
+
   function automatic bit [7:0] gf_mul(bit [7:0] a, bit [7:0] b);
     if (a == 0 || b == 0) return 0;
     return gf_exp[gf_log[a] + gf_log[b]];

@@ -12,6 +12,25 @@ package ll_score_pkg;
   // Latest a port header may lag the partner flits it reflects (ns)
   real header_window = 150.0;
 
+  // Lane periods in use, for latencies counted from the lane pins
+  real lane_period_min = 0.9997;
+  real lane_period_max = 0.9997;
+
+  // Last lane word at the pins to the link control's decision (stage 7), and to the first cycle of a new link state
+  function automatic real decide_min();
+    return 3.0 * lane_period_min + 10.0 * core_period - 0.05;
+  endfunction
+
+  function automatic real state_max();
+    return 3.0 * lane_period_max + 12.0 * core_period + 0.05;
+  endfunction
+
+  // Grants judged against the link state once the partner flits before them are known
+  real grants_to_judge [$];
+  int grants_judged;
+  real last_nak_change = -1.0e12;
+  bit [3:0] last_nak_seen;
+
   // Report a failure and end the run
   function automatic void fail(string reason);
     if (finished) return;
@@ -339,6 +358,46 @@ package ll_score_pkg;
       return 0;
     endfunction
 
+    function bit all_active();
+      foreach (cands[i]) if (cands[i].rx.state != LINK_ACTIVE) return 0;
+      return 1;
+    endfunction
+
+    // Latest flit that made a reading ACTIVE, once every reading is
+    function real activation_time();
+      real last_down;
+      real first_up;
+      real latest;
+      latest = -1.0;
+      foreach (cands[i]) begin
+        last_down = -1.0e12;
+        foreach (cands[i].history[k])
+          if (cands[i].history[k].state != LINK_ACTIVE && cands[i].history[k].t > last_down)
+            last_down = cands[i].history[k].t;
+        first_up = 1.0e12;
+        foreach (cands[i].history[k])
+          if (cands[i].history[k].t > last_down && cands[i].history[k].t < first_up) first_up = cands[i].history[k].t;
+        if (first_up < 1.0e12 && first_up > latest) latest = first_up;
+      end
+      return latest;
+    endfunction
+
+    // Every reading was ACTIVE from the flits up to one time until another
+    function bit always_active(real from, real to);
+      real latest;
+      foreach (cands[i]) begin
+        latest = -1.0e12;
+        foreach (cands[i].history[k]) begin
+          if (cands[i].history[k].t <= from && cands[i].history[k].t > latest) latest = cands[i].history[k].t;
+          if (cands[i].history[k].t > from && cands[i].history[k].t <= to &&
+              cands[i].history[k].state != LINK_ACTIVE) return 0;
+        end
+        foreach (cands[i].history[k])
+          if (cands[i].history[k].t == latest && cands[i].history[k].state != LINK_ACTIVE) return 0;
+      end
+      return 1;
+    endfunction
+
     function string describe();
       string text;
       text = "";
@@ -464,6 +523,10 @@ package ll_score_pkg;
     p.freed = h.freed;
     p.active = h.kind != KIND_INIT;
     p.certain = certain;
+    if (p.active && h.nak_count != last_nak_seen) begin
+      last_nak_seen = h.nak_count;
+      last_nak_change = t;
+    end
     partner_headers.push_back(p);
     while (partner_headers.size() > 400) void'(partner_headers.pop_front());
   endfunction
