@@ -132,3 +132,14 @@ markers, area as standard-cell area in um2.
      - 0
      -
      - ``ir_drop.rst``, ``constraints.rst``
+   * - run7, elastic-buffer fix, from a fresh clone
+     - a23492c
+     - GDS, whole sign-off, recorded, SIGNOFF PASS
+     - 71,444 synthesized
+     - +33.4 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 13,282
+     - ``lane_slip.rst``, ``mutants.rst``, ``release_1_0.rst``
