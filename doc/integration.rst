@@ -7,9 +7,8 @@ on its south edge and joins the crossbar on its north edge. These notes tell
 you how to place, connect, time, power and test each copy without reading
 the RTL. The ports themselves are tabled in the Longitude-LL port interface.
 
-Figures below name the run that they come from. Run 5 is the latest layout
-that went through the whole sign-off. It is not signed off, and of its
-misses only the ``VSS`` IR drop concerns integration (see Power).
+Figures below name the run that they come from. Run 7 is the signed-off
+layout, and it passed the whole sign-off.
 
 Deliverables
 ------------
@@ -48,7 +47,7 @@ estimate, and their timing carries a 10% derate.
 Placing the block
 -----------------
 
-The die of run 5 is 227.232 x 151.470 um, with its long edges north and
+The die of run 7 is 227.232 x 151.470 um, with its long edges north and
 south. The core sits 4.32 um inside it on every side.
 
 Place the block in R0 or MX. Both keep the layers' preferred directions and
@@ -65,7 +64,7 @@ Pins
 Every signal pin lies on the die edge, 0.024 um wide and 0.084 um deep. The
 pins on the north and south edges are on M5, those on the west edge on M4.
 The east edge has no pins. The table gives each group's span along its edge
-in run 5, from the die's south-west corner in R0. The pin placer ordered
+in run 7, from the die's south-west corner in R0. The pin placer ordered
 the pins within each group by wire length, so the bits of a bus are not in
 index order. Take each pin's exact position from the LEF abstract.
 
@@ -77,20 +76,20 @@ index order. Take each pin's exact position from the LEF abstract.
      - span (um)
    * - north, M5
      - ``ig_*`` (270 pins)
-     - x = 14.9 to 100.4
+     - x = 19.2 to 100.4
    * - north, M5
      - ``cfg_port_id``
      - x = 100.5 to 101.6
    * - north, M5
-     - ``core_clk``, ``xb_port_ready``, ``pm_l1_req``, ``pm_l1_ack``,
-       ``rst_core_n``, in that order
-     - x = 103.7 to 120.7
+     - ``pm_l1_req``, ``pm_l1_ack``, ``core_clk``, ``rst_core_n``,
+       ``xb_port_ready``, in that order
+     - x = 102.4 to 122.7
    * - north, M5
      - ``eg_*`` (324 pins)
      - x = 126.8 to 222.7
    * - south, M5
      - lane 0 receive: ``rx_lclk0``, ``rst_rx0_n``, ``rx0_*``
-     - x = 15.9 to 31.6
+     - x = 18.5 to 31.6
    * - south, M5
      - lane 0 transmit: ``tx0_*``
      - x = 51.7 to 57.9
@@ -99,10 +98,10 @@ index order. Take each pin's exact position from the LEF abstract.
      - x = 60.0 to 66.4
    * - south, M5
      - lane 1 transmit: ``tx1_*``
-     - x = 99.3 to 110.6
+     - x = 98.2 to 110.6
    * - south, M5
      - ``rst_tx_n``, ``tx_clk``
-     - x = 115.5 and 115.6
+     - x = 111.7 and 115.6
    * - south, M5
      - lane 2 receive: ``rx_lclk2``, ``rst_rx2_n``, ``rx2_*``
      - x = 116.7 to 123.1
@@ -114,13 +113,13 @@ index order. Take each pin's exact position from the LEF abstract.
      - x = 169.4 to 175.8
    * - south, M5
      - lane 3 transmit: ``tx3_*``
-     - x = 195.7 to 213.4
+     - x = 195.7 to 206.4
    * - west, M4
      - ``scan_in[0]`` to ``[3]`` and ``[10]`` to ``[15]``
      - y = 148.8 to 150.6
    * - west, M4
-     - ``scan_out``, ``scan_en``
-     - y = 61.0 to 69.0
+     - ``scan_en``, ``scan_out``
+     - y = 66.4 to 78.3
    * - west, M4
      - ``scan_in[4]`` to ``[9]``
      - y = 0.8 to 1.3
@@ -128,7 +127,7 @@ index order. Take each pin's exact position from the LEF abstract.
 The south edge follows the PHY's lane order, lane 0 in the west and lane 3
 in the east, one quarter of the core's width for each lane. Within a lane,
 the receive pins lie in the west half of its quarter and the transmit pins
-in the east half. The lane clock pins are at x = 23.7, 66.4, 123.1 and
+in the east half. The lane clock pins are at x = 26.7, 66.4, 123.1 and
 175.8 um.
 
 Layers over the block
@@ -175,34 +174,33 @@ are synchronous. No phase relation between the lane clocks, ``tx_clk`` and
 
 The crossbar's ``ig_*`` and ``eg_*`` budgets count from the mean arrival of
 ``core_clk`` at the block's registers. Balance your tree so that the
-crossbar's registers are clocked at that time. Until the block's Liberty
-views carry it, take it from run 5:
+crossbar's registers are clocked at that time. The hand-off SDC of each
+corner gives this mean, and the early and late arrival of the register
+nearest it, counted from ``core_clk`` at the block's pin with no driver on
+it (see Constraints). Sign-off times the block with a driver on the pin, so
+its figures for run 7 are later:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - mean arrival at the registers
-     - port registers from the mean
      - all ``core_clk`` flip-flops, late
    * - SS
-     - 265.7 ps
-     - at most 23.6 ps
-     - 275.5 to 313.9 ps
+     - 254.1 ps
+     - 262.1 to 296.5 ps
    * - TT
-     - 200.3 ps
-     - at most 14.2 ps
+     - 189.1 ps
      -
    * - FF
-     - 163.7 ps
-     - at most 8.7 ps
-     - 164.6 to 186.2 ps
+     - 153.1 ps
+     - 153.9 to 177.1 ps
 
-The mean and the distance of the 661 registers at the ``core_clk`` ports
-from it are from sign-off's clock check of run 5, midway between early and
-late arrival. The last column is from the clock report of run 5
+The mean is from sign-off's clock check of run 7, which also gives a port
+skew of 20.0 ps at the registers of the ``core_clk`` ports and a clock skew
+of 31.7 ps. The last column is from the clock report of run 7
 (``make clock-report``), with the 5% on-chip variation of the constraints on
-the late side. Each figure counts from ``core_clk`` at the block's pin.
+the late side.
 
 Port budgets
 ------------
@@ -415,27 +413,27 @@ reset and stay out of the chains.
 
    * - chains
      - clock
-     - flip-flops each (run 5)
+     - flip-flops each (run 7)
    * - 0 to 3
      - ``rx_lclk0`` to ``rx_lclk3``
-     - 701
+     - 702
    * - 4
      - ``tx_clk``
      - 554
    * - 5 to 15
      - ``core_clk``
-     - 1,235
+     - 1,236 or 1,237
 
 To shift, hold ``scan_en`` at 1 and run every clock at 10 ns (100 MHz).
 That includes the lane clocks, so your test path must drive ``rx_lclk0`` to
 ``rx_lclk3`` as well as ``core_clk`` and ``tx_clk``. ``scan_en`` is also the
 test enable of every clock gate, so the gates stay open while the chains
-shift. The longest chain, 1,235 flip-flops, takes 12.35 us to load at
+shift. The longest chains, 1,237 flip-flops, take 12.37 us to load at
 100 MHz. ``scan_in`` may change from the edge of the chain's clock at the
 pin until 2 ns after it, and ``scan_out`` settles at the latest 2 ns before
 the next edge. In functional use ``scan_en`` must be held at 0.
 
-The scan shift simulation of run 5 (``make scan-shift``) shifted a pattern
+The scan shift simulation of run 7 (``make scan-shift``) shifted a pattern
 through all 16 chains of the routed netlist.
 
 Power
@@ -506,12 +504,13 @@ sparser array gives more drop. With 16 um bumps on a 50 um checkerboard
 (each rail every 71 um on the diagonals, 15 bumps over the block), the
 routed layout of run 6 dropped 1.85% on ``VDD`` and 1.57% on ``VSS``,
 against 1.28% and 0.80% with the required array, in sign-off runs of the
-IR-drop check alone.
+IR-drop check alone. Run 7 has the same grid and bump map, and this
+comparison was not repeated on it.
 
 Current
 ~~~~~~~
 
-Sign-off's power of run 5 gives 62.76 mW at TT (0.70 V) over the testbench's
+Sign-off's power of run 7 gives 60.81 mW at TT (0.70 V) over the testbench's
 workload run, both directions at line rate. The memories' part is their
 power estimate, so the totals are estimates.
 
@@ -522,19 +521,19 @@ power estimate, so the totals are estimates.
      - power
      - current in ``VDD`` and out of ``VSS``
    * - standard cells
-     - 50.15 mW
-     - 71.6 mA
+     - 48.19 mW
+     - 68.8 mA
    * - memories (estimate)
      - 12.61 mW
      - 18.0 mA
    * - one block
-     - 62.76 mW
-     - 89.7 mA
+     - 60.81 mW
+     - 86.9 mA
    * - sixteen blocks
-     - 1,004 mW
-     - 1.43 A
+     - 973 mW
+     - 1.39 A
 
-In L1 the standard cells of run 5 draw 5.6 mW (8.0 mA), about a tenth of
+In L1 the standard cells of run 7 draw 5.8 mW (8.3 mA), about a tenth of
 their full-load power (see the Longitude-LL port idle-power report).
 
 IR drop
@@ -547,9 +546,9 @@ estimates. Your grid, from the supply to those bump sites, may therefore
 drop your total allowance less 3% on each rail, carrying the current of all
 sixteen copies.
 
-Run 6 measured 1.28% (9.0 mV) on ``VDD`` and 0.80% (5.6 mV) on ``VSS`` with
-the required bump array. The worst ``VDD`` node is in the south-west corner
-of the lane strip, west of the first column of bumps.
+Run 7 measured 1.27% (8.9 mV) on ``VDD`` and 0.88% (6.2 mV) on ``VSS``
+with the required bump array. The worst ``VDD`` node is in the south-west
+corner of the lane strip, west of the first column of bumps.
 
 Hand-off views
 --------------
@@ -558,7 +557,7 @@ Hand-off views
 own. It starts from the finished database of a run and never runs a layout
 stage, so you can write the views of an older run by pointing ``BUILD`` at
 that run's build folder and ``HANDOFF`` at an empty folder. The figures in
-this section come from run 6.
+this section come from run 7.
 
 .. list-table::
    :header-rows: 1
@@ -632,32 +631,33 @@ for ``-min``.
      - input delay max / min
      - output delay max / min
    * - slow
-     - 243.6 ps
-     - ``u_check.in_data[199]``
-     - 225.3 / 261.9 ps
-     - 771.9 / 225.3 ps
-     - 208.1 / -225.3 ps
+     - 236.8 ps
+     - ``u_tx.tx_data[18]``
+     - 217.6 / 256.0 ps
+     - 766.0 / 217.6 ps
+     - 214.0 / -217.6 ps
    * - typical
-     - 181.0 ps
-     - ``u_txfifo.u_rd_gray_sync.stage_later[2]``
-     - 168.2 / 193.8 ps
-     - 703.8 / 168.2 ps
-     - 276.2 / -168.2 ps
+     - 176.6 ps
+     - ``u_txfifo.g_slice[2].entry[9][54]``
+     - 162.4 / 190.7 ps
+     - 700.7 / 162.4 ps
+     - 279.3 / -162.4 ps
    * - fast
-     - 146.7 ps
-     - ``u_txfifo.g_slice[3].entry[27][53]``
-     - 135.4 / 158.1 ps
-     - 668.1 / 135.4 ps
-     - 311.9 / -135.4 ps
+     - 143.2 ps
+     - ``u_txfifo.g_slice[3].entry[4][32]``
+     - 132.1 / 154.3 ps
+     - 664.3 / 132.1 ps
+     - 315.7 / -132.1 ps
 
 Both modes of a corner have the same arrivals, because the clock gates pass
 the clock in both. These arrivals count from ``core_clk`` at the block's pin
 with no driver on it. Sign-off drives its clock pins with a
-``BUFx2_ASAP7_75t_L`` cell, so its arrivals are 13 to 17 ps later at the
-slow corner.
+``BUFx2_ASAP7_75t_L`` cell, so its mean arrivals (see Clocks) are 17.3 ps
+later at the slow corner, 12.5 ps at the typical and 9.9 ps at the fast
+corner.
 
-In ``shift``, ``scan_en`` holds the test enable of all 235 clock gates at
-1 (223 on ``core_clk`` and three on each lane clock). Sign-off passes the
+In ``shift``, ``scan_en`` holds the test enable of all 234 clock gates at
+1 (222 on ``core_clk`` and three on each lane clock). Sign-off passes the
 clock through an open gate, but a plain OpenSTA reading does not: with the
 test enable constant, it disables the gate's unconditional ``CLK`` to
 ``GCLK`` arc, which alone carries the rising edge, so the registers behind
@@ -666,7 +666,7 @@ output a generated clock, named after its master (for example
 ``core_clk_gated_u_tx_u_gate_u_icg``), with the master's arrival at that
 output as source latency, measured at that corner. A register behind a
 gate then gets the same clock arrival as sign-off gives it through the gate
-(at ``u_tx.in_data[131]``, 228.0 / 264.4 ps at the slow corner either way).
+(at ``u_tx.in_data[131]``, 208.5 / 243.3 ps at the slow corner either way).
 The exceptions on each clock (``core_clk*``, ``rx_lclkN*``) cover its gated
 clocks by name.
 
@@ -696,27 +696,27 @@ views, the number of failing results and the cause of each listed one.
      - pass
    * - ``func`` slow
      - 2,336 slacks
-     - 5.71 ps (``ig_credit[1]`` hold)
-     - fail, 4 results of ``ig_credit``
+     - 8.44 ps (``ig_credit[3]`` hold)
+     - fail, 3 results of ``ig_credit``
    * - ``func`` typical
      - 2,336 slacks
-     - 3.58 ps
-     - pass
+     - 5.78 ps (``ig_credit[3]`` hold)
+     - fail, 1 result of ``ig_credit``
    * - ``func`` fast
      - 2,336 slacks
-     - 2.68 ps
+     - 4.26 ps
      - pass
    * - ``shift`` slow
      - 2,336 slacks
-     - 5.71 ps (``ig_credit[1]`` hold)
-     - fail, 4 results of ``ig_credit``
+     - 8.44 ps (``ig_credit[3]`` hold)
+     - fail, 3 results of ``ig_credit``
    * - ``shift`` typical
      - 2,336 slacks
-     - 3.58 ps
-     - pass
+     - 5.78 ps (``ig_credit[3]`` hold)
+     - fail, 1 result of ``ig_credit``
    * - ``shift`` fast
      - 2,336 slacks
-     - 2.68 ps
+     - 4.26 ps
      - pass
 
 The six resets are listed with both figures and not judged (see below).
@@ -734,12 +734,14 @@ Known limits
   wires. Only the cell libraries differ between corners.
 - The memories have a typical view only, which every corner reads with a
   10% derate. Their arcs, and every model arc through them, are estimates.
-- At the slow corner the ``ig_credit`` slacks through the model are 5.1 to
-  5.7 ps below flat timing, in both modes. The credit inputs pass
-  ``AO332x1_ASAP7_75t_R`` and ``OA332x1_ASAP7_75t_R`` cells, which have 18
-  to 30 state-dependent arcs from each input to ``Y``, and the layout tool,
-  which writes the models, picks other arcs than sign-off's timer. The
-  ``A1`` to ``Y`` rise of the AO332 cell takes 67.04 ps against 61.83 ps,
-  and the ``B1`` to ``Y`` rise of the OA332 cell 23.18 ps against 28.49 ps.
-  The model is pessimistic by that much on these four ports, and the check
-  lists them as failures.
+- Some ``ig_credit`` slacks through the model are more than 5 ps below flat
+  timing, in both modes. At the slow corner the setup and hold slacks of
+  ``ig_credit[1]`` and the hold slack of ``ig_credit[3]`` are 5.3 to 8.4 ps
+  below, and at the typical corner the hold slack of ``ig_credit[3]`` is
+  5.8 ps below. The credit inputs pass ``AO332x1_ASAP7_75t_R`` and
+  ``OA332x1_ASAP7_75t_R`` cells, which have 18 to 30 state-dependent arcs
+  from each input to ``Y``, and the layout tool, which writes the models,
+  picks other arcs than sign-off's timer. The ``A1`` to ``Y`` rise of the
+  AO332 cell takes 67.04 ps against 61.83 ps, and the ``B1`` to ``Y`` rise
+  of the OA332 cell 23.18 ps against 28.49 ps. The model is pessimistic by
+  that much on these results, and the check lists them as failures.
