@@ -510,7 +510,7 @@ comparison was not repeated on it.
 Current
 ~~~~~~~
 
-Sign-off's power of run 7 gives 60.81 mW at TT (0.70 V) over the testbench's
+Sign-off's power of run 7 gives 58.30 mW at TT (0.70 V) over the testbench's
 workload run, both directions at line rate. The memories' part is their
 power estimate, so the totals are estimates.
 
@@ -521,17 +521,17 @@ power estimate, so the totals are estimates.
      - power
      - current in ``VDD`` and out of ``VSS``
    * - standard cells
-     - 48.19 mW
-     - 68.8 mA
+     - 45.68 mW
+     - 65.3 mA
    * - memories (estimate)
      - 12.61 mW
      - 18.0 mA
    * - one block
-     - 60.81 mW
-     - 86.9 mA
+     - 58.30 mW
+     - 83.3 mA
    * - sixteen blocks
-     - 973 mW
-     - 1.39 A
+     - 933 mW
+     - 1.33 A
 
 In L1 the standard cells of run 7 draw 5.8 mW (8.3 mA), about a tenth of
 their full-load power (see the Longitude-LL port idle-power report).

@@ -90,6 +90,11 @@ M8 mesh 24%, which is why the mesh was made denser.
      - 1.28% (9.0 mV)
      - 0.80% (5.6 mV)
      - ``clkbuf_leaf_14_rx_lclk0`` (VDD), (13.4, 11.1) um
+   * - run 7
+     - required checkerboard
+     - 1.27% (8.9 mV)
+     - 0.88% (6.2 mV)
+     - south-west corner of the lane strip (VDD)
    * - run 6
      - 50 um checkerboard (sparser)
      - 1.85%
