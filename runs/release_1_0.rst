@@ -52,7 +52,7 @@ Figures
    * - Gray-bus report
      - arrival 127.7 ps, spread 23.6 ps
    * - idle-power report
-     - 10.4% (5.794 mW against 55.778 mW)
+     - 10.4% (5.794 mW against 55.812 mW)
    * - Vt report
      - SLVT 3.4%
    * - outline report
@@ -80,3 +80,46 @@ Open
 - SKP ordered sets one flit apart have no realignment bound, and the
   port's transmitter sends them when it idles (``lane_slip.rst``).
 - Mutants 18 and 19 survive (``mutants.rst``).
+
+Sign-off report
+---------------
+
+The release run's verdicts, as printed (``make signoff SIGNOFF_FLAGS=--release``, commit c6ca83b):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  design       14 of 14 items passed, 87 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  bench        20 of 20 items passed, 100 s
+   PASS  crossings    10 of 10 items passed, 166 s
+   PASS  coverage     3 of 3 items passed, 248 s
+   PASS  equiv        6 of 6 items passed, 248 s
+   PASS  lvs          7 of 7 items passed, 342 s
+   PASS  rtl          7 of 7 items passed, 526 s
+   PASS  parasitics   3 of 3 items passed, 561 s
+   PASS  electrical   13 of 13 items passed, 561 s
+   PASS  slack        42 of 42 items passed, 565 s
+   PASS  corners      11 of 11 items passed, 565 s
+   PASS  power        8 of 8 items passed, 799 s
+   PASS  routing      6 of 6 items passed, 1379 s
+   PASS  exceptions   3 of 3 items passed, 1651 s
+   PASS  constrained  19 of 19 items passed, 1651 s
+   PASS  clocks       40 of 40 items passed, 1651 s
+   PASS  sdc          25 of 25 items passed, 1654 s
+   PASS  macros       15 of 15 items passed, 1686 s
+   PASS  drc          3 of 3 items passed, 1688 s
+   PASS  ir           2 of 2 items passed, 1726 s
+   PASS  gatesim      24 of 24 items passed, 1817 s
+   PASS  mutants      2 of 2 items passed, 1918 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ll_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
