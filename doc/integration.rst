@@ -600,7 +600,9 @@ Timing models
 ~~~~~~~~~~~~~
 
 The layout tool writes each model in a session that loads one corner
-alone, so that no model mixes corners. Every arc counts from the block's
+alone, so that no model mixes corners. It times each input of a gate on its
+own there, as sign-off's timer does, so that the model takes the same arcs
+through the block's complex gates as flat timing. Every arc counts from the block's
 clock pin, with the block's clock tree inside the arc. The models leave
 out the port drivers, because your tool times the drivers that it places
 at the pins.
@@ -682,6 +684,8 @@ A port passes when the two slacks agree within 5 ps, or when neither side
 times it. The clock ports are left to the arcs, and ``scan_en`` is held
 constant. The check ends with one line that gives the verdict of all
 views, the number of failing results and the cause of each listed one.
+The table gives the check's results on run 8, the layout of run 7 rebuilt
+from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -696,27 +700,27 @@ views, the number of failing results and the cause of each listed one.
      - pass
    * - ``func`` slow
      - 2,336 slacks
-     - 8.44 ps (``ig_credit[3]`` hold)
-     - fail, 3 results of ``ig_credit``
+     - 1.08 ps (``scan_out[3]`` setup)
+     - pass
    * - ``func`` typical
      - 2,336 slacks
-     - 5.78 ps (``ig_credit[3]`` hold)
-     - fail, 1 result of ``ig_credit``
+     - 0.44 ps (``scan_out[2]`` setup)
+     - pass
    * - ``func`` fast
      - 2,336 slacks
-     - 4.26 ps
+     - 0.54 ps (``eg_gnt[0]`` setup)
      - pass
    * - ``shift`` slow
      - 2,336 slacks
-     - 8.44 ps (``ig_credit[3]`` hold)
-     - fail, 3 results of ``ig_credit``
+     - 1.08 ps (``scan_out[3]`` setup)
+     - pass
    * - ``shift`` typical
      - 2,336 slacks
-     - 5.78 ps (``ig_credit[3]`` hold)
-     - fail, 1 result of ``ig_credit``
+     - 0.44 ps (``scan_out[2]`` setup)
+     - pass
    * - ``shift`` fast
      - 2,336 slacks
-     - 4.26 ps
+     - 0.54 ps (``ig_data[209]`` setup)
      - pass
 
 The six resets are listed with both figures and not judged (see below).
@@ -734,14 +738,3 @@ Known limits
   wires. Only the cell libraries differ between corners.
 - The memories have a typical view only, which every corner reads with a
   10% derate. Their arcs, and every model arc through them, are estimates.
-- Some ``ig_credit`` slacks through the model are more than 5 ps below flat
-  timing, in both modes. At the slow corner the setup and hold slacks of
-  ``ig_credit[1]`` and the hold slack of ``ig_credit[3]`` are 5.3 to 8.4 ps
-  below, and at the typical corner the hold slack of ``ig_credit[3]`` is
-  5.8 ps below. The credit inputs pass ``AO332x1_ASAP7_75t_R`` and
-  ``OA332x1_ASAP7_75t_R`` cells, which have 18 to 30 state-dependent arcs
-  from each input to ``Y``, and the layout tool, which writes the models,
-  picks other arcs than sign-off's timer. The ``A1`` to ``Y`` rise of the
-  AO332 cell takes 67.04 ps against 61.83 ps, and the ``B1`` to ``Y`` rise
-  of the OA332 cell 23.18 ps against 28.49 ps. The model is pessimistic by
-  that much on these results, and the check lists them as failures.

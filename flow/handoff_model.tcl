@@ -1,6 +1,11 @@
 # Timing model of ll_port, one mode at one corner
 
 source [file dirname [info script]]/handoff_read.tcl
+source $::env(LAYOUT_HOOKS)
+
+# Time each input of a gate on its own, as sign-off's timer does, so that
+# the model's arcs are those of flat sign-off timing.
+time_gate_inputs_alone
 
 # Read the hand-off constraints, then the extracted wires, so that the
 # port loads are timed on them.

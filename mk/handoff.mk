@@ -71,10 +71,12 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # Write each timing model in a session of its own, with one corner
 # loaded, so that no model takes another corner's clock-to-output. The
 # layout tool writes them: sign-off's timer wrote hold arcs up to 98 ps
-# off flat timing (eg_gnt), which the layout tool's timer does not.
+# off flat timing (eg_gnt), which the layout tool's timer does not. The
+# layout tool times each input of a gate on its own there, as sign-off's
+# timer does (a hook).
 define handoff_model
 $(HANDOFF)/ll_port_$(1)_$(2).lib: $(HANDOFF)/ll_port.v $(HANDOFF)/ll_port_$(2).spef $(HANDOFF)/ll_port_$(1)_$(2).sdc \
-        constraints/integration/model.sdc flow/handoff_model.tcl flow/handoff_read.tcl flow/settings.tcl \
+        constraints/integration/model.sdc flow/handoff_model.tcl flow/handoff_read.tcl flow/settings.tcl $(LAYOUT_HOOKS) \
         $(foreach macro,$(MACROS),$(HANDOFF_MEMORIES)/$(macro).lib)
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "== handoff model $(1) $(2)"

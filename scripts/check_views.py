@@ -14,13 +14,7 @@ from collections import defaultdict
 TOLERANCE_PS = 5.0
 
 # Differences whose cause is known. They still fail, and are listed with it.
-LISTED = {
-    "ig_credit arc": (r"ig_credit\[\d+\]",
-                      "the credit inputs pass AO332x1 and OA332x1 cells, which have 18 to 30 state-dependent arcs "
-                      "from each input to Y, and the layout tool, which writes the models, picks other arcs than "
-                      "sign-off's timer (at the slow corner AO332x1_ASAP7_75t_R A1 to Y rise takes 67.04 ps against "
-                      "61.83 ps, and OA332x1_ASAP7_75t_R B1 to Y rise 23.18 ps against 28.49 ps)"),
-}
+LISTED = {}
 
 result_path = None
 view_label = "views"
