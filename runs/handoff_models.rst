@@ -30,11 +30,11 @@ constraints, the arrivals and the check itself are unchanged, and its 5 ps
 tolerance stands.
 
 Run 8 rebuilt run 7's layout from an empty build folder in a new checkout
-at commit 692c215 (same stage inputs; synthesis 71,453 cells with the
-memories, core_clk setup +21.1 ps and hold +13.8 ps in the flow's route
-report, as in run 7), then ``make handoff`` and ``make handoff-check``. Without the hook the
-check failed as on run 7 (``func`` slow 8.44 ps and ``shift`` fast 4.26 ps on
-``ig_credit[3]`` hold, as read from this run's logs); with it every view
+at commit 692c215, with the same stage inputs (synthesis 71,453 cells with
+the memories, ``core_clk`` setup +21.1 ps and hold +13.8 ps in the flow's
+route report). ``make handoff`` and ``make handoff-check`` without the hook
+failed as on run 7 (``func`` slow 8.44 ps and ``shift`` fast 4.26 ps on
+``ig_credit[3]`` hold, read from this run's logs). With the hook every view
 passed.
 
 .. list-table:: Largest difference between model and flat slack
