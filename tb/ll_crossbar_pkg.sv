@@ -85,6 +85,12 @@ package ll_crossbar_pkg;
     real latency_min = 1.0e12;
     int latency_checked;
 
+    // Output VC order over a held backlog
+    int order_left [4];
+    int order_last = -1;
+    bit order_watch;
+    int order_checked;
+
     // Egress side
     source_flit_t sources [16][$];
     bit [15:0] req_now;
@@ -282,6 +288,7 @@ package ll_crossbar_pkg;
       ig_pending_order[flit_vc] = r.order;
       r.delivered = 1;
       check_latency(r);
+      if (order_watch) check_order(flit_vc, r.seq);
       ig_flits++;
       free_event(t, t, r.vc, 1, r.generation);
       if (buffer_busy && undelivered(0) == 0) buffer_busy = 0;
@@ -290,6 +297,44 @@ package ll_crossbar_pkg;
       d.vc = flit_vc;
       drains.push_back(d);
       drains.sort(x) with (x.t);
+    endfunction
+
+    // Judge the output VC order of the flits held in the port
+    // The port serves the output VCs round robin, so after VC v it takes the
+    // first VC after v, counting upward and wrapping, that still holds a flit.
+    // The caller arms this only when every held flit has a crossbar credit and
+    // no new flit can join, and the first flit is not judged, because it may
+    // already have been on ig_* when the crossbar stopped taking beats.
+    function void watch_order(int held [4]);
+      int total;
+      total = 0;
+      for (int v = 0; v < 4; v++) begin
+        order_left[v] = held[v];
+        total += held[v];
+      end
+      order_last = -1;
+      order_watch = total > 1;
+    endfunction
+
+    function void check_order(bit [1:0] vc, bit [9:0] seq);
+      int expected;
+      int total;
+      if (order_left[vc] == 0)
+        fail($sformatf("ig flit seq %0d on VC %0d, which held no flit when the crossbar resumed", seq, vc));
+      if (order_last >= 0) begin
+        expected = -1;
+        for (int step = 1; step <= 4 && expected < 0; step++)
+          if (order_left[(order_last + step) % 4] > 0) expected = (order_last + step) % 4;
+        if (vc != expected)
+          fail($sformatf("ig flit seq %0d on VC %0d after VC %0d, where round robin gives VC %0d (held %0d/%0d/%0d/%0d)",
+                         seq, vc, order_last, expected, order_left[0], order_left[1], order_left[2], order_left[3]));
+        order_checked++;
+      end
+      order_left[vc]--;
+      order_last = vc;
+      total = 0;
+      for (int v = 0; v < 4; v++) total += order_left[v];
+      if (total == 0) order_watch = 0;
     endfunction
 
     // Last lane word at the pins to ig_valid, when nothing else held the flit back
@@ -313,6 +358,7 @@ package ll_crossbar_pkg;
     function void port_not_ready(real t);
       if (in_flit) trace("partial ig flit discarded at core reset");
       in_flit = 0;
+      order_watch = 0;
       while (streams.size() > 0) begin
         stream_t st;
         st = streams.pop_back();

@@ -454,6 +454,7 @@ module ll_port_tb;
     say($sformatf("partner sent %0d flits (%0d payload, %0d corrected, %0d bad, %0d replays, %0d Naks, %0d SKP sets)",
                   link.sent_flits, link.sent_payloads, link.corrections_sent, link.bad_sent,
                   link.partner_replays, link.partner_naks, link.skp_sets));
+    say($sformatf("%0d held flits judged for their output VC order", xbar.order_checked));
     say($sformatf("%0d port headers checked against the receive reference, %0d for freed counts",
                   link.headers_checked, link.freed_checked));
     say($sformatf("receive latency %0.2f to %0.2f ns over %0d flits (window %0.2f to %0.2f ns)", xbar.latency_min,
@@ -755,14 +756,37 @@ module ll_port_tb;
     drain(8000.0, "write and lookup in consecutive flits");
     say($sformatf("%0d pairs of consecutive flits on one route-table word", link.adjacent_pairs));
     if (link.adjacent_pairs < 40) fail("too few consecutive flits met on one route-table word");
-    say("core reset, then a flit to an entry written before it");
+    // Give the crossbar 128 flits of space per VC from this reset on
+    // The port's 8-bit credit counters then reach bit 7, which the 6 credits
+    // of the other phases never do (port interface, Crossbar credits).
+    say("core reset with 128 crossbar credits per VC, then a flit to an entry written before it");
+    xbar.capacity = 128;
     pulse_reset("core", 30.0);
     link.queue_payload(x, 4'd1, 1);
     wait_link_up(4000.0);
     drain(4000.0, "flit after reset");
+    stale_ack_reset();
     configure_routes(8);
     queue_partner(40, 4'hF);
     xbar.queue_flits(40, 4'hF);
+  endtask
+
+  // Core reset while the partner's last Ack is small, then the port's first flit lost
+  // The Ack that the port last took is still in its link state when the link
+  // comes up again, and the port's first grants reach it before any partner
+  // header of the new link state. An Ack is applied only from a good header
+  // (specification, Sequence numbers, Ack and Nak), so the partner's Nak must
+  // bring seq 0 back, however close the old Ack lies to the new numbers.
+  task automatic stale_ack_reset();
+    say($sformatf("core reset with the partner's last Ack at %0d, then the port's first flit lost", link.port_next));
+    if (link.port_next == 0 || link.port_next > 8)
+      fail($sformatf("partner's Ack %0d is no small old Ack", link.port_next));
+    pulse_reset("core", 30.0);
+    xbar.queue_flits(8, 4'hF);
+    link.rx_drop_numbered = 1;
+    wait_link_up(4000.0);
+    drain(6000.0, "first flit after the reset lost and replayed");
+    if (link.rx_drop_numbered != 0) fail("partner lost no port flit after the reset");
   endtask
 
   // Keep traffic flowing in both directions
@@ -1069,9 +1093,40 @@ module ll_port_tb;
     if (held != SLOTS_SHARED + 4 || link.unacked() != 0)
       fail($sformatf("port holds %0d of %0d credits with %0d flits unacknowledged while ig_* is held (%s)", held,
                      SLOTS_SHARED + 4, link.unacked(), what));
+    watch_output_order(what);
     xbar.ready_permille = 1000;
     drain(6000.0, $sformatf("ingress buffer full, %s", what));
+    if (xbar.order_watch) fail($sformatf("held flits left ig_* out of their output VCs (%s)", what));
     check_clean(what);
+  endtask
+
+  // Judge the output VC order of the flits held while ig_* was stopped
+  // Round robin over the output VCs is the rule of the port interface (Where
+  // requests meet, ig_* output). It is judged only when the crossbar holds a
+  // credit for every held flit, so that no VC drops out for want of one.
+  task automatic watch_output_order(string what);
+    int held [4];
+    int used;
+    held = '{0, 0, 0, 0};
+    foreach (rx_open[i])
+      if (rx_open[i].forwarded() && rx_open[i].acked && !rx_open[i].delivered && !rx_open[i].may_be_lost)
+        held[rx_open[i].out_vc]++;
+    used = 0;
+    for (int v = 0; v < 4; v++) used += held[v] > 0;
+    for (int v = 0; v < 4; v++) begin
+      if (held[v] > xbar.credit[v]) begin
+        say($sformatf("output VC order not judged: %0d flits held on VC %0d, %0d crossbar credits (%s)", held[v], v,
+                      xbar.credit[v], what));
+        return;
+      end
+    end
+    if (used < 2) begin
+      say($sformatf("output VC order not judged: the held flits use one VC (%s)", what));
+      return;
+    end
+    say($sformatf("output VC order judged over %0d/%0d/%0d/%0d held flits (%s)", held[0], held[1], held[2], held[3],
+                  what));
+    xbar.watch_order(held);
   endtask
 
   task automatic test_abort();
@@ -1310,6 +1365,7 @@ module ll_port_tb;
     wait_for_ack(0, 500.0);
     keep_busy(100);
     drain(6000.0, "after L1");
+    for (int round = 0; round < 4; round++) lane_reset_in_l1(round);
     say("L1 requested in the quiet time after a core reset");
     keep_busy(40);
     wait_ns(200.0);
@@ -1319,6 +1375,78 @@ module ll_port_tb;
     wait_link_up(4000.0);
     configure_routes(12);
     keep_busy(60);
+    drain(6000.0, "after L1 in the quiet time");
+    payloads_in_l1();
+  endtask
+
+  // Payloads received while L1 is held, then the first headers after L1 exit
+  // The receive side works while the lane clocks run, and every transmitted
+  // header carries the current Ack and freed counts (specification, Flit and
+  // beat, and L1), so the headers after L1 exit must count these payloads.
+  task automatic payloads_in_l1();
+    say("payloads received while L1 is held, then L1 exit");
+    pm_l1_req = 1;
+    wait_for_ack(1, 2000.0);
+    queue_partner(8, 4'hF);
+    wait_ns(400.0);
+    link.disturb($realtime);
+    pm_l1_req = 0;
+    l1_exit_time = $realtime;
+    link.settle($realtime + 60.0);
+    wait_for_ack(0, 500.0);
+    drain(6000.0, "after payloads in L1");
+  endtask
+
+  // Reset lane 0 while the lane clocks are stopped in L1
+  // The reset is low for more than 16 core cycles with no lane clock, which
+  // its minimum length allows, and rises as the clocks restart. The lane's
+  // synchronized reset therefore ends two lane cycles after that edge, as in
+  // the first step of the specification's table of realignment after a lane
+  // reset, and deskew must align at the first set whose marker reaches the
+  // pins 8 ns or more after the release. The partner holds its words until
+  // then, so the marker comes as early as the rule allows.
+  // The flit after that marker is an idle flit with a CRC error. The receive
+  // side works in L1, so the port must Nak it, and the headers after L1 exit
+  // show the Nak.
+  task automatic lane_reset_in_l1(int round);
+    real release_time;
+    int realigned;
+    error_plan_t plan;
+    say($sformatf("lane 0 reset in L1 with the lane clocks stopped, released as they restart (round %0d)", round));
+    pm_l1_req = 1;
+    wait_for_ack(1, 2000.0);
+    link.stream_on = 0;
+    while (link.max_queue() > 0) cycles(1);
+    wait_ns(20.0);
+    lane_run = 0;
+    wait_ns(50.0);
+
+    // Reset and release lane 0, then restart the clocks
+    link.disturb($realtime);
+    realigned = link.realign_count;
+    rst_rx_n[0] = 0;
+    wait_ns(20.0);
+    rst_rx_n[0] = 1;
+    release_time = $realtime;
+    start_lanes();
+    link.realign_at_pins(0, release_time);
+    plan.kind = ERR_CRC;
+    plan.field = FIELD_ANY;
+    plan.numbered_only = 0;
+    link.planned.push_back(plan);
+    wait_ns(7.0);
+    link.stream_on = 1;
+    wait_ns(300.0);
+    if (link.realign_count == realigned) fail("no marker reached lane 0 after its reset in L1");
+
+    // Leave L1, then clear the Nak with an accepted flit
+    link.disturb($realtime);
+    pm_l1_req = 0;
+    l1_exit_time = $realtime;
+    link.settle($realtime + 60.0);
+    wait_for_ack(0, 500.0);
+    queue_partner(4, 4'hF);
+    drain(6000.0, $sformatf("after the lane reset in L1, round %0d", round));
   endtask
 
   // Lanes and the transmit clock at opposite ends of the SerDes tolerance
