@@ -45,6 +45,7 @@ module ll_link_ctrl
   // transmitter control
   output logic [15:0]     replay_timeout,
   output logic            l1_hold,
+  output logic            l1_lanes_idle,
   input  logic            tx_drained
 );
 
@@ -263,6 +264,7 @@ module ll_link_ctrl
   end
 
   assign l1_hold = power_state != POWER_RUN;
+  assign l1_lanes_idle = (power_state == POWER_IDLE) | (power_state == POWER_WAKE);
 
   // check the state encodings and the Nak rule
   assert property (@(posedge clk) disable iff (reset) link_state != 2'd3);

@@ -342,6 +342,7 @@ module ll_port #(
   logic ack_owed;
   logic [15:0] replay_timeout;
   logic l1_hold;
+  logic l1_lanes_idle;
   logic tx_drained;
 
   ll_link_ctrl u_link (
@@ -354,7 +355,7 @@ module ll_port #(
     .link_up(link_up), .init_done(link_init_done), .expected(link_expected), .nak_count(link_nak_count),
     .link_clear(link_clear), .partner_valid(partner_valid), .partner_ack(partner_ack),
     .replay_request(replay_request), .partner_freed(partner_freed), .ack_owed(ack_owed),
-    .replay_timeout(replay_timeout), .l1_hold(l1_hold), .tx_drained(tx_drained)
+    .replay_timeout(replay_timeout), .l1_hold(l1_hold), .l1_lanes_idle(l1_lanes_idle), .tx_drained(tx_drained)
   );
 
   ll_tx u_tx (
@@ -365,7 +366,7 @@ module ll_port #(
     .link_up(link_up), .init_done(link_init_done), .expected(link_expected), .nak_count(link_nak_count),
     .link_clear(link_clear), .partner_valid(partner_valid), .partner_ack(partner_ack),
     .replay_request(replay_request), .partner_freed(partner_freed), .ack_owed(ack_owed),
-    .replay_timeout(replay_timeout), .l1_hold(l1_hold), .tx_drained(tx_drained),
+    .replay_timeout(replay_timeout), .l1_hold(l1_hold), .l1_lanes_idle(l1_lanes_idle), .tx_drained(tx_drained),
     .tx_data_clk(tx_data_clk), .tx_valid(tx_valid), .tx_first(tx_first), .tx_last(tx_last),
     .tx_data(tx_data), .tx_bad_crc(tx_bad_crc)
   );

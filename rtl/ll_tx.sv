@@ -39,6 +39,7 @@ module ll_tx
   input  logic            ack_owed,
   input  logic [15:0]     replay_timeout,
   input  logic            l1_hold,
+  input  logic            l1_lanes_idle,
   output logic            tx_drained,
 
   // beats to the CRC and FEC generator
@@ -283,6 +284,8 @@ module ll_tx
   // stop idle flits once L1 is requested and every flit is acknowledged
   // A numbered flit received after the last header sent still owes the
   // partner one idle flit, or its L1 entry would wait for an Ack forever.
+  // Once the lanes are in electrical idle that flit is built only after L1
+  // exit, since a header built earlier would leave with stale counts.
   always_ff @(posedge clk) begin
     if (reset || link_clear) begin
       header_owed <= 1'b0;
@@ -291,7 +294,7 @@ module ll_tx
     end
   end
 
-  assign idle_allowed = ~l1_hold | (base != next_seq) | header_owed;
+  assign idle_allowed = ~l1_hold | (base != next_seq) | (header_owed & ~l1_lanes_idle);
 
   // choose the next replayed, idle or init flit
   // The scheduler leaves FREE only with no grant outstanding, and grant_ok
