@@ -744,7 +744,10 @@ to three cycles after the cycle in which ``pm_l1_req`` is first high, and
 none later until ``pm_l1_req`` has fallen and ``pm_l1_ack`` is low again.
 While L1 is requested and every numbered flit is acknowledged, the
 transmitter starts no idle or init flit, except one idle flit to carry the
-Ack of a numbered flit received after the last header it sent. If
+Ack of a numbered flit received after the last header it sent. Once the
+lanes have been set to electrical idle, that flit is built only after L1
+exit, when ``pm_l1_ack`` has fallen, so that it carries the current counts.
+If
 ``pm_l1_req`` falls while the port is still draining, it returns to normal
 operation at once. If it falls after the lanes were set to electrical idle,
 the port leaves L1 as above, whether or not ``pm_l1_ack`` had risen.

@@ -3,10 +3,12 @@ Runs
 
 The RTL was frozen at commit 54ec037, the RTL of runs 1 to 3. A later RTL
 change needs a reason from a report, a review or a failing test, and its
-record names it. Two changes followed: the quiet time after a core reset in
-the link control (commit 1d48fe1, for review case M2), the RTL of runs 4 to
-6, and the elastic buffer's recovery after an overflow (commit a23492c, for
-the bench run ``test=slip``), the RTL of run 7.
+record names it. Three changes followed: the quiet time after a core reset
+in the link control (commit 1d48fe1, for review case M2), the RTL of runs 4
+to 6, the elastic buffer's recovery after an overflow (commit a23492c, for
+the bench run ``test=slip``), the RTL of runs 7 and 8, and the owed idle
+flit built only after L1 exit (commit 73b1294, for the bench run
+``test=l1``), the RTL of run 9.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run; it is written by ``signoff run signoff/ll_port.toml --record`` (run 7)
