@@ -54,9 +54,15 @@ The other survivors
        accesses at 8-cycle spacing
    * - 19
      - a clock gate's test enable inverted
-     - survives: the gated register is a power saving only, and sign-off
-       does not set it aside, because ``scan_en`` is an RTL port and the
-       bench drives it high during power-on resets
+     - survives: with ``scan_en`` low the mutated gate in ``u_tx`` is
+       always open, and the extra edges on its data registers are never
+       used, because their valid flags run on the free clock; with
+       ``scan_en`` high the gate follows its enable, which also suffices.
+       The interface document's rule that ``scan_en`` enables every clock
+       gate shows only on the gated clock inside ``u_tx``, and sign-off's
+       design check fails a bench that reaches inside the design. Sign-off
+       does not set the mutant aside, because ``scan_en`` is an RTL port
+       and the bench drives it high during power-on resets
 
 .. list-table:: Mutants, sign-off's draw
    :header-rows: 1
@@ -77,9 +83,51 @@ The other survivors
      - a23492c
      - 28 of 30
      - 16 of 20
+   * - commit 30251a0 (control survivors, payloads in L1)
+     - 73b1294
+     - 28 of 30
+     - 20 of 20
 
-The control-logic survivors of the last bench are 91, 92, 97 and 101 (a
-reset handshake term, the partner-valid flag, bit 7 of a credit count and
-bit 1 of the last VC served). The last row is from a run of sign-off's
-coverage and mutants checks alone on the committed RTL; the whole sign-off
-of release 1.0 gives the figure that stands.
+Control-logic survivors
+-----------------------
+
+The bench of commit 661ed4b left four control-logic mutants alive. The
+bench of commit 30251a0 catches each of them with a test from the
+specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - test that catches it
+   * - 91
+     - lane 0's elastic-buffer write pointer not reset by a lane reset alone
+     - ``test=l1``: lane 0 reset while the lane clocks are stopped in L1 and
+       released as they restart, with the marker at the earliest time the
+       realignment rule allows and a bad idle flit after it, which the port
+       must Nak (four rounds)
+   * - 92
+     - the partner-valid flag stuck at 1
+     - ``test=config``: a core reset while the partner's last Ack is small,
+       then the port's first flit lost; the Nak must bring seq 0 back
+   * - 97
+     - bit 7 of a crossbar credit count stuck at 0 on increment
+     - ``test=config``: the crossbar gives 128 credits per VC from a core
+       reset on; the traffic then fails to drain
+   * - 101
+     - bit 1 of the last output VC served stuck at 0
+     - every run's end-of-run fill: the flits held while ``ig_*`` is stopped
+       must leave in round-robin order of output VC
+
+Sign-off then set aside control mutants 90 and 99 by its own rule and drew
+others. The check of 97 is a drain time-out, not a specific message. The
+check of 91 catches the mutant only where the write pointer's jump falls
+far enough from the read pointer, which depends on the traffic (one round
+of four caught it with the committed seed). The round-robin check is not
+judged when the crossbar lacks a credit for a held flit, which it reports.
+
+The last bench also judges the first headers after L1 exit when payloads
+arrive in L1; that check failed on RTL a23492c (``l1_exit_header.rst``).
+The last two rows are from runs of sign-off's bench, coverage and mutants
+checks alone; the whole sign-off gives the figure that stands.
