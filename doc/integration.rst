@@ -47,7 +47,7 @@ estimate, and their timing carries a 10% derate.
 Placing the block
 -----------------
 
-The die of run 7 is 227.232 x 151.470 um, with its long edges north and
+The die of run 9 is 227.232 x 151.470 um, with its long edges north and
 south. The core sits 4.32 um inside it on every side.
 
 Place the block in R0 or MX. Both keep the layers' preferred directions and
@@ -64,7 +64,7 @@ Pins
 Every signal pin lies on the die edge, 0.024 um wide and 0.084 um deep. The
 pins on the north and south edges are on M5, those on the west edge on M4.
 The east edge has no pins. The table gives each group's span along its edge
-in run 7, from the die's south-west corner in R0. The pin placer ordered
+in run 9, from the die's south-west corner in R0. The pin placer ordered
 the pins within each group by wire length, so the bits of a bus are not in
 index order. Take each pin's exact position from the LEF abstract.
 
@@ -76,20 +76,20 @@ index order. Take each pin's exact position from the LEF abstract.
      - span (um)
    * - north, M5
      - ``ig_*`` (270 pins)
-     - x = 19.2 to 100.4
+     - x = 14.9 to 100.4
    * - north, M5
      - ``cfg_port_id``
      - x = 100.5 to 101.6
    * - north, M5
-     - ``pm_l1_req``, ``pm_l1_ack``, ``core_clk``, ``rst_core_n``,
-       ``xb_port_ready``, in that order
-     - x = 102.4 to 122.7
+     - ``core_clk``, ``xb_port_ready``, ``rst_core_n``, ``pm_l1_req``,
+       ``pm_l1_ack``, in that order
+     - x = 103.7 to 126.7
    * - north, M5
      - ``eg_*`` (324 pins)
      - x = 126.8 to 222.7
    * - south, M5
      - lane 0 receive: ``rx_lclk0``, ``rst_rx0_n``, ``rx0_*``
-     - x = 18.5 to 31.6
+     - x = 16.7 to 31.6
    * - south, M5
      - lane 0 transmit: ``tx0_*``
      - x = 51.7 to 57.9
@@ -98,10 +98,10 @@ index order. Take each pin's exact position from the LEF abstract.
      - x = 60.0 to 66.4
    * - south, M5
      - lane 1 transmit: ``tx1_*``
-     - x = 98.2 to 110.6
+     - x = 96.6 to 110.6
    * - south, M5
      - ``rst_tx_n``, ``tx_clk``
-     - x = 111.7 and 115.6
+     - x = 111.9 and 115.6
    * - south, M5
      - lane 2 receive: ``rx_lclk2``, ``rst_rx2_n``, ``rx2_*``
      - x = 116.7 to 123.1
@@ -113,13 +113,13 @@ index order. Take each pin's exact position from the LEF abstract.
      - x = 169.4 to 175.8
    * - south, M5
      - lane 3 transmit: ``tx3_*``
-     - x = 195.7 to 206.4
+     - x = 195.7 to 206.5
    * - west, M4
      - ``scan_in[0]`` to ``[3]`` and ``[10]`` to ``[15]``
      - y = 148.8 to 150.6
    * - west, M4
      - ``scan_en``, ``scan_out``
-     - y = 66.4 to 78.3
+     - y = 54.3 to 97.8
    * - west, M4
      - ``scan_in[4]`` to ``[9]``
      - y = 0.8 to 1.3
@@ -127,7 +127,7 @@ index order. Take each pin's exact position from the LEF abstract.
 The south edge follows the PHY's lane order, lane 0 in the west and lane 3
 in the east, one quarter of the core's width for each lane. Within a lane,
 the receive pins lie in the west half of its quarter and the transmit pins
-in the east half. The lane clock pins are at x = 26.7, 66.4, 123.1 and
+in the east half. The lane clock pins are at x = 20.6, 66.4, 123.1 and
 175.8 um.
 
 Layers over the block
@@ -413,7 +413,7 @@ reset and stay out of the chains.
 
    * - chains
      - clock
-     - flip-flops each (run 7)
+     - flip-flops each (run 9)
    * - 0 to 3
      - ``rx_lclk0`` to ``rx_lclk3``
      - 702
@@ -557,7 +557,7 @@ Hand-off views
 own. It starts from the finished database of a run and never runs a layout
 stage, so you can write the views of an older run by pointing ``BUILD`` at
 that run's build folder and ``HANDOFF`` at an empty folder. The figures in
-this section come from run 7.
+this section come from run 9.
 
 .. list-table::
    :header-rows: 1
@@ -633,23 +633,23 @@ for ``-min``.
      - input delay max / min
      - output delay max / min
    * - slow
-     - 236.8 ps
-     - ``u_tx.tx_data[18]``
-     - 217.6 / 256.0 ps
-     - 766.0 / 217.6 ps
-     - 214.0 / -217.6 ps
+     - 249.3 ps
+     - ``u_ingress.queue_tail[0]``
+     - 228.8 / 269.9 ps
+     - 779.9 / 228.8 ps
+     - 200.1 / -228.8 ps
    * - typical
-     - 176.6 ps
-     - ``u_txfifo.g_slice[2].entry[9][54]``
-     - 162.4 / 190.7 ps
-     - 700.7 / 162.4 ps
-     - 279.3 / -162.4 ps
+     - 187.4 ps
+     - ``u_txfifo.g_slice[2].entry[25][62]``
+     - 173.0 / 201.8 ps
+     - 711.8 / 173.0 ps
+     - 268.2 / -173.0 ps
    * - fast
-     - 143.2 ps
-     - ``u_txfifo.g_slice[3].entry[4][32]``
-     - 132.1 / 154.3 ps
-     - 664.3 / 132.1 ps
-     - 315.7 / -132.1 ps
+     - 153.0 ps
+     - ``u_route.written[151]``
+     - 141.3 / 164.7 ps
+     - 674.7 / 141.3 ps
+     - 305.3 / -141.3 ps
 
 Both modes of a corner have the same arrivals, because the clock gates pass
 the clock in both. These arrivals count from ``core_clk`` at the block's pin
@@ -668,7 +668,8 @@ output a generated clock, named after its master (for example
 ``core_clk_gated_u_tx_u_gate_u_icg``), with the master's arrival at that
 output as source latency, measured at that corner. A register behind a
 gate then gets the same clock arrival as sign-off gives it through the gate
-(at ``u_tx.in_data[131]``, 208.5 / 243.3 ps at the slow corner either way).
+(on run 7, 208.5 / 243.3 ps at ``u_tx.in_data[131]`` at the slow corner
+either way).
 The exceptions on each clock (``core_clk*``, ``rx_lclkN*``) cover its gated
 clocks by name.
 
@@ -684,8 +685,7 @@ A port passes when the two slacks agree within 5 ps, or when neither side
 times it. The clock ports are left to the arcs, and ``scan_en`` is held
 constant. The check ends with one line that gives the verdict of all
 views, the number of failing results and the cause of each listed one.
-The table gives the check's results on run 8, the layout of run 7 rebuilt
-from an empty build folder.
+The table gives the check's results on run 9.
 
 .. list-table::
    :header-rows: 1
@@ -700,27 +700,27 @@ from an empty build folder.
      - pass
    * - ``func`` slow
      - 2,336 slacks
-     - 1.08 ps (``scan_out[3]`` setup)
+     - 0.99 ps (``ig_data[143]`` setup)
      - pass
    * - ``func`` typical
      - 2,336 slacks
-     - 0.44 ps (``scan_out[2]`` setup)
+     - 0.42 ps (``scan_out[1]`` setup)
      - pass
    * - ``func`` fast
      - 2,336 slacks
-     - 0.54 ps (``eg_gnt[0]`` setup)
+     - 0.43 ps (``scan_out[4]`` setup)
      - pass
    * - ``shift`` slow
      - 2,336 slacks
-     - 1.08 ps (``scan_out[3]`` setup)
+     - 0.99 ps (``ig_data[143]`` setup)
      - pass
    * - ``shift`` typical
      - 2,336 slacks
-     - 0.44 ps (``scan_out[2]`` setup)
+     - 0.43 ps (``scan_out[1]`` setup)
      - pass
    * - ``shift`` fast
      - 2,336 slacks
-     - 0.54 ps (``ig_data[209]`` setup)
+     - 0.43 ps (``scan_out[4]`` setup)
      - pass
 
 The six resets are listed with both figures and not judged (see below).
