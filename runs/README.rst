@@ -146,3 +146,15 @@ markers, area as standard-cell area in um2.
      - 0
      - 13,282
      - ``lane_slip.rst``, ``mutants.rst``, ``release_1_0.rst``
+   * - run8, run 7's layout rebuilt in a new checkout, hand-off models fixed
+     - a23492c
+     - GDS, whole sign-off and --release, SIGNOFF PASS; hand-off check
+       passes
+     - 71,444 synthesized
+     - +33.4 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0
+     - 13,282
+     - ``handoff_models.rst``, ``release_1_0.rst``

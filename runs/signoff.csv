@@ -2,16 +2,16 @@ name,figure,value
 ll_port,bench_cycles_per_flit,8
 ll_port,bench_l1_end_ns,4548
 ll_port,bench_l1_start_ns,2348
-ll_port,cell_area_um2,13281.6
+ll_port,cell_area_um2,13330
 ll_port,core_area_um2,31221.5
 ll_port,die_area_um2,34418.8
 ll_port,excepted_endpoints,2492
 ll_port,exceptions,18
-ll_port,hold_slack_ns,0.010554
+ll_port,hold_slack_ns,0.010025
 ll_port,max_delays_ns,2.4433
 ll_port,period_ns,0.9433
-ll_port,power_mw,58.295
-ll_port,setup_slack_ns,0.033429
-ll_port,synth_cells,71444
+ll_port,power_mw,58.1783
+ll_port,setup_slack_ns,0.053197
+ll_port,synth_cells,71426
 ll_port,timed_endpoints,71264
-ll_port,wire_length_um,688103
+ll_port,wire_length_um,681512
