@@ -178,7 +178,7 @@ crossbar's registers are clocked at that time. The hand-off SDC of each
 corner gives this mean, and the early and late arrival of the register
 nearest it, counted from ``core_clk`` at the block's pin with no driver on
 it (see Constraints). Sign-off times the block with a driver on the pin, so
-its figures for run 7 are later:
+its figures for run 9 are later:
 
 .. list-table::
    :header-rows: 1
@@ -187,18 +187,18 @@ its figures for run 7 are later:
      - mean arrival at the registers
      - all ``core_clk`` flip-flops, late
    * - SS
-     - 254.1 ps
-     - 262.1 to 296.5 ps
+     - 266.4 ps
+     - 276.9 to 317.5 ps
    * - TT
-     - 189.1 ps
+     - 199.9 ps
      -
    * - FF
-     - 153.1 ps
-     - 153.9 to 177.1 ps
+     - 163.1 ps
+     - 161.1 to 188.4 ps
 
-The mean is from sign-off's clock check of run 7, which also gives a port
-skew of 20.0 ps at the registers of the ``core_clk`` ports and a clock skew
-of 31.7 ps. The last column is from the clock report of run 7
+The mean is from sign-off's clock check of run 9, which also gives a port
+skew of 18.1 ps at the registers of the ``core_clk`` ports and a clock skew
+of 36.0 ps. The last column is from the clock report of run 9
 (``make clock-report``), with the 5% on-chip variation of the constraints on
 the late side.
 
@@ -433,7 +433,7 @@ shift. The longest chains, 1,237 flip-flops, take 12.37 us to load at
 pin until 2 ns after it, and ``scan_out`` settles at the latest 2 ns before
 the next edge. In functional use ``scan_en`` must be held at 0.
 
-The scan shift simulation of run 7 (``make scan-shift``) shifted a pattern
+The scan shift simulation of run 9 (``make scan-shift``) shifted a pattern
 through all 16 chains of the routed netlist.
 
 Power
@@ -504,13 +504,13 @@ sparser array gives more drop. With 16 um bumps on a 50 um checkerboard
 (each rail every 71 um on the diagonals, 15 bumps over the block), the
 routed layout of run 6 dropped 1.85% on ``VDD`` and 1.57% on ``VSS``,
 against 1.28% and 0.80% with the required array, in sign-off runs of the
-IR-drop check alone. Run 7 has the same grid and bump map, and this
-comparison was not repeated on it.
+IR-drop check alone. Runs 7 and 9 have the same grid and bump map, and this
+comparison was not repeated on them.
 
 Current
 ~~~~~~~
 
-Sign-off's power of run 7 gives 58.30 mW at TT (0.70 V) over the testbench's
+Sign-off's power of run 9 gives 58.18 mW at TT (0.70 V) over the testbench's
 workload run, both directions at line rate. The memories' part is their
 power estimate, so the totals are estimates.
 
@@ -521,19 +521,19 @@ power estimate, so the totals are estimates.
      - power
      - current in ``VDD`` and out of ``VSS``
    * - standard cells
-     - 45.68 mW
-     - 65.3 mA
+     - 45.59 mW
+     - 65.1 mA
    * - memories (estimate)
-     - 12.61 mW
+     - 12.58 mW
      - 18.0 mA
    * - one block
-     - 58.30 mW
-     - 83.3 mA
+     - 58.18 mW
+     - 83.1 mA
    * - sixteen blocks
-     - 933 mW
+     - 931 mW
      - 1.33 A
 
-In L1 the standard cells of run 7 draw 5.8 mW (8.3 mA), about a tenth of
+In L1 the standard cells of run 9 draw 5.7 mW (8.2 mA), about a tenth of
 their full-load power (see the Longitude-LL port idle-power report).
 
 IR drop
@@ -546,7 +546,7 @@ estimates. Your grid, from the supply to those bump sites, may therefore
 drop your total allowance less 3% on each rail, carrying the current of all
 sixteen copies.
 
-Run 7 measured 1.27% (8.9 mV) on ``VDD`` and 0.88% (6.2 mV) on ``VSS``
+Run 9 measured 1.16% (8.1 mV) on ``VDD`` and 0.79% (5.6 mV) on ``VSS``
 with the required bump array. The worst ``VDD`` node is in the south-west
 corner of the lane strip, west of the first column of bumps.
 
