@@ -11,7 +11,7 @@ flit built only after L1 exit (commit 73b1294, for the bench run
 ``test=l1``), the RTL of run 9.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
-run; it is written by ``signoff run signoff/ll_port.toml --record`` (run 7)
+run; it is written by ``signoff run signoff/ll_port.toml --record`` (run 9)
 and compared by sign-off's ``record`` check.
 
 Each row is a run that decided something. The record named in the last
@@ -149,7 +149,7 @@ markers, area as standard-cell area in um2.
    * - run8, run 7's layout rebuilt in a new checkout, hand-off models fixed
      - a23492c
      - GDS, whole sign-off and --release, SIGNOFF PASS; hand-off check
-       passes
+       passes; superseded by run 9
      - 71,444 synthesized
      - +33.4 (sign-off)
      - 0
@@ -158,3 +158,15 @@ markers, area as standard-cell area in um2.
      - 0
      - 13,282
      - ``handoff_models.rst``, ``release_1_0.rst``
+   * - run9, owed idle flit after L1 exit, from a fresh clone
+     - 73b1294
+     - GDS, whole sign-off, recorded, and --release, SIGNOFF PASS;
+       hand-off check passes
+     - 71,426 synthesized
+     - +53.2 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 13,330
+     - ``l1_exit_header.rst``, ``mutants.rst``, ``release_1_0.rst``
