@@ -251,7 +251,9 @@ Murphi models of the link protocol.
        sending idle flits once their own flits are acknowledged, so the
        last Ack never goes out and the partner waits in L1 entry.
      - minor
-     - An idle flit still goes out while an Ack is owed.
+     - An idle flit still goes out while an Ack is owed. Once the lanes
+       are in electrical idle it is built after L1 exit, with current
+       counts (RTL commit 73b1294).
      - ``test=l1``
 
 Found sound
