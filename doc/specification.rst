@@ -463,13 +463,12 @@ counted from the rising edge of ``rst_rxN_n``, at the signed-off periods
      - 280 ns (297 core cycles)
 
 The last line holds because the far end sends a SKP ordered set at least
-once in 257 lane words (32 flits and the set). It assumes that consecutive
-sets are more than ``EB_DEPTH`` data words apart, as they are while flits
-flow. Sets one flit apart, which a transmitter of this design sends when it
-has no whole flit ready, let a lane that holds the marker of one set meet
-the other lanes' marker of the next. The flits read then are bad and the
-elastic buffers overflow, so deskew searches again until two sets come
-further apart. No bound is given for that case.
+once in 257 lane words (32 flits and the set). It relies on consecutive
+markers more than ``EB_DEPTH`` data words apart, which a transmitter of this
+design keeps in every state (see Transmit FIFO and lanes). Markers one flit
+apart would let a lane that holds the marker of one set meet the other
+lanes' marker of the next, and deskew would search again until two sets
+came further apart.
 
 After an overflow, a buffer holds no word from before it within one lane
 cycle and ``EB_DEPTH + 5`` core cycles of its first lost word (13.3 ns at
@@ -477,7 +476,7 @@ cycle and ``EB_DEPTH + 5`` core cycles of its first lost word (13.3 ns at
 every lane after that. When one lane loses a set, the lanes meet at the next
 set if its marker comes at least ``EB_DEPTH`` lane cycles and
 ``EB_DEPTH + 2`` core cycles after the lost one (17.4 ns at ``EB_DEPTH`` 8),
-which two flits and a set of four groups always give.
+which the three flits between two runs always give.
 
 .. note::
 
@@ -721,13 +720,59 @@ crossbar registers both ways, header, two CRC and FEC stages, write, and
 write pointer to ``tx_clk``, 14 to 20 core cycles, plus one flit. That needs
 at least 24 beats.
 
-The transmit lanes read a flit only when all eight of its beats are in the
-FIFO, starting at a flagged beat. Before every 32nd flit, and whenever no
-whole flit is ready, they send one SKP ordered-set word on all lanes at
-once: a SKP group in the low half, a SKP_END group (``0xE1 0x00 0x00 0x00``)
-in the high half, with ``txN_os`` high. After a flush of the FIFO from
-either side the lanes skip to the next flagged beat, so the far end's
-marker always lands on beat 0.
+The transmit lanes start a flit at a flagged beat once that beat and the
+next are in the FIFO. The writer sends the other six on consecutive core
+cycles, faster than the lanes read them, so they always arrive in time.
+Before every 32nd flit, and whenever no flit is ready, the lanes send SKP
+ordered-set words on all lanes at once, each a whole set: a SKP group in the
+low half, a SKP_END group (``0xE1 0x00 0x00 0x00``) in the high half, with
+``txN_os`` high. Words of this kind in a row form one SKP run, and the far
+end's marker is the first data word after a run.
+
+Between two SKP runs the lanes send at least three flits (24 data words).
+The far end's markers are then always more than ``EB_DEPTH`` data words and
+at least 25 lane cycles apart, which the realignment bounds need (see
+Realignment). The rule holds in every state, after flushes and resets too.
+Only electrical idle ends it: the run that the lanes send when they leave
+electrical idle may follow any number of flits.
+
+To keep the rule, the lanes count the flits sent since the last run, and at
+each flit boundary they choose what to send.
+
+.. list-table:: The lanes at a flit boundary
+   :header-rows: 1
+
+   * - flits since the last run
+     - the lanes send
+   * - 0, 1 or 2, and a flit is ready with enough beats behind it to finish
+       the three (18, 10 or 2 beats in the FIFO)
+     - that flit, which leaves the FIFO
+   * - 0, 1 or 2, and a flit is ready with fewer beats behind it
+     - a copy of that flit, which stays in the FIFO and goes again at the
+       next boundary
+   * - 1 or 2, and no flit is ready, or the FIFO is flushing
+     - a pad flit
+   * - 3 or more, and a flit is ready, the SKP interval aside
+     - that flit
+   * - 0, or 3 or more, and no flit is ready
+     - a SKP word
+
+A copy is the flit itself, header, CRC and FEC included, so the far end
+takes it as it takes a replayed flit. A copy of a payload or null flit lies
+behind the expected number at its second arrival and is dropped without a
+Nak. A copy of an idle or init flit repeats counts that the far end already
+has. The lanes therefore send a lone idle flit up to three times when the
+writer is slower than the line, as it is between idle flits.
+
+A pad flit is eight data words of the SKP word's symbols with ``txN_os``
+low. It fails the far end's FEC and CRC check, so the far end drops it as
+a bad flit, with a Nak in ACTIVE. Pads are sent only while the FIFO is flushing or has
+lost the beats of a flit, after a core reset, so the Nak only adds to the
+replay that the flush already causes.
+
+After a flush of the FIFO from either side the lanes skip to the next
+flagged beat, so the far end's marker always lands on beat 0. A transmit
+reset sets the lanes to electrical idle at once.
 
 L1
 --
@@ -747,8 +792,11 @@ transmitter starts no idle or init flit, except one idle flit to carry the
 Ack of a numbered flit received after the last header it sent. Once the
 lanes have been set to electrical idle, that flit is built only after L1
 exit, when ``pm_l1_ack`` has fallen, so that it carries the current counts.
-If
-``pm_l1_req`` falls while the port is still draining, it returns to normal
+The transmitter reports itself drained only in a cycle in which it starts
+no flit, and from the cycle in which it reports itself drained while L1 is
+requested it starts no idle flit either, since the link control requests
+electrical idle in the next cycle. An Ack owed from then on also goes in the
+first header after exit. If ``pm_l1_req`` falls while the port is still draining, it returns to normal
 operation at once. If it falls after the lanes were set to electrical idle,
 the port leaves L1 as above, whether or not ``pm_l1_ack`` had risen.
 
@@ -779,8 +827,8 @@ per flit over a run, in the slower direction. In the transmit direction it
 counts ``tx_clk`` cycles between the first and the last flit sent, in the
 receive direction lane cycles between the first and the last flit that the
 partner offered. SKP ordered-set words sent at the SKP interval are left
-out. A SKP word sent because no whole flit was ready counts as a lost
-cycle. The workload run must give 8.0 or less.
+out. A SKP word, a copy or a pad flit sent because no flit was ready counts
+as lost cycles. The workload run must give 8.0 or less.
 
 Clocks and resets
 -----------------
