@@ -737,19 +737,27 @@ Only electrical idle ends it: the run that the lanes send when they leave
 electrical idle may follow any number of flits.
 
 To keep the rule, the lanes count the flits sent since the last run, and at
-each flit boundary they choose what to send.
+each flit boundary they choose what to send. A flit has enough beats behind
+it when the FIFO holds 18, 10 or 2 beats from its first, after 0, 1 or 2
+flits since the last run, so that the three flits can go out back to back.
+After a run the lanes wait up to 16 ``tx_clk`` cycles for that, with a flit
+ready, before they send a copy.
 
 .. list-table:: The lanes at a flit boundary
    :header-rows: 1
 
    * - flits since the last run
      - the lanes send
-   * - 0, 1 or 2, and a flit is ready with enough beats behind it to finish
-       the three (18, 10 or 2 beats in the FIFO)
+   * - 0, 1 or 2, and a flit is ready with enough beats behind it
      - that flit, which leaves the FIFO
-   * - 0, 1 or 2, and a flit is ready with fewer beats behind it
-     - a copy of that flit, which stays in the FIFO and goes again at the
-       next boundary
+   * - 0, a flit is ready without enough beats behind it, and the lanes have
+       waited 16 cycles
+     - a copy of that flit, which stays in the FIFO
+   * - 0, a flit is ready without enough beats behind it, and the wait is
+       shorter
+     - a SKP word
+   * - 1 or 2, and a flit is ready without enough beats behind it
+     - a copy of that flit, which stays in the FIFO
    * - 1 or 2, and no flit is ready, or the FIFO is flushing
      - a pad flit
    * - 3 or more, and a flit is ready, the SKP interval aside
@@ -761,14 +769,15 @@ A copy is the flit itself, header, CRC and FEC included, so the far end
 takes it as it takes a replayed flit. A copy of a payload or null flit lies
 behind the expected number at its second arrival and is dropped without a
 Nak. A copy of an idle or init flit repeats counts that the far end already
-has. The lanes therefore send a lone idle flit up to three times when the
-writer is slower than the line, as it is between idle flits.
+has. The lanes therefore send a lone flit up to three times when the writer
+is slower than the line, as it is between idle flits and after the last
+flit of a burst of traffic.
 
 A pad flit is eight data words of the SKP word's symbols with ``txN_os``
-low. It fails the far end's FEC and CRC check, so the far end drops it as
-a bad flit, with a Nak in ACTIVE. Pads are sent only while the FIFO is flushing or has
-lost the beats of a flit, after a core reset, so the Nak only adds to the
-replay that the flush already causes.
+low. It fails the far end's FEC and CRC check, so the far end drops it as a
+bad flit, with a Nak in ACTIVE. Pads are sent only while the FIFO is
+flushing or has lost the beats of a flit, after a core reset, so the Nak
+only adds to the replay that the flush already causes.
 
 After a flush of the FIFO from either side the lanes skip to the next
 flagged beat, so the far end's marker always lands on beat 0. A transmit
