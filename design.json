@@ -93,6 +93,7 @@
       "tests/cases/ll_flit_vectors.sv",
       "tb/ll_ref_pkg.sv",
       "tb/ll_score_pkg.sv",
+      "tb/ll_lanes_pkg.sv",
       "tb/ll_partner_pkg.sv",
       "tb/ll_crossbar_pkg.sv",
       "tb/ll_port_tb.sv"

@@ -5,7 +5,7 @@ SIGNOFF := signoff
 MODEL_DIR := $(BUILD)/model
 MODELS_MURPHI := $(wildcard model/*.m)
 
-.PHONY: bench mutants model signoff early ci views bump-map
+.PHONY: bench link-bench mutants model signoff early ci views bump-map
 
 # The memories' timing views for sign-off: the kit's, without the
 # placeholder power figures, since the specification estimates their power.
@@ -17,6 +17,23 @@ $(VIEWS)/%.lib: scripts/macro_views.py
 # bench and mutants on the RTL, as sign-off judges them
 bench: views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench -j 4 --out $(BUILD)/signoff/bench
+
+# Two ports linked lane to lane, on the simulator. Sign-off's bench holds
+# the design once, as dut, so this run stands outside it. RTL takes another
+# copy of the sources (make link-bench RTL="...").
+LINK_BENCH := $(BUILD)/link_bench
+LINK_FILES := tests/cases/ll_flit_vectors.sv tb/ll_ref_pkg.sv tb/ll_score_pkg.sv tb/ll_lanes_pkg.sv \
+    tb/ll_crossbar_pkg.sv tb/ll_link_tb.sv
+LINK_SEED ?= 1
+link-bench:
+	@mkdir -p $(LINK_BENCH)
+	@printf '%s\n' $(wildcard $(dir $(firstword $(RTL)))macros/*.sv) tests/models/*.sv $(RTL) $(LINK_FILES) > $(LINK_BENCH)/files.f
+	@echo "== linked ports, seed $(LINK_SEED)"
+	@sh tools/simulate.sh $(LINK_BENCH)/files.f ll_link_tb $(LINK_SEED) --timescale 1ns/1ps +test=linked \
+	    +period_ns=0.9433 $(LINK_ARGS) > $(LINK_BENCH)/run.log 2>&1; \
+	grep -E '(ERROR|BENCH)' $(LINK_BENCH)/run.log | head -3; \
+	test "$$(grep -v '^- ' $(LINK_BENCH)/run.log | grep -E '^(BENCH|ERROR)' | tail -1)" = "BENCH PASS" && \
+	    ! grep -qE '^(ERROR|BENCH FAIL)' $(LINK_BENCH)/run.log
 
 mutants: views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/mutants

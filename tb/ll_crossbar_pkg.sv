@@ -60,6 +60,12 @@ package ll_crossbar_pkg;
     int abort_permille;
     int start_delay = -1;
 
+    // Keep ingress flits for the bench to judge, in place of the partner's records
+    bit ingress_logged;
+    flit_t taken [$];
+    bit [3:0] taken_dest [$];
+    bit [1:0] taken_vc [$];
+
     // Ingress side
     int credit [4];
     int occupancy [4];
@@ -264,7 +270,14 @@ package ll_crossbar_pkg;
       int tag;
       bit match;
       bit ok;
-      drain_t d;
+      if (ingress_logged) begin
+        taken.push_back(flit);
+        taken_dest.push_back(flit_dest);
+        taken_vc.push_back(flit_vc);
+        ig_flits++;
+        schedule_drain(t);
+        return;
+      end
       tag = int'(flit[8*12 +: 32]);
       if (!rx_by_tag.exists(tag)) fail($sformatf("ig flit with unknown tag %0d (%s)", tag, header_text(header_of(flit))));
       r = rx_by_tag[tag];
@@ -292,6 +305,11 @@ package ll_crossbar_pkg;
       ig_flits++;
       free_event(t, t, r.vc, 1, r.generation);
       if (buffer_busy && undelivered(0) == 0) buffer_busy = 0;
+      schedule_drain(t);
+    endfunction
+
+    function void schedule_drain(real t);
+      drain_t d;
       occupancy[flit_vc]++;
       d.t = t + drain_min + (drain_max - drain_min) * real'($urandom_range(1000)) / 1000.0;
       d.vc = flit_vc;

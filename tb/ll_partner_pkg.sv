@@ -254,6 +254,8 @@ package ll_partner_pkg;
     int flits_since_skp;
     bit idle_allowed;
     real cut_ok_until;
+    bit lane_copy;
+    bit lane_pad;
 
     // Counts and throughput
     int sent_payloads;
@@ -1079,6 +1081,17 @@ package ll_partner_pkg;
         tx_all_flits++;
         flits_since_skp++;
         if (flits_since_skp > 32) fail("more than 32 flits on the tx lanes without a SKP ordered set");
+
+        // Take a pad as a bad flit, and a copy as the flit already taken
+        if (lane_pad) begin
+          trace("port pad flit on the tx lanes");
+          port_protocol(0, '0, t);
+          return;
+        end
+        if (lane_copy) begin
+          if (verbose > 1) trace("port copy of the last flit on the tx lanes");
+          return;
+        end
         receive_port(mon_flit, mon_t0, t);
       end
     endfunction

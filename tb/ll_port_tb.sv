@@ -6,6 +6,7 @@ module ll_port_tb;
   import ll_score_pkg::*;
   import ll_partner_pkg::*;
   import ll_crossbar_pkg::*;
+  import ll_lanes_pkg::*;
 
   // Clocks and resets
   logic core_clk = 0;
@@ -132,9 +133,30 @@ module ll_port_tb;
     end
   end
 
-  // Partner receives the transmit lanes
+  // Partner receives the transmit lanes, behind the lane monitor
+  tx_lane_monitor lane_mon;
+  real core_reset_rise = -1000.0;
+  always @(posedge rst_core_n) core_reset_rise = $realtime;
+
+  function automatic string lane_state();
+    if (!rst_tx_n) return "transmit reset";
+    if (!rst_core_n || $realtime < core_reset_rise + 200.0) return "core reset";
+    if (pm_l1_req && !pm_l1_ack) return "L1 entry";
+    if (pm_l1_ack) return "L1 exit";
+    if ($realtime < l1_exit_time + 300.0) return "after L1 exit";
+    if ($realtime < tx_reset_end + 300.0) return "after transmit reset";
+    if (!port_rx.exact() || port_rx.state() != LINK_ACTIVE) return "init";
+    if (xbar.eg_queued() == 0 && link.queued() == 0) return "idle";
+    return "traffic";
+  endfunction
 
   always @(posedge tx_clk) begin
+    lane_mon.judging = tx_judging;
+    lane_mon.state = lane_state();
+    lane_mon.pads_open = !rst_core_n || $realtime < core_reset_rise + 200.0;
+    lane_mon.step({tx_data[3], tx_data[2], tx_data[1], tx_data[0]}, tx_os, tx_elecidle, $realtime);
+    link.lane_copy = lane_mon.copy_now;
+    link.lane_pad = lane_mon.pad_now;
     link.idle_allowed = !rst_tx_n || $realtime < tx_reset_end + 60.0 * tx_period || pm_l1_req ||
                         pm_l1_ack || $realtime < l1_exit_time + 60.0 * tx_period;
     if (tx_judging && !rst_tx_n && $realtime > tx_reset_start + 4.0 * tx_period && tx_elecidle != 4'hF)
@@ -361,16 +383,8 @@ module ll_port_tb;
     start_lanes();
     link.stream_on = 1;
 
-    // Open the clock gates through their test enable while every domain is in reset
-    // It falls 30 ns before any reset ends, so the synchronous resets act again after it.
-    if (hold >= 40.0) begin
-      scan_en = 1;
-      wait_ns(hold - 30.0);
-      scan_en = 0;
-      wait_ns(30.0 - hold * 0.5);
-    end else begin
-      wait_ns(hold * 0.5);
-    end
+    // Hold scan_en at 0 throughout, as the chip does in function
+    wait_ns(hold * 0.5);
     judging = 1;
     tx_judging = 1;
     link.mon_on = 1;
@@ -469,6 +483,8 @@ module ll_port_tb;
     say($sformatf("port sent %0d flits (%0d new, %0d replays, %0d by timer, %0d Naks seen); crossbar %0d grants, %0d aborts (%0d followed at once), %0d cancels, %0d ig flits",
                   link.port_flits, link.port_payloads, link.port_replays, link.timer_replays_seen,
                   link.port_naks_seen, xbar.grants, xbar.aborts, xbar.tight_after_abort, xbar.cancels, xbar.ig_flits));
+    say(lane_mon.summary());
+    if (lane_mon.violations > 0) fail($sformatf("tx lane rules broken %0d times, first: %s", lane_mon.violations, lane_mon.first_violation));
     $display("BENCH PASS");
     $finish;
   endtask
@@ -838,13 +854,31 @@ module ll_port_tb;
 
   // Core reset while the replay that a Nak asked for is pending or running
   task automatic reset_after_nak(int delay);
+    int naks;
+    real start;
     say($sformatf("core reset %0d cycles after a Nak reaches the port", delay));
     keep_busy(40);
-    while (grant_q.size() == 0) cycles(1);
+    start = $realtime;
+    while (grant_q.size() == 0) begin
+      cycles(1);
+      if ($realtime - start > 2000.0) fail("no grant 2 us into traffic");
+    end
+
+    // Spoil port flits until the partner has sent a Nak
+    // The lanes may send a copy or a pad in these cycles, which the partner
+    // does not take as a new flit, so one fixed window can miss every flit.
+    naks = link.partner_naks;
     link.rx_permille_bad = 1000;
     wait_ns(10.0);
+    while (link.partner_naks == naks) begin
+      cycles(1);
+      if ($realtime - start > 4000.0) fail("partner sent no Nak with every port flit spoilt");
+    end
     link.rx_permille_bad = 0;
-    while (link.triggers.size() == 0) cycles(1);
+    while (link.triggers.size() == 0) begin
+      cycles(1);
+      if ($realtime - start > 6000.0) fail("the partner's Nak never reached the port");
+    end
     cycles(delay);
     pulse_reset("core", 30.0);
     l1_in_quiet_time();
@@ -1377,6 +1411,81 @@ module ll_port_tb;
     keep_busy(60);
     drain(6000.0, "after L1 in the quiet time");
     payloads_in_l1();
+    l1_request_sweep();
+  endtask
+
+  // L1 requested around the start of the idle flit that carries an owed Ack
+  // The request rises from 40 core cycles before the partner queues its last
+  // numbered flit to 23 after it builds it, so the transmitter's drain for L1
+  // meets the Ack decision at stage 7 and the scheduler's next start in every
+  // order.
+  // The first header after each L1 exit must carry the Ack and freed counts
+  // of every flit received.
+  int sweep_stale;
+
+  task automatic l1_request_sweep();
+    real arrival;
+    real rise;
+    real offset;
+    real offset_low = 1.0e6;
+    real offset_high = -1.0e6;
+    header_t h;
+    say("L1 request swept over the Ack of the partner's last numbered flit");
+    for (int delay = -40; delay < 24; delay++) begin
+      drain(6000.0, "before an L1 request of the sweep");
+      arrival = -1.0;
+
+      // Raise the request, then queue the flit, or the other way round
+      if (delay < 0) begin
+        pm_l1_req = 1;
+        rise = $realtime;
+        cycles(-delay);
+        queue_partner(1, 4'hF);
+        while (link.payload_in_flight() == 0) cycles(1);
+      end else begin
+        queue_partner(1, 4'hF);
+        while (link.payload_in_flight() == 0) cycles(1);
+      end
+
+      // Note when the flit's last word leaves the pins
+      fork
+        begin
+          while (link.payload_in_flight() > 0) @(posedge rx_lclk[0]);
+          arrival = $realtime;
+        end
+      join_none
+      if (delay >= 0) begin
+        cycles(delay);
+        pm_l1_req = 1;
+        rise = $realtime;
+      end
+      wait_for_ack(1, 3000.0);
+      while (arrival < 0.0) cycles(1);
+      wait_ns(300.0);
+      link.disturb($realtime);
+      pm_l1_req = 0;
+      l1_exit_time = $realtime;
+      link.settle($realtime + 60.0);
+      wait_for_ack(0, 500.0);
+      while (!lane_mon.exit_header_seen) begin
+        cycles(1);
+        if ($realtime - l1_exit_time > 800.0) fail("no flit on the tx lanes 800 ns after L1 exit");
+      end
+      h = lane_mon.exit_header;
+      offset = (rise - arrival) / core_period;
+      if (offset < offset_low) offset_low = offset;
+      if (offset > offset_high) offset_high = offset;
+      trace($sformatf("pm_l1_req %0.1f core cycles after the last word, first header after exit %s", offset,
+                      header_text(h)));
+      if (h.ack != link.next_seq || h.freed != link.sent_vc) begin
+        sweep_stale++;
+        fail($sformatf("first header after L1 exit (%0.3f ns), pm_l1_req rising %0.1f core cycles after the last word of seq %0d left the pins: %s, expected ack %0d freed %0d/%0d/%0d/%0d",
+                       lane_mon.exit_header_time, offset, 10'(link.next_seq - 1), header_text(h), link.next_seq,
+                       link.sent_vc[0], link.sent_vc[1], link.sent_vc[2], link.sent_vc[3]));
+      end
+    end
+    say($sformatf("64 L1 requests from %0.1f to %0.1f core cycles after the partner's last numbered flit, %0d first headers after exit stale",
+                  offset_low, offset_high, sweep_stale));
   endtask
 
   // Payloads received while L1 is held, then the first headers after L1 exit
@@ -1476,6 +1585,8 @@ module ll_port_tb;
     scoreboard_init();
     link = new();
     xbar = new();
+    lane_mon = new("port");
+    lane_mon.lenient = $test$plusargs("lanes_lenient");
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
@@ -1523,7 +1634,10 @@ module ll_port_tb;
         test_clock_offsets();
         test_skew_beyond();
       end
-      "l1": test_l1();
+      "l1": begin
+        watchdog_ns = 80000.0;
+        test_l1();
+      end
       "slip": begin
         watchdog_ns = 60000.0;
         lane_lag = 0.9;
@@ -1564,6 +1678,7 @@ module ll_port_tb;
     r = fec_decode(fixed);
     if (!r.uncorrectable) fail("codec takes a double error for a single one");
     say("codec matches the reference vectors");
+    check_pad_flit();
   endtask
 
 endmodule

@@ -239,6 +239,38 @@ package ll_ref_pkg;
     return crc_of(fixed) == crc_field(fixed);
   endfunction
 
+  // Transmit lane spacing: three flits between two SKP runs
+  localparam int RUN_SPACING_FLITS = 3;
+
+  typedef enum int {LANES_FLIT, LANES_COPY, LANES_PAD, LANES_SKP} lane_choice_t;
+
+  // What the lanes send at a flit boundary, from the flits since the last run
+  // Beats counts the words of the ready flit and all behind it in the FIFO.
+  function automatic lane_choice_t lane_choice(int flits_since_run, bit flit_ready, int beats, bit flushing,
+                                               bit skp_due = 0);
+    if (flits_since_run < RUN_SPACING_FLITS) begin
+      if (flit_ready && !flushing && beats >= 8 * (RUN_SPACING_FLITS - flits_since_run) - 6) return LANES_FLIT;
+      if (flit_ready && !flushing) return LANES_COPY;
+      if (flits_since_run > 0) return LANES_PAD;
+      return LANES_SKP;
+    end
+    if (flit_ready && !flushing && !skp_due) return LANES_FLIT;
+    return LANES_SKP;
+  endfunction
+
+  // Pad flit: the SKP word on every lane and beat, sent with txN_os low
+  function automatic flit_t pad_flit();
+    flit_t f;
+    for (int b = 0; b < 8; b++)
+      for (int lane = 0; lane < 4; lane++) f = put_lane_word(f, b, lane, TX_SKP_WORD);
+    return f;
+  endfunction
+
+  function automatic bit is_pad_word(bit [3:0][63:0] data);
+    for (int lane = 0; lane < 4; lane++) if (data[lane] != TX_SKP_WORD) return 0;
+    return 1;
+  endfunction
+
   function automatic int seq_diff(bit [9:0] a, bit [9:0] b);
     return int'(10'(a - b));
   endfunction

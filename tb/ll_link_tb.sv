@@ -1,0 +1,687 @@
+// Two Longitude-LL ports linked lane to lane
+module ll_link_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import ll_ref_pkg::*;
+  import ll_score_pkg::*;
+  import ll_crossbar_pkg::*;
+  import ll_lanes_pkg::*;
+
+  // Lane word on its way from one port's tx pins to the other's rx pins
+  typedef struct {
+    bit [63:0] data;
+    bit os;
+    bit valid;
+    real sent;
+  } line_word_t;
+
+  class lane_channel;
+    line_word_t words [$];
+    bit lose_run;
+    bit losing;
+    real lost_run_end = -1.0;
+    real latency_min = 1.0e12;
+    real latency_max;
+
+    function void push(bit [63:0] data, bit os, bit elecidle, real t);
+      line_word_t w;
+      w.data = elecidle ? 64'd0 : data;
+      w.os = os && !elecidle;
+      w.valid = !elecidle;
+      w.sent = t;
+      words.push_back(w);
+    endfunction
+
+    // Deliver the next word; the SerDes drops a set that the bench chose to lose
+    function line_word_t pop(real t);
+      line_word_t w;
+      w = '{default: 0};
+      if (words.size() < 2) return w;
+      w = words.pop_front();
+      if (t - w.sent < latency_min) latency_min = t - w.sent;
+      if (t - w.sent > latency_max) latency_max = t - w.sent;
+      if (lose_run && w.valid && w.os) begin
+        losing = 1;
+        w.valid = 0;
+      end else if (losing && w.valid) begin
+        losing = 0;
+        lose_run = 0;
+        lost_run_end = t;
+      end
+      return w;
+    endfunction
+
+    // One lane gains a word against the others, or loses one
+    function void slip(int words_moved, real t);
+      line_word_t w;
+      if (words_moved > 0) begin
+        w.data = {$urandom, $urandom};
+        w.os = 0;
+        w.valid = 1;
+        w.sent = t;
+        words.push_front(w);
+      end else if (words.size() > 2) begin
+        void'(words.pop_front());
+      end
+    endfunction
+  endclass
+
+  // Flit granted at one port, to come out of the other port's ingress
+  typedef struct {
+    int order;
+    bit [3:0] dest;
+    bit [1:0] out_vc;
+    flit_t flit;
+    bit granted;
+    bit delivered;
+    real delivered_time;
+  } expected_t;
+
+  // Clocks, resets and pins of ports A (0) and B (1)
+  logic core_clk [2];
+  logic tx_clk [2];
+  logic [3:0] rx_lclk [2];
+  logic rst_core_n [2];
+  logic rst_tx_n [2];
+  logic [3:0] rst_rx_n [2];
+  logic [63:0] rx_data [2][4];
+  logic [3:0] rx_valid [2];
+  logic [3:0] rx_os [2];
+  logic [63:0] tx_data [2][4];
+  logic [3:0] tx_os [2];
+  logic [3:0] tx_elecidle [2];
+  logic xb_port_ready [2];
+  logic pm_l1_req [2];
+  logic pm_l1_ack [2];
+  logic [11:0] cfg_port_id [2];
+  logic ig_valid [2];
+  logic ig_ready [2];
+  logic [255:0] ig_data [2];
+  logic ig_first [2];
+  logic ig_last [2];
+  logic [3:0] ig_dest [2];
+  logic [1:0] ig_vc [2];
+  logic [3:0] ig_credit [2];
+  logic [15:0] eg_req [2];
+  logic [31:0] eg_req_vc [2];
+  logic [15:0] eg_gnt [2];
+  logic eg_valid [2];
+  logic [255:0] eg_data [2];
+  logic eg_first [2];
+  logic eg_last [2];
+  logic eg_abort [2];
+  logic [15:0] scan_out [2];
+  logic scan_en = 0;
+
+  ll_port port_a (
+    .rx_lclk0(rx_lclk[0][0]), .rst_rx0_n(rst_rx_n[0][0]), .rx0_data(rx_data[0][0]), .rx0_valid(rx_valid[0][0]),
+    .rx0_os(rx_os[0][0]), .tx0_data(tx_data[0][0]), .tx0_os(tx_os[0][0]), .tx0_elecidle(tx_elecidle[0][0]),
+    .rx_lclk1(rx_lclk[0][1]), .rst_rx1_n(rst_rx_n[0][1]), .rx1_data(rx_data[0][1]), .rx1_valid(rx_valid[0][1]),
+    .rx1_os(rx_os[0][1]), .tx1_data(tx_data[0][1]), .tx1_os(tx_os[0][1]), .tx1_elecidle(tx_elecidle[0][1]),
+    .rx_lclk2(rx_lclk[0][2]), .rst_rx2_n(rst_rx_n[0][2]), .rx2_data(rx_data[0][2]), .rx2_valid(rx_valid[0][2]),
+    .rx2_os(rx_os[0][2]), .tx2_data(tx_data[0][2]), .tx2_os(tx_os[0][2]), .tx2_elecidle(tx_elecidle[0][2]),
+    .rx_lclk3(rx_lclk[0][3]), .rst_rx3_n(rst_rx_n[0][3]), .rx3_data(rx_data[0][3]), .rx3_valid(rx_valid[0][3]),
+    .rx3_os(rx_os[0][3]), .tx3_data(tx_data[0][3]), .tx3_os(tx_os[0][3]), .tx3_elecidle(tx_elecidle[0][3]),
+    .tx_clk(tx_clk[0]), .rst_tx_n(rst_tx_n[0]),
+    .core_clk(core_clk[0]), .rst_core_n(rst_core_n[0]), .xb_port_ready(xb_port_ready[0]),
+    .pm_l1_req(pm_l1_req[0]), .pm_l1_ack(pm_l1_ack[0]), .cfg_port_id(cfg_port_id[0]),
+    .ig_valid(ig_valid[0]), .ig_ready(ig_ready[0]), .ig_data(ig_data[0]), .ig_first(ig_first[0]),
+    .ig_last(ig_last[0]), .ig_dest(ig_dest[0]), .ig_vc(ig_vc[0]), .ig_credit(ig_credit[0]),
+    .eg_req(eg_req[0]), .eg_req_vc(eg_req_vc[0]), .eg_gnt(eg_gnt[0]), .eg_valid(eg_valid[0]),
+    .eg_data(eg_data[0]), .eg_first(eg_first[0]), .eg_last(eg_last[0]), .eg_abort(eg_abort[0]),
+    .scan_en(scan_en), .scan_in(16'h0000), .scan_out(scan_out[0])
+  );
+
+  ll_port port_b (
+    .rx_lclk0(rx_lclk[1][0]), .rst_rx0_n(rst_rx_n[1][0]), .rx0_data(rx_data[1][0]), .rx0_valid(rx_valid[1][0]),
+    .rx0_os(rx_os[1][0]), .tx0_data(tx_data[1][0]), .tx0_os(tx_os[1][0]), .tx0_elecidle(tx_elecidle[1][0]),
+    .rx_lclk1(rx_lclk[1][1]), .rst_rx1_n(rst_rx_n[1][1]), .rx1_data(rx_data[1][1]), .rx1_valid(rx_valid[1][1]),
+    .rx1_os(rx_os[1][1]), .tx1_data(tx_data[1][1]), .tx1_os(tx_os[1][1]), .tx1_elecidle(tx_elecidle[1][1]),
+    .rx_lclk2(rx_lclk[1][2]), .rst_rx2_n(rst_rx_n[1][2]), .rx2_data(rx_data[1][2]), .rx2_valid(rx_valid[1][2]),
+    .rx2_os(rx_os[1][2]), .tx2_data(tx_data[1][2]), .tx2_os(tx_os[1][2]), .tx2_elecidle(tx_elecidle[1][2]),
+    .rx_lclk3(rx_lclk[1][3]), .rst_rx3_n(rst_rx_n[1][3]), .rx3_data(rx_data[1][3]), .rx3_valid(rx_valid[1][3]),
+    .rx3_os(rx_os[1][3]), .tx3_data(tx_data[1][3]), .tx3_os(tx_os[1][3]), .tx3_elecidle(tx_elecidle[1][3]),
+    .tx_clk(tx_clk[1]), .rst_tx_n(rst_tx_n[1]),
+    .core_clk(core_clk[1]), .rst_core_n(rst_core_n[1]), .xb_port_ready(xb_port_ready[1]),
+    .pm_l1_req(pm_l1_req[1]), .pm_l1_ack(pm_l1_ack[1]), .cfg_port_id(cfg_port_id[1]),
+    .ig_valid(ig_valid[1]), .ig_ready(ig_ready[1]), .ig_data(ig_data[1]), .ig_first(ig_first[1]),
+    .ig_last(ig_last[1]), .ig_dest(ig_dest[1]), .ig_vc(ig_vc[1]), .ig_credit(ig_credit[1]),
+    .eg_req(eg_req[1]), .eg_req_vc(eg_req_vc[1]), .eg_gnt(eg_gnt[1]), .eg_valid(eg_valid[1]),
+    .eg_data(eg_data[1]), .eg_first(eg_first[1]), .eg_last(eg_last[1]), .eg_abort(eg_abort[1]),
+    .scan_en(scan_en), .scan_in(16'h0000), .scan_out(scan_out[1])
+  );
+
+  string side_name [2] = '{"A", "B"};
+  real tx_period_of [2];
+  real lane_phase [2][4];
+  bit clocks_on;
+  crossbar xbar [2];
+  tx_lane_monitor lane_mon [2];
+  lane_channel channel [2][4];
+  bit judging;
+  int seed;
+  real watchdog_ns = 60000.0;
+
+  // What one side sent and what it holds for the other
+  class side_book;
+    expected_t expected [int];
+    int grant_order;
+    int next_tag = 1;
+    int delivered_count;
+    int last_order [4] = '{-1, -1, -1, -1};
+    bit [11:0] routed [$];
+    bit [7:0] route_entry [4096];
+
+    // First transmission of each tag on the tx lanes
+    real first_sent [int];
+    real first_sent_end [int];
+    real run_before [int];
+  endclass
+
+  side_book book [2];
+
+  // Realignment probes
+  int probes_judged;
+  int probes_skipped;
+  real probe_margin_min = 1.0e12;
+
+  // Clocks
+
+  for (genvar side = 0; side < 2; side++) begin : clocks
+    initial begin
+      real next_edge;
+      core_clk[side] = 0;
+      wait (clocks_on);
+      next_edge = 0.2 + 0.31 * side;
+      forever begin
+        #(next_edge - $realtime);
+        core_clk[side] = ~core_clk[side];
+        next_edge += core_period / 2.0;
+      end
+    end
+
+    initial begin
+      real next_edge;
+      tx_clk[side] = 0;
+      wait (clocks_on);
+      next_edge = 0.37 + 0.23 * side;
+      forever begin
+        #(next_edge - $realtime);
+        tx_clk[side] = ~tx_clk[side];
+        next_edge += tx_period_of[side] / 2.0;
+      end
+    end
+
+    // Each lane clock is recovered from the far side's transmit clock, with its own phase
+    for (genvar lane = 0; lane < 4; lane++) begin : lanes
+      initial begin
+        real next_edge;
+        rx_lclk[side][lane] = 0;
+        wait (clocks_on);
+        next_edge = 1.0 + lane_phase[side][lane];
+        forever begin
+          #(next_edge - $realtime);
+          rx_lclk[side][lane] = ~rx_lclk[side][lane];
+          next_edge += tx_period_of[1 - side] / 2.0;
+        end
+      end
+
+      always @(posedge rx_lclk[side][lane]) begin
+        line_word_t w;
+        w = channel[1 - side][lane].pop($realtime);
+        rx_data[side][lane] <= w.data;
+        rx_valid[side][lane] <= w.valid;
+        rx_os[side][lane] <= w.os;
+      end
+    end
+
+    // Transmit lanes into the channels, behind the lane monitor
+    always @(posedge tx_clk[side]) begin
+      int flits_before;
+      int tag;
+      header_t h;
+      flits_before = lane_mon[side].whole_flits;
+      lane_mon[side].judging = judging && rst_tx_n[side];
+      lane_mon[side].state = side_state(side);
+      lane_mon[side].pads_open = 0;
+      lane_mon[side].step({tx_data[side][3], tx_data[side][2], tx_data[side][1], tx_data[side][0]}, tx_os[side],
+                          tx_elecidle[side], $realtime);
+      for (int lane = 0; lane < 4; lane++)
+        channel[side][lane].push(tx_data[side][lane], tx_os[side][lane], tx_elecidle[side][lane], $realtime);
+
+      // Note the first transmission of each numbered payload
+      if (lane_mon[side].whole_flits != flits_before && !lane_mon[side].pad_now) begin
+        h = header_of(lane_mon[side].flit);
+        tag = int'(lane_mon[side].flit[8*12 +: 32]);
+        if (h.kind == KIND_PAYLOAD && book[side].expected.exists(tag) && !book[side].first_sent.exists(tag)) begin
+          book[side].first_sent[tag] = lane_mon[side].flit_start;
+          book[side].first_sent_end[tag] = $realtime;
+          book[side].run_before[tag] = lane_mon[side].last_run_end;
+        end
+      end
+    end
+
+    // Crossbar of each port
+    always @(posedge core_clk[side]) begin
+      xb_sense_t sense;
+      xb_drive_t drive;
+      int tag;
+      sense.xb_port_ready = xb_port_ready[side];
+      sense.ig_valid = ig_valid[side];
+      sense.ig_data = ig_data[side];
+      sense.ig_first = ig_first[side];
+      sense.ig_last = ig_last[side];
+      sense.ig_dest = ig_dest[side];
+      sense.ig_vc = ig_vc[side];
+      sense.eg_gnt = eg_gnt[side];
+      sense.pm_l1_req = pm_l1_req[side];
+      drive = xbar[side].step(sense, judging, $realtime);
+      if (judging && eg_gnt[side] != 0) begin
+        tag = int'(xbar[side].streams[xbar[side].streams.size() - 1].item.flit[8*12 +: 32]);
+        if (book[side].expected.exists(tag)) begin
+          book[side].expected[tag].order = book[side].grant_order++;
+          book[side].expected[tag].granted = 1;
+        end
+      end
+      while (xbar[side].taken.size() > 0) judge_delivery(side);
+      ig_ready[side] <= drive.ig_ready;
+      ig_credit[side] <= drive.ig_credit;
+      eg_req[side] <= drive.eg_req;
+      eg_req_vc[side] <= drive.eg_req_vc;
+      eg_valid[side] <= drive.eg_valid;
+      eg_data[side] <= drive.eg_data;
+      eg_first[side] <= drive.eg_first;
+      eg_last[side] <= drive.eg_last;
+      eg_abort[side] <= drive.eg_abort;
+    end
+  end
+
+  function automatic string side_state(int side);
+    if (!rst_tx_n[side]) return "transmit reset";
+    if (!rst_core_n[side]) return "core reset";
+    if (pm_l1_req[side] && !pm_l1_ack[side]) return "L1 entry";
+    if (pm_l1_ack[side]) return "L1 exit";
+    if (xbar[side].eg_queued() == 0) return "idle";
+    return "traffic";
+  endfunction
+
+  // A flit out of side r's ingress came from side 1 - r
+  function automatic void judge_delivery(int r);
+    int s;
+    int tag;
+    flit_t f;
+    bit [3:0] dest;
+    bit [1:0] vc;
+    expected_t e;
+    s = 1 - r;
+    f = xbar[r].taken.pop_front();
+    dest = xbar[r].taken_dest.pop_front();
+    vc = xbar[r].taken_vc.pop_front();
+    tag = int'(f[8*12 +: 32]);
+    if (!book[s].expected.exists(tag))
+      fail($sformatf("port %s ig flit with tag %0d that port %s never granted", side_name[r], tag, side_name[s]));
+    e = book[s].expected[tag];
+    if (e.delivered) fail($sformatf("port %s delivered tag %0d twice", side_name[r], tag));
+    if (!e.granted) fail($sformatf("port %s delivered tag %0d before port %s granted it", side_name[r], tag, side_name[s]));
+    if (dest != e.dest || vc != e.out_vc)
+      fail($sformatf("port %s ig flit tag %0d to port %0d VC %0d, expected port %0d VC %0d", side_name[r], tag, dest,
+                     vc, e.dest, e.out_vc));
+    if (f[8*242 - 1:8*8] != e.flit[8*242 - 1:8*8])
+      fail($sformatf("port %s ig flit tag %0d differs from the flit port %s streamed", side_name[r], tag, side_name[s]));
+    if (e.order <= book[s].last_order[vc])
+      fail($sformatf("port %s ig flit tag %0d on VC %0d overtook an earlier flit from port %s", side_name[r], tag, vc,
+                     side_name[s]));
+    book[s].last_order[vc] = e.order;
+    book[s].expected[tag].delivered = 1;
+    book[s].expected[tag].delivered_time = $realtime;
+    book[s].delivered_count++;
+  endfunction
+
+  // Sequencing
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk[0]);
+  endtask
+
+  function automatic real ppm_period(real ppm);
+    return 1.0 / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  // Payload flit from side s to a routed destination of side 1 - s
+  function automatic void queue_data(int s, int source = -1);
+    flit_t f;
+    bit [11:0] dpid;
+    bit [3:0] mclass;
+    bit [11:0] spid;
+    expected_t e;
+    int vc;
+    int r;
+    r = 1 - s;
+    for (int j = 0; j < 256; j++) f[8*j +: 8] = 8'($urandom);
+    dpid = book[r].routed[$urandom_range(book[r].routed.size() - 1)];
+    mclass = 4'($urandom);
+    spid = 12'($urandom);
+    f[8*8 +: 8] = dpid[7:0];
+    f[8*9 +: 8] = {spid[3:0], dpid[11:8]};
+    f[8*10 +: 8] = spid[11:4];
+    f[8*11 +: 8] = {4'($urandom), mclass};
+    f[8*12 +: 32] = 32'(book[s].next_tag);
+    e.order = -1;
+    e.dest = book[r].route_entry[dpid][4:1];
+    e.out_vc = mclass[1:0];
+    e.flit = f;
+    e.granted = 0;
+    e.delivered = 0;
+    book[s].expected[book[s].next_tag] = e;
+    book[s].next_tag++;
+    vc = $urandom_range(3);
+    push_source(s, source < 0 ? $urandom_range(15) : source, f, vc);
+  endfunction
+
+  function automatic void push_source(int s, int source, flit_t f, int vc);
+    source_flit_t sf;
+    sf.flit = f;
+    sf.vc = 2'(vc);
+    sf.abort_beat = -1;
+    xbar[s].sources[source].push_back(sf);
+  endfunction
+
+  // Route entries of side r, written in-band by side 1 - r
+  task automatic configure_routes(int r, int count);
+    flit_t f;
+    bit [11:0] id;
+    bit [7:0] entry;
+    while (book[r].routed.size() < count) begin
+      id = 12'($urandom);
+      if (id == cfg_port_id[r] || book[r].route_entry[id][0]) continue;
+      entry = {3'($urandom), 4'($urandom), 1'b1};
+      book[r].routed.push_back(id);
+      book[r].route_entry[id] = entry;
+      for (int j = 0; j < 256; j++) f[8*j +: 8] = 8'($urandom);
+      f[8*8 +: 8] = cfg_port_id[r][7:0];
+      f[8*9 +: 8] = {4'($urandom), cfg_port_id[r][11:8]};
+      f[8*12 +: 16] = 16'(id);
+      f[8*16 +: 32] = {24'($urandom), entry};
+      push_source(1 - r, 0, f, $urandom_range(3));
+    end
+  endtask
+
+  function automatic int undelivered(int s);
+    int n;
+    n = 0;
+    return book[s].next_tag - 1 - book[s].delivered_count;
+  endfunction
+
+  task automatic drain(real limit, string what);
+    real start;
+    start = $realtime;
+    while (xbar[0].eg_queued() > 0 || xbar[1].eg_queued() > 0 || undelivered(0) > 0 || undelivered(1) > 0) begin
+      cycles(16);
+      if ($realtime - start > limit)
+        fail($sformatf("%s: after %0.0f ns, %0d flits from A and %0d from B undelivered (%0d and %0d still queued)",
+                       what, limit, undelivered(0), undelivered(1), xbar[0].eg_queued(), xbar[1].eg_queued()));
+    end
+    cycles(40);
+    say($sformatf("drained: %s (%0d flits A to B, %0d B to A delivered)", what, book[0].delivered_count,
+                  book[1].delivered_count));
+  endtask
+
+  task automatic traffic(int count_ab, int count_ba);
+    for (int n = 0; n < count_ab; n++) queue_data(0);
+    for (int n = 0; n < count_ba; n++) queue_data(1);
+  endtask
+
+  // One flit from side s every so often, so side 1 - s owes Acks and sends lone idle flits
+  bit trickle_on [2];
+
+  for (genvar side = 0; side < 2; side++) begin : trickles
+    initial begin
+      forever begin
+        wait (trickle_on[side]);
+        #(40.0 + real'($urandom_range(40)));
+        if (trickle_on[side]) queue_data(side);
+      end
+    end
+  end
+
+  // A probe flit from side s, sent long enough after an event at side r's pins, must arrive at once
+  // The receive path takes at most three lane cycles and 14 core cycles from
+  // the last word at the pins to ig_valid, and one core cycle more to take the
+  // last beat of a flit nothing holds.
+  task automatic probe(int s, real event_time, real from_ns, string what, real after_run = -1.0);
+    int tag;
+    int r;
+    real arrival;
+    real arrival_end;
+    real bound;
+    r = 1 - s;
+    tag = book[s].next_tag;
+    queue_data(s, 0);
+    while (!book[s].expected[tag].delivered) begin
+      cycles(4);
+      if ($realtime - event_time > 20000.0) fail($sformatf("%s: probe tag %0d never delivered", what, tag));
+    end
+    if (!book[s].first_sent.exists(tag)) fail($sformatf("%s: probe tag %0d delivered but never seen on the tx lanes", what, tag));
+    arrival = book[s].first_sent[tag] + channel_latency_min(s);
+    arrival_end = book[s].first_sent_end[tag] + channel_latency_max(s);
+    bound = arrival_end + 3.0 * tx_period_of[s] + 15.0 * core_period + 8.0 * core_period + 0.5;
+    if (arrival < event_time + from_ns || (after_run >= 0.0 && book[s].run_before[tag] + channel_latency_min(s) < after_run)) begin
+      probes_skipped++;
+      say($sformatf("%s: probe arrived %0.1f ns after the event, too early to judge", what, arrival - event_time));
+      return;
+    end
+    probes_judged++;
+    if (arrival - event_time < probe_margin_min) probe_margin_min = arrival - event_time;
+    if (book[s].expected[tag].delivered_time > bound)
+      fail($sformatf("%s: probe from port %s reached port %s's pins %0.1f ns after the event and left its ingress at %0.3f ns, %0.1f ns after the bound, so port %s was not aligned",
+                     what, side_name[s], side_name[r], arrival - event_time, book[s].expected[tag].delivered_time,
+                     book[s].expected[tag].delivered_time - bound, side_name[r]));
+    say($sformatf("%s: probe reached port %s %0.1f ns after the event and was received at once", what,
+                  side_name[r], arrival - event_time));
+  endtask
+
+  function automatic real channel_latency_min(int s);
+    real v;
+    v = 1.0e12;
+    for (int lane = 0; lane < 4; lane++) if (channel[s][lane].latency_min < v) v = channel[s][lane].latency_min;
+    return v;
+  endfunction
+
+  function automatic real channel_latency_max(int s);
+    real v;
+    v = 0.0;
+    for (int lane = 0; lane < 4; lane++) if (channel[s][lane].latency_max > v) v = channel[s][lane].latency_max;
+    return v;
+  endfunction
+
+  // Reset lane L of side r for the minimum length, in an idle period with Acks owed, then probe at the bound
+  task automatic lane_reset(int r, int lane, real probe_delay);
+    real release_time;
+    int s;
+    s = 1 - r;
+    trickle_on[r] = 1;
+    #(150.0 + real'($urandom_range(100)));
+    say($sformatf("port %s lane %0d reset, probe queued %0.0f ns after the release", side_name[r], lane, probe_delay));
+    rst_rx_n[r][lane] = 0;
+    #(20.0);
+    rst_rx_n[r][lane] = 1;
+    release_time = $realtime;
+    #(probe_delay);
+    probe(s, release_time, 280.0, $sformatf("port %s lane %0d reset", side_name[r], lane));
+    trickle_on[r] = 0;
+    drain(20000.0, "after a lane reset");
+  endtask
+
+  // Slip one lane of the channel into side r by a word, then probe after the next SKP run
+  task automatic slip(int r, int lane, int words_moved);
+    real t;
+    int s;
+    s = 1 - r;
+    trickle_on[r] = 1;
+    #(150.0 + real'($urandom_range(100)));
+    say($sformatf("port %s lane %0d %s a word", side_name[r], lane, words_moved > 0 ? "gains" : "loses"));
+    channel[s][lane].slip(words_moved, $realtime);
+    t = $realtime;
+    #(60.0);
+    probe(s, t, 0.0, $sformatf("slip of port %s lane %0d", side_name[r], lane), t + 1.0);
+    trickle_on[r] = 0;
+    drain(20000.0, "after a slip");
+  endtask
+
+  // Drop the next SKP run on one lane into side r, then probe after the run that follows
+  task automatic lose_set(int r, int lane);
+    real t;
+    int s;
+    s = 1 - r;
+    trickle_on[r] = 1;
+    #(150.0 + real'($urandom_range(100)));
+    say($sformatf("port %s lane %0d loses a SKP set", side_name[r], lane));
+    channel[s][lane].lose_run = 1;
+    t = $realtime;
+    while (channel[s][lane].lose_run) begin
+      cycles(1);
+      if ($realtime - t > 2000.0) fail("no SKP run came to lose in 2 us");
+    end
+    #(30.0);
+    probe(s, t, 0.0, $sformatf("set lost on port %s lane %0d", side_name[r], lane), channel[s][lane].lost_run_end);
+    trickle_on[r] = 0;
+    drain(20000.0, "after a lost set");
+  endtask
+
+  task automatic wait_l1_ack(int side, bit level, real limit);
+    real start;
+    start = $realtime;
+    while (pm_l1_ack[side] != level) begin
+      cycles(1);
+      if ($realtime - start > limit) fail($sformatf("port %s pm_l1_ack not %0d after %0.0f ns", side_name[side], level, limit));
+    end
+  endtask
+
+  // Both ports enter L1, hold it and leave, with traffic around it
+  task automatic l1_round(int round);
+    say($sformatf("L1 entry and exit, round %0d", round));
+    traffic(20, 20);
+    #(100.0);
+    pm_l1_req[0] = 1;
+    if (round % 2 == 1) #(real'($urandom_range(60)));
+    pm_l1_req[1] = 1;
+    wait_l1_ack(0, 1, 4000.0);
+    wait_l1_ack(1, 1, 4000.0);
+    if (tx_elecidle[0] != 4'hF || tx_elecidle[1] != 4'hF) fail("pm_l1_ack high with the tx lanes not idle");
+    #(400.0);
+    pm_l1_req[0] = 0;
+    pm_l1_req[1] = 0;
+    wait_l1_ack(0, 0, 1000.0);
+    wait_l1_ack(1, 0, 1000.0);
+    #(300.0);
+    probe(0, $realtime - 300.0, 0.0, "A to B after L1 exit");
+    probe(1, $realtime, 0.0, "B to A after L1 exit");
+    traffic(20, 20);
+    drain(20000.0, $sformatf("after L1, round %0d", round));
+  endtask
+
+  task automatic power_on();
+    // Keep the ports' assertions off until the reset synchronizers have settled
+    // A four-state simulator sees their state unknown in the first cycles.
+    $assertoff(0, port_a);
+    $assertoff(0, port_b);
+    for (int side = 0; side < 2; side++) begin
+      rst_core_n[side] = 0;
+      rst_tx_n[side] = 0;
+      rst_rx_n[side] = 0;
+      pm_l1_req[side] = 0;
+    end
+    clocks_on = 1;
+    #(40.0);
+    judging = 1;
+    for (int side = 0; side < 2; side++) begin
+      rst_core_n[side] = 1;
+      rst_tx_n[side] = 1;
+      rst_rx_n[side] = 4'hF;
+      #(real'($urandom_range(3000)) / 1000.0);
+    end
+    cycles(20);
+    $asserton(0, port_a);
+    $asserton(0, port_b);
+  endtask
+
+  initial begin
+    real start;
+    scoreboard_init();
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9433;
+    void'($urandom(seed));
+    tx_period_of[0] = ppm_period(300.0);
+    tx_period_of[1] = ppm_period(-300.0);
+    for (int side = 0; side < 2; side++) begin
+      xbar[side] = new();
+      xbar[side].ingress_logged = 1;
+      lane_mon[side] = new($sformatf("port %s", side_name[side]));
+      lane_mon[side].lenient = $test$plusargs("lanes_lenient");
+      cfg_port_id[side] = 12'($urandom);
+      book[side] = new();
+      for (int lane = 0; lane < 4; lane++) begin
+        channel[side][lane] = new();
+        lane_phase[side][lane] = real'($urandom_range(950)) / 1000.0;
+      end
+    end
+    if (cfg_port_id[1] == cfg_port_id[0]) cfg_port_id[1] = ~cfg_port_id[0];
+    say($sformatf("linked ports: A id %03x tx %0.4f ns, B id %03x tx %0.4f ns, core %0.4f ns, seed %0d",
+                  cfg_port_id[0], tx_period_of[0], cfg_port_id[1], tx_period_of[1], core_period, seed));
+    check_pad_flit();
+
+    // Bring both ports up and write each route table from the far side
+    power_on();
+    configure_routes(0, 8);
+    configure_routes(1, 8);
+    start = $realtime;
+    while (xbar[0].eg_queued() > 0 || xbar[1].eg_queued() > 0) begin
+      cycles(16);
+      if ($realtime - start > 6000.0) fail("link not up: configuration writes not granted after 6 us");
+    end
+    #(200.0);
+    say("link up, route tables written");
+
+    // Traffic both ways, then an idle period
+    traffic(150, 150);
+    drain(20000.0, "traffic both ways");
+    #(1000.0);
+    say("idle period over");
+
+    // Lane resets on both ports, probed at the realignment bound
+    for (int round = 0; round < 4; round++) lane_reset(round % 2, round, 262.0 + 6.0 * real'(round));
+
+    // Slips and a lost set on the way into each port
+    slip(1, 1, 1);
+    slip(1, 1, -1);
+    slip(0, 2, -1);
+    slip(0, 2, 1);
+    lose_set(1, 3);
+    lose_set(0, 0);
+
+    // L1 entry and exit, then traffic to the end
+    for (int round = 0; round < 2; round++) l1_round(round);
+    traffic(60, 60);
+    drain(20000.0, "end of run");
+
+    for (int side = 0; side < 2; side++) say(lane_mon[side].summary());
+    say($sformatf("%0d realignment probes judged (closest %0.1f ns after its event), %0d too early to judge",
+                  probes_judged, probe_margin_min, probes_skipped));
+    say($sformatf("channel latency A to B %0.2f to %0.2f ns, B to A %0.2f to %0.2f ns", channel_latency_min(0),
+                  channel_latency_max(0), channel_latency_min(1), channel_latency_max(1)));
+    for (int side = 0; side < 2; side++)
+      if (lane_mon[side].violations > 0)
+        fail($sformatf("tx lane rules broken %0d times on port %s, first: %s", lane_mon[side].violations,
+                       side_name[side], lane_mon[side].first_violation));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog expired at %0.0f ns", watchdog_ns));
+  end
+
+endmodule
