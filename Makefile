@@ -24,7 +24,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan pdn scan chains place cts route finish eco equiv image congestion check-sdc check-floorplan check-floorplan-bad check-grid-bad clean FORCE
+.PHONY: all synth floorplan pdn scan chains place cts route finish timing-eco equiv image congestion check-sdc check-floorplan check-floorplan-bad check-grid-bad clean FORCE
 all: finish
 
 # Write a fingerprint of a stage's inputs and tools. The file is rewritten
@@ -119,8 +119,8 @@ $(PNR)/final.gds: $(PNR)/final.def
 	@$(PYTHON) flow/merge_gds.py $(PNR)/final.def $@ > $(PNR_LOGS)/merge_gds.log 2>&1 \
 	    || { tail -20 $(PNR_LOGS)/merge_gds.log; exit 1; }
 
-# engineering change on the routed database
-eco: $(PNR)/7_eco.odb
+# timing repair by ECO on the routed database
+timing-eco: $(PNR)/7_eco.odb
 $(PNR)/7_eco.sha: $(PNR)/final.sha FORCE
 	$(call fingerprint,$< $(LAYOUT_COMMON) flow/eco.tcl)
 $(PNR)/7_eco.odb: $(PNR)/7_eco.sha $(PNR)/final.def
@@ -192,3 +192,4 @@ FORCE:
 include mk/project.mk
 include mk/reports.mk
 include mk/handoff.mk
+include mk/eco.mk

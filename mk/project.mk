@@ -54,14 +54,19 @@ $(MODEL_DIR)/%.log: model/%.m
 early: $(PNR)/3_2_place.odb views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PNR)/3_2_place.def --out $(BUILD)/signoff/early
 
-# Whole sign-off of the finished layout, then the project's own reports,
-# which run whatever sign-off's verdict. The target fails if either does.
-# SIGNOFF_FLAGS takes --record or --release.
+# Whole sign-off of release 1.0 and of ECO 1, one after the other, each
+# followed by the project's own reports on its layout, which run whatever
+# sign-off's verdict. The target fails if any of them does. SIGNOFF_FLAGS
+# takes --record or --release for ECO 1, RELEASE_SIGNOFF_FLAGS --record for
+# release 1.0, whose own configuration stays open until ECO 1's fixes.
 SIGNOFF_FLAGS ?=
-signoff: finish views
+RELEASE_SIGNOFF_FLAGS ?=
+signoff: finish eco views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(RELEASE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port || status=1; \
 	$(MAKE) reports || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port_eco1 || status=1; \
+	$(MAKE) eco-reports || status=1; \
 	exit $$status
 
 # Print the supply sources of the bump map that the block requires, for
@@ -70,7 +75,9 @@ BUMP_MAP := --pitch 36 --size 16 --origin 23.6 21.7 --columns 6 --rows 4 --first
 bump-map: $(PNR)/final.def
 	@$(PYTHON) scripts/bump_map.py --def $(PNR)/final.def $(BUMP_MAP) --format toml
 
-# the landing test
+# The landing test: release 1.0's bench, which stays open on the rows
+# that ECO 1 fixes, then ECO 1's bench, coverage and mutants.
 ci:
-	$(MAKE) mutants
+	$(MAKE) bench
+	$(MAKE) eco-mutants
 	$(MAKE) check-sdc place check-floorplan check-floorplan-bad check-grid-bad equiv early
