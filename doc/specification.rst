@@ -734,50 +734,49 @@ The far end's markers are then always more than ``EB_DEPTH`` data words and
 at least 25 lane cycles apart, which the realignment bounds need (see
 Realignment). The rule holds in every state, after flushes and resets too.
 Only electrical idle ends it: the run that the lanes send when they leave
-electrical idle may follow any number of flits.
+electrical idle may follow any number of flits, and the lanes may enter
+electrical idle after any number.
 
-To keep the rule, the lanes count the flits sent since the last run, and at
-each flit boundary they choose what to send. A flit has enough beats behind
-it when the FIFO holds 18, 10 or 2 beats from its first, after 0, 1 or 2
-flits since the last run, so that the three flits can go out back to back.
-After a run the lanes wait up to 16 ``tx_clk`` cycles for that, with a flit
-ready, before they send a copy.
+To keep the rule, the lanes count the flits sent since the last run. The
+first flit after a run starts once four of its beats are in the FIFO, so
+that at full rate the next flit is there by its last beat. In the last beat
+of the first or second flit after a run the lanes look for the next flit's
+first two beats. If these are not in the FIFO, and no flush or
+electrical idle is pending, they send the flit again at once, as a copy, and
+look again in the copy's last beat. At a flit boundary they choose as
+follows.
 
 .. list-table:: The lanes at a flit boundary
    :header-rows: 1
 
    * - flits since the last run
      - the lanes send
-   * - 0, 1 or 2, and a flit is ready with enough beats behind it
-     - that flit, which leaves the FIFO
-   * - 0, a flit is ready without enough beats behind it, and the lanes have
-       waited 16 cycles
-     - a copy of that flit, which stays in the FIFO
-   * - 0, a flit is ready without enough beats behind it, and the wait is
-       shorter
-     - a SKP word
-   * - 1 or 2, and a flit is ready without enough beats behind it
-     - a copy of that flit, which stays in the FIFO
-   * - 1 or 2, and no flit is ready, or the FIFO is flushing
-     - a pad flit
-   * - 3 or more, and a flit is ready, the SKP interval aside
+   * - any, and a flit is ready, the SKP interval aside
      - that flit
+   * - 1 or 2, and no flit is ready
+     - a pad flit, unless electrical idle is requested
    * - 0, or 3 or more, and no flit is ready
      - a SKP word
 
 A copy is the flit itself, header, CRC and FEC included, so the far end
-takes it as it takes a replayed flit. A copy of a payload or null flit lies
-behind the expected number at its second arrival and is dropped without a
-Nak. A copy of an idle or init flit repeats counts that the far end already
-has. The lanes therefore send a lone flit up to three times when the writer
-is slower than the line, as it is between idle flits and after the last
-flit of a burst of traffic.
+takes it as it takes a replayed flit. A copy of a payload or null flit is
+accepted, and the flit itself then lies behind the expected number and is
+dropped without a Nak. A copy of an idle or init flit repeats counts that
+the far end already has. The lanes send a lone flit up to three times when
+the writer is slower than the line, as it is between idle flits. At full
+rate the next flit is always there in time, so the lanes send no copy.
+
+The copy is read from the flit's own entries. The Gray read pointer has
+passed them, but the writer is then less than a flit ahead, and it would
+have to write 24 more beats to reach them, where a flit takes the lanes 8
+cycles. The read position returns to the Gray pointer at the copy's end.
 
 A pad flit is eight data words of the SKP word's symbols with ``txN_os``
 low. It fails the far end's FEC and CRC check, so the far end drops it as a
-bad flit, with a Nak in ACTIVE. Pads are sent only while the FIFO is
-flushing or has lost the beats of a flit, after a core reset, so the Nak
-only adds to the replay that the flush already causes.
+bad flit, with a Nak in ACTIVE. A pad is sent only where a flit was expected
+and is lost: while the FIFO is flushing after a core reset, or after a flit
+whose last beats a writer reset left unwritten. The Nak then only adds to
+the replay that the flush causes.
 
 After a flush of the FIFO from either side the lanes skip to the next
 flagged beat, so the far end's marker always lands on beat 0. A transmit
