@@ -41,6 +41,13 @@ Tests
    * - ``scan_en`` held at 0
      - every run of the main bench
      - power-on with the clock gates under their functional enables only
+   * - resets aimed at the lane phases
+     - ``test=resets`` (25 to 45 ns) and ``test=reset_min`` (minimum
+       length), after their existing resets
+     - a transmit reset, a core reset and both together, each aimed at a
+       copy, a pad, the first flit after a SKP run and the boundary after
+       the first or second flit; after each, link up again, every flit
+       accepted once, every credit back, and the lane and pad rules kept
 
 The main bench was built as sign-off builds it (Verilator 5.046, the same
 options, seed 1). ``+lanes_lenient`` makes the lane monitor count its rule
@@ -57,7 +64,7 @@ Results
    * - test
      - release 1.0
      - first failing line on release 1.0
-     - ECO 1 patch
+     - ECO 1 patch (d514591)
    * - pad flit against the model
      - pad rejected
      - ``pad flit: FEC uncorrectable, CRC 826b1e0ab9f61e74 against field
@@ -72,18 +79,19 @@ Results
    * - pads
      - not judged: release 1.0 sends no pad
      -
-     - pass: 2 pads in ``test=config``, 3 in ``test=reset_min``
+     - pass: 13 pads in ``test=reset_min``, 11 in ``test=resets``, none
+       elsewhere
    * - copies
      - not judged: release 1.0 sends no copy
      -
-     - pass: 242 to 1,776 copies a run, each equal to its flit
+     - pass: 180 to 1,888 copies a run, each equal to its flit
    * - L1 request sweep
      - fail (run with ``+lanes_lenient``)
      - ``first header after L1 exit (33569.370 ns), pm_l1_req rising -7.0
        core cycles after the last word of seq 142 left the pins: idle seq 0
        ack 143 nak 3 vc 0 freed 37/36/37/32 ..., expected ack 143 freed
        37/36/38/32``
-     - pass: 64 requests from -69.6 to 3.3 core cycles, none stale
+     - pass: 64 requests from -67.9 to 3.1 core cycles, none stale
    * - linked ports, lane monitor
      - fail
      - ``[70.349 ns] ERROR port A tx lanes at 70.349 ns: SKP run after 1
@@ -95,15 +103,21 @@ Results
      - ``[6675.934 ns] ERROR port B lane 1 reset: probe from port A reached
        port B's pins 288.3 ns after the event and left its ingress at
        6675.301 ns, 1938.7 ns after the bound, so port B was not aligned``
-     - pass: 14 probes, the closest 18.4 ns after its event
+     - pass: 14 probes, the closest 21.2 ns after its event
    * - linked ports, delivery
      - no failure before the run stopped at 6.7 us
      -
-     - pass: 327 flits A to B and 332 B to A, each once and in order
+     - pass: 328 flits A to B and 332 B to A, each once and in order
    * - ``scan_en`` held at 0
      - no failure of its own
      -
      - pass
+   * - resets aimed at the lane phases
+     - fail in both runs (run with ``+lanes_lenient``)
+     - ``[67011.289 ns] ERROR directed phase never met: tx reset, copy``
+       (``test=reset_min``; 101223.836 ns in ``test=resets``), since
+       release 1.0 sends no copy
+     - pass: all 12 phases met in both runs, at seeds 1 to 4
 
 With ``+lanes_lenient`` the main bench counts 399 to 2,964 lane rule breaks
 in each run of release 1.0, in every state that the bench names: core
@@ -123,20 +137,103 @@ port rises. Sign-off's mutants check on the ECO copy with this bench left it
 a survivor, as before.
 
 Sign-off's bench check (``--only lock,design,bench``) failed all 12 runs on
-release 1.0, each on the lane monitor's first line above. On the ECO copy
-it passed 20 of 20 items, with 13.7 to 16.6 s of simulation for the 12 runs against
-40 s, and its coverage and mutants checks passed too (lines 100%, branches
-99.8%, mutants 28 of 30 and 20 of 20). The workload's throughput figure rose from
-8.000 to 8.250 transmit cycles per flit (640 flits in 660 on the lanes, one
-copy after each SKP run at the interval), over the goal of 8.0.
+release 1.0, each on the lane monitor's first line above. On the first
+ECO patch it passed 20 of 20 items, with 13.7 to 16.6 s of simulation for
+the 12 runs, and its coverage and mutants checks passed too (lines 100%,
+branches 99.8%, mutants 28 of 30 and 20 of 20). Its throughput figure was
+8.250 transmit cycles per flit, over the goal of 8.0. On the current patch (``make eco-bench``, with
+the aimed resets) it passed 20 of 20 items, and both ``test=workload`` and
+``test=one_vc`` give 8.000 (19 SKP words in 640 flits). The linked run
+(``make link-bench`` on the patched files) passed.
 
-Other seeds were run on the ECO copy as well. The linked run passed with
-seeds 2 to 4, and the main bench with ``+seed=2`` passed in 11 of 12 runs.
-``test=skew`` failed the bench's existing receive-latency window just after
-the slip of lane 1 (``flit seq 599 reached ig_valid 16.43 ns after its last
-lane word, outside 15.24 to 16.23 ns``), and passed with seeds 3 to 6. The
-receive path is not in the patch, so the new transmitter's traffic most
-likely only moved the clocks' phases into this case. It was not diagnosed.
+Resets aimed at the lane phases
+-------------------------------
+
+The bench aims each reset from the pins alone. The transmit FIFO's reader
+chooses a word three ``tx_clk`` edges before the monitor sees it on the
+pins, and a transmit reset stops the reader at the next edge, so the phase
+that a transmit reset meets is the one three words past the last word seen.
+A core reset reaches the reader two core cycles after ``xb_port_ready``
+falls, then through the two-flop synchronizer and the flush flag, so its
+phase is read from the word that the monitor sees at the sixth ``tx_clk``
+edge after the core side's reset. A copy is counted only for a payload or
+null flit, because an idle flit with unchanged counts goes out again word
+for word as a new flit. A pad follows only a flush, so for a pad a core
+reset of minimum length is first aimed at the first flit after the SKP run
+at the interval. The reset under test then falls on one of the two pads
+behind it with ``xb_port_ready`` high again. A core reset reaches the second
+pad only when it falls while the first pad is still on the pins.
+
+An aimed reset that meets another phase is repeated, up to 12 times. Every
+reset of the run is counted by the phase it met, aimed or not, and the run
+fails at once if a directed phase is never met. The aim was checked in a
+scratch build with a probe bound into the FIFO, which printed the reader's
+state at each reset. Over ``test=resets`` and ``test=reset_min`` at seeds 1
+to 4, all 130 phases that the bench counted agreed with the reader's state.
+The bench does not use the probe.
+
+.. list-table:: Hits in the sign-off bench run, current patch, seed 1
+   :header-rows: 1
+
+   * - phase
+     - transmit reset (resets / reset_min)
+     - core reset
+     - both together
+     - attempts for the aimed core reset
+   * - copy
+     - 1 / 1
+     - 1 / 2
+     - 1 / 1
+     - 1 / 2
+   * - pad
+     - 1 / 1
+     - 1 / 1
+     - 1 / 1
+     - 1 / 1
+   * - first flit after a run
+     - 1 / 1
+     - 5 / 4
+     - 1 / 1
+     - 1 / 1
+   * - boundary at 1 or 2 flits
+     - 1 / 2
+     - 1 / 1
+     - 2 / 1
+     - 2 / 4
+
+The aimed transmit and joint resets met their phase at the first attempt.
+The extra core hits of the first flit come from the resets that start the
+pads. With ``+directed_reset_off`` the bench holds every aimed reset back,
+and the run fails as it should: ``[21308.404 ns] ERROR directed phase never
+met: tx reset, copy`` (``test=reset_min``, seed 1). ``test=resets`` now ends
+at 74 us of simulated time in 4.7 s, and ``test=reset_min`` at 58 us in
+3.5 s. The slowest of the 48 runs at seeds 1 to 4 took 6.2 s, against the
+40 s limit.
+
+Other seeds
+-----------
+
+The main bench was run at seeds 1 to 4 on the current patch (``+seed=N``,
+built as sign-off builds it), and all 48 runs passed. ``test=skew`` no
+longer fails the receive-latency window. Its widest figures were 15.26 to
+16.21 ns against the window of 15.24 to 16.23 ns at seeds 1 to 4, and the
+same in the 15 runs from seed 5 to 20 that finished. The window follows
+from the lane and core periods (three lane cycles, then 13 or 14 core
+cycles), and the receive path is not in the patch. The earlier misses, 0.20
+to 0.26 ns past the window, came just after the slip of lane 1 with the
+first patch's traffic. The current patch's traffic did not reach that case
+at these seeds, and its cause was not found.
+
+``test=skew`` fails at seed 6 on the current patch, with the bench as it
+was before the aimed resets as well:
+``[20153.972 ns] ERROR port replayed from seq 0 without a Nak or timeout
+(next 15, partner ack 15)``. It comes after the core reset with lane 0
+held beyond the skew tolerance, while the port can not receive the
+partner's Acks. The replay is one by the replay timer. The partner model
+allows it from 20155.19 ns, 1,024 core cycles after the grant that it maps
+to seq 0 (19189.247 ns), so the replay reached the pins 1.2 ns early by the
+model. Release 1.0 passes this part at seed 6. Whether the model maps seq 0
+to the right grant, or the port starts its timer early, was not found.
 
 Linked run outside sign-off's bench
 -----------------------------------
@@ -162,3 +259,15 @@ Not checked
 - A repeat whose header differs from its flit's is taken as a replay, not
   judged as a copy.
 - Gate-level runs were not made.
+- A transmit reset is judged only where the flit on the pins still holds
+  the reader three words later. A reset that falls while the pins show the
+  last words of a unit other than the first or second flit meets no counted
+  phase.
+- A copy of an idle or init flit can not be told from a new flit at the
+  pins, so resets during such a copy are not counted.
+- The core reset's phase rests on the synchronizer stages stated above. A
+  change in them moves the count by a word without failing a test.
+- Release 1.0 stops at the first directed phase (a copy), so the other
+  phases were not counted on it.
+- Coverage and mutants were not run again with the aimed resets or on the
+  current patch.

@@ -5,6 +5,36 @@ package ll_lanes_pkg;
   import ll_ref_pkg::*;
   import ll_score_pkg::*;
 
+  // Phases of the lanes that a reset can meet
+  localparam bit [3:0] PHASE_COPY = 4'b0001;
+  localparam bit [3:0] PHASE_PAD = 4'b0010;
+  localparam bit [3:0] PHASE_FIRST = 4'b0100;
+  localparam bit [3:0] PHASE_BOUNDARY = 4'b1000;
+
+  function automatic string phase_name(bit [3:0] phase);
+    case (phase)
+      PHASE_COPY: return "copy";
+      PHASE_PAD: return "pad";
+      PHASE_FIRST: return "first flit after a run";
+      PHASE_BOUNDARY: return "boundary at 1 or 2 flits";
+      default: return "none";
+    endcase
+  endfunction
+
+  // Phases of word index of a unit that started after since flits
+  // A boundary is the last beat of the first or second flit after a run, where
+  // the lanes look for the next flit, and the slot after it, in which a pad
+  // is chosen.
+  function automatic bit [3:0] phases_of(bit pad, bit copy, int since, int index);
+    bit [3:0] phases;
+    if (pad) return index == 0 && since >= 1 && since <= 2 ? PHASE_BOUNDARY : PHASE_PAD;
+    phases = copy ? PHASE_COPY : 4'b0000;
+    if (since == 0 && index <= 6) phases |= PHASE_FIRST;
+    if (since <= 1 && index == 7) phases |= PHASE_BOUNDARY;
+    if (since >= 1 && since <= 2 && index == 0 && !copy) phases |= PHASE_BOUNDARY;
+    return phases;
+  endfunction
+
   class tx_lane_monitor;
     string name;
     bit lenient;
@@ -27,6 +57,10 @@ package ll_lanes_pkg;
     real flit_start;
     flit_t previous;
     bit previous_valid;
+
+    // Phases of the word just seen, and whether the unit so far repeats the last flit
+    bit unit_copy;
+    bit [3:0] word_phases;
 
     // First header after each electrical idle
     bit idle_left;
@@ -70,6 +104,7 @@ package ll_lanes_pkg;
     function void step(bit [3:0][63:0] data, bit [3:0] os, bit [3:0] elecidle, real t);
       copy_now = 0;
       pad_now = 0;
+      word_phases = 0;
 
       // Electrical idle ends the count, and so does a bench not yet judging
       if (elecidle != 0 || !judging) begin
@@ -80,6 +115,7 @@ package ll_lanes_pkg;
         flits_since_run = 0;
         after_elecidle = 1;
         previous_valid = 0;
+        unit_copy = 0;
         idle_left = 1;
         exit_header_seen = 0;
         return;
@@ -107,6 +143,7 @@ package ll_lanes_pkg;
         beat = 0;
         pad_started = 0;
         previous_valid = 0;
+        unit_copy = 0;
         return;
       end
       if (in_run) last_run_end = t;
@@ -122,6 +159,8 @@ package ll_lanes_pkg;
         pad_started = 0;
       end
       for (int lane = 0; lane < 4; lane++) flit = put_lane_word(flit, beat, lane, data[lane]);
+      track_copy(data);
+      word_phases = phases_of(pad_started, unit_copy, flits_since_run, beat);
       beat++;
       if (beat < 8) return;
       beat = 0;
@@ -147,6 +186,42 @@ package ll_lanes_pkg;
         end
       end
       flits_since_run++;
+    endfunction
+
+    // Follow whether the words of this unit so far are those of the last flit
+    // Only a numbered flit is surely copied, since an idle flit with unchanged
+    // counts goes out again word for word as a new flit.
+    function void track_copy(bit [3:0][63:0] data);
+      flit_t same;
+      if (beat == 0) unit_copy = previous_valid && !pad_started && flits_since_run >= 1 &&
+                                 flits_since_run < RUN_SPACING_FLITS && numbered(previous);
+      if (!unit_copy) return;
+      same = previous;
+      for (int lane = 0; lane < 4; lane++) same = put_lane_word(same, beat, lane, data[lane]);
+      unit_copy = same == previous;
+    endfunction
+
+    function bit numbered(flit_t f);
+      header_t h;
+      h = header_of(f);
+      return h.kind == KIND_PAYLOAD || h.kind == KIND_NULL;
+    endfunction
+
+    // The unit on the pins carries a sequence number, once its header is seen
+    function bit unit_numbered();
+      return !in_run && beat > 0 && !pad_started && numbered(flit);
+    endfunction
+
+    // Phases of the transmit FIFO's reader, lead cycles after the word just seen
+    // Only the unit now on the pins is known, so a lead past its end gives
+    // no phase, except the boundary after the first or second flit.
+    function bit [3:0] phases_ahead(int lead);
+      int index;
+      if (in_run || beat == 0) return 0;
+      index = beat - 1 + lead;
+      if (index <= 7) return phases_of(pad_started, unit_copy, flits_since_run, index);
+      if (index == 8 && !pad_started && flits_since_run <= 1) return PHASE_BOUNDARY;
+      return 0;
     endfunction
 
     // A flit sent again whole within the spacing is a copy, the same eight words

@@ -484,6 +484,7 @@ module ll_port_tb;
                   link.port_flits, link.port_payloads, link.port_replays, link.timer_replays_seen,
                   link.port_naks_seen, xbar.grants, xbar.aborts, xbar.tight_after_abort, xbar.cancels, xbar.ig_flits));
     say(lane_mon.summary());
+    report_phases();
     if (lane_mon.violations > 0) fail($sformatf("tx lane rules broken %0d times, first: %s", lane_mon.violations, lane_mon.first_violation));
     $display("BENCH PASS");
     $finish;
@@ -828,6 +829,8 @@ module ll_port_tb;
       drain(8000.0, $sformatf("after reset %s", names[i]));
     end
     for (int delay = 14; delay <= 38; delay++) reset_after_nak(delay);
+    say("resets aimed at the phases of the transmit lanes");
+    directed_resets(25.0, 20);
     keep_busy(60);
   endtask
 
@@ -931,6 +934,8 @@ module ll_port_tb;
     grant_checks = 1;
     wait_link_up(4000.0);
     configure_routes(12);
+    say("resets at minimum length aimed at the phases of the transmit lanes");
+    directed_resets(low, 0);
     keep_busy(40);
   endtask
 
@@ -961,6 +966,229 @@ module ll_port_tb;
                        xbar.capacity, v, what));
     end
     say($sformatf("every flit accepted once and every credit back: %s", what));
+  endtask
+
+  // Phases of the transmit lanes that resets meet
+  int phase_hits [string];
+  int directed_hits [string];
+  string directed_keys [$];
+  real core_fall_time = -1000.0;
+  real tx_fall_time = -1000.0;
+  bit directed_off;
+
+  function automatic void count_phases(string which, bit [3:0] phases);
+    string key;
+    for (int p = 0; p < 4; p++) begin
+      if (!phases[p]) continue;
+      key = {which, " reset, ", phase_name(4'(1 << p))};
+      phase_hits[key] = phase_hits.exists(key) ? phase_hits[key] + 1 : 1;
+      trace($sformatf("%s reset met the transmit lanes in phase %s", which, phase_name(4'(1 << p))));
+    end
+  endfunction
+
+  function automatic int hits_of(string key);
+    return phase_hits.exists(key) ? phase_hits[key] : 0;
+  endfunction
+
+  // A transmit reset stops the reader at the next edge, which is then three
+  // words ahead of the word that the monitor has just seen.
+  always @(negedge rst_tx_n) begin
+    bit [3:0] phases;
+    bit core_running;
+    phases = lane_mon.phases_ahead(3);
+    core_running = xb_port_ready;
+    tx_fall_time = $realtime;
+    #0.001;
+    if (tx_judging && core_running) begin
+      if (core_fall_time == tx_fall_time) count_phases("both", phases);
+      else if (rst_core_n) count_phases("tx", phases);
+    end
+  end
+
+  // A core reset reaches the reader two core cycles after xb_port_ready
+  // falls and three tx_clk cycles later through the synchronizer and the
+  // flush flag. The word that the reader then chooses is on the pins, and
+  // seen by the monitor, at the sixth tx_clk edge after the core side's reset.
+  always @(negedge rst_core_n) begin
+    real arrival;
+    core_fall_time = $realtime;
+    if (judging && xb_port_ready && rst_tx_n) begin
+      wait (!xb_port_ready);
+      arrival = $realtime + 2.0 * core_period + 5.0 * tx_period;
+      #(arrival - $realtime);
+      @(posedge tx_clk);
+      #0.001;
+      if (rst_tx_n && tx_fall_time < core_fall_time) count_phases("core", lane_mon.word_phases);
+    end
+  end
+
+  // Where to aim a reset, from what the pins have shown
+  // A core reset reaches the reader about ten words after rst_core_n falls,
+  // so it is aimed at the flit before the phase: at a lone flit after a run,
+  // which the lanes copy, or at the last flit before the interval run.
+  function automatic bit lanes_aim(string kind, bit [3:0] phase, int target, bit provoke);
+    bit in_flit;
+    in_flit = !lane_mon.in_run && lane_mon.beat == target && !lane_mon.pad_started;
+    if (provoke) return in_flit && lane_mon.flits_since_run == 31;
+    if (phase == PHASE_PAD && kind == "core")
+      return lane_mon.pad_started && lane_mon.beat >= 1 && lane_mon.beat <= target && rst_core_n && xb_port_ready;
+    if (phase == PHASE_PAD) return lane_mon.pad_started && lane_mon.beat == target && rst_core_n && xb_port_ready;
+    if (kind == "core") begin
+      if (phase == PHASE_FIRST) return in_flit && lane_mon.flits_since_run == 31;
+      if (phase == PHASE_COPY) return in_flit && lane_mon.flits_since_run == 0 && lane_mon.unit_numbered();
+      return in_flit && lane_mon.flits_since_run == 0;
+    end
+    if (phase == PHASE_COPY) return in_flit && lane_mon.unit_copy;
+    if (phase == PHASE_FIRST) return in_flit && lane_mon.flits_since_run == 0;
+    return in_flit && lane_mon.flits_since_run <= 1;
+  endfunction
+
+  // A copy is aimed at lone payload flits, one queued every 200 cycles
+  task automatic wait_aim(string kind, bit [3:0] phase, int target, bit provoke, int limit, output bit found);
+    found = 0;
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      if (phase == PHASE_COPY && cycle % 200 == 0 && xbar.eg_queued() == 0) xbar.queue_flits(1, 4'hF);
+      @(posedge tx_clk);
+      #0.05;
+      if (lanes_aim(kind, phase, target, provoke)) begin
+        found = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Word of the unit on the pins at which to aim
+  function automatic int aim_target(string kind, bit [3:0] phase);
+    if (kind == "core") begin
+      case (phase)
+        PHASE_COPY: return 1 + $urandom_range(2);
+        PHASE_PAD: return 5;
+        PHASE_FIRST: return 1 + $urandom_range(3);
+        default: return 5 + $urandom_range(1);
+      endcase
+    end
+    case (phase)
+      PHASE_FIRST: return 1 + $urandom_range(3);
+      PHASE_BOUNDARY: return 5 + $urandom_range(1);
+      default: return 1 + $urandom_range(4);
+    endcase
+  endfunction
+
+  // Transmit and core resets together
+  task automatic pulse_both(real hold);
+    real t;
+    t = $realtime;
+    port_core_reset(t);
+    link.port_reset(t);
+    link.cut_ok_until = t + hold + 40.0;
+    link.tx_gap_until = t + hold + 400.0;
+    tx_reset_start = t;
+    rst_tx_n = 0;
+    rst_core_n = 0;
+    wait_ns(hold);
+    rst_core_n = 1;
+    rst_tx_n = 1;
+    tx_reset_end = $realtime;
+    link.settle($realtime + 60.0);
+    grant_checks = 1;
+  endtask
+
+  // One reset aimed at a phase, then recovery and delivery checked
+  // A pad follows only a flush, so for a pad a core reset of minimum length
+  // first meets the first flit after the interval run, and the reset under
+  // test then meets one of the pads behind it with the core out of reset.
+  // A core reset can reach the second pad only when it falls as soon as
+  // xb_port_ready is back, while the first pad is on the pins.
+  task automatic aimed_reset(string kind, bit [3:0] phase, real hold);
+    real low;
+    bit found;
+    bit core_touched;
+    string what;
+    low = 16.0 * slowest_period() + 0.01;
+    what = $sformatf("%s reset aimed at phase %s", kind, phase_name(phase));
+    core_touched = kind != "tx";
+
+    // Set the traffic for the phase
+    if (phase == PHASE_PAD || (kind == "core" && phase == PHASE_FIRST)) begin
+      keep_busy(40);
+      xbar.queue_flits(160, 4'hF);
+      wait_ns(100.0);
+    end else begin
+      drain(8000.0, {"link idle before the ", what});
+    end
+
+    // Start the flush that sends pads
+    if (phase == PHASE_PAD) begin
+      wait_aim(kind, phase, kind == "core" ? 1 : 1 + $urandom_range(2), 1, 4000, found);
+      if (found) begin
+        pulse_reset("core", low);
+        core_touched = 1;
+        wait_aim(kind, phase, aim_target(kind, phase), 0, 60, found);
+      end
+    end else begin
+      wait_aim(kind, phase, aim_target(kind, phase), 0, 4000, found);
+    end
+
+    // Reset at the aim, unless the bench is told to hold it back
+    if (found) begin
+      trace({"aimed ", what});
+      if (directed_off) wait_ns(hold);
+      else if (kind == "tx") pulse_reset("tx", hold);
+      else if (kind == "core") pulse_reset("core", hold);
+      else pulse_both(hold);
+    end else begin
+      core_touched = core_touched && phase == PHASE_PAD;
+      trace({"no aim found for the ", what});
+    end
+
+    // Recover and deliver everything
+    if (core_touched) begin
+      wait_link_up(4000.0);
+      configure_routes(12);
+    end
+    keep_busy(40);
+    drain(8000.0, {"after the ", what});
+    check_clean(what);
+  endtask
+
+  // Every reset, alone and together, aimed at each phase of the transmit lanes
+  task automatic directed_resets(real hold, int spread);
+    string kinds [3] = '{"tx", "core", "both"};
+    bit [3:0] phases [4] = '{PHASE_COPY, PHASE_PAD, PHASE_FIRST, PHASE_BOUNDARY};
+    string key;
+    int earlier;
+    int attempts;
+    directed_off = $test$plusargs("directed_reset_off");
+    foreach (phases[p]) begin
+      foreach (kinds[k]) begin
+        key = {kinds[k], " reset, ", phase_name(phases[p])};
+        if (!directed_hits.exists(key)) begin
+          directed_hits[key] = 0;
+          directed_keys.push_back(key);
+        end
+        attempts = 0;
+        while (attempts < 12) begin
+          attempts++;
+          earlier = hits_of(key);
+          aimed_reset(kinds[k], phases[p], hold + real'($urandom_range(spread)));
+          if (hits_of(key) > earlier) begin
+            directed_hits[key]++;
+            break;
+          end
+        end
+        say($sformatf("%s: %0s after %0d attempts", key, directed_hits[key] > 0 ? "met" : "never met", attempts));
+        if (directed_hits[key] == 0) report_phases();
+      end
+    end
+  endtask
+
+  // Hits of every phase, and a miss of any directed one fails the run
+  task automatic report_phases();
+    foreach (phase_hits[key]) say($sformatf("phase hits: %0s %0d", key, phase_hits[key]));
+    foreach (directed_hits[key]) say($sformatf("directed hits: %0s %0d", key, directed_hits[key]));
+    foreach (directed_keys[i])
+      if (directed_hits[directed_keys[i]] == 0)
+        fail($sformatf("directed phase never met: %s", directed_keys[i]));
   endtask
 
   // Core reset with flits that the partner sent before it still in the channel
@@ -1616,11 +1844,11 @@ module ll_port_tb;
       end
       "config": test_config();
       "resets": begin
-        watchdog_ns = 80000.0;
+        watchdog_ns = 200000.0;
         test_resets();
       end
       "reset_min": begin
-        watchdog_ns = 45000.0;
+        watchdog_ns = 150000.0;
         test_reset_min();
         test_reset_in_flight();
       end
