@@ -121,7 +121,7 @@ diff -ruN a/rtl/ll_tx_fifo.sv b/rtl/ll_tx_fifo.sv
  
    ll_sync #(.WIDTH(1)) u_wr_reset_sync (.clk(rd_clk), .d(wr_reset), .q(writer_reset_seen));
    ll_sync #(.WIDTH(6)) u_wr_gray_sync (.clk(rd_clk), .d(wr_gray), .q(wr_gray_sync));
-@@ -188,13 +201,35 @@
+@@ -188,13 +201,37 @@
    // waits for the end of a flit, then drops every beat up to the write pointer.
    assign boundary = ~in_flit;
    assign start_flit = boundary & ~flush_active & ~idle_state & flit_ready
@@ -140,10 +140,12 @@ diff -ruN a/rtl/ll_tx_fifo.sv b/rtl/ll_tx_fifo.sv
 +  // again at once: the read position goes back to its first beat, and the
 +  // Gray pointer, which has passed it, waits for the copy to end. The writer
 +  // is then less than a flit ahead, so it cannot reach the copied entries.
-+  // With no flit to send at a boundary, and too few sent since the run, the
-+  // lanes send a pad flit, which the far end drops.
++  // Copies go on while electrical idle is requested, since the request can
++  // be withdrawn before the boundary. With no flit to send at a boundary,
++  // and too few sent since the run, the lanes send a pad flit, which the
++  // far end drops.
 +  assign next_ready = available >= 6'(1 + START_BEATS);
-+  assign copy_now = in_flit & ~in_pad & ~flit_short & ~rd_reset & ~flush_active & ~elecidle_seen
++  assign copy_now = in_flit & ~in_pad & ~flit_short & ~rd_reset & ~flush_active
 +                    & (beat_count == 3'(FLIT_BEATS - 1)) & ~next_ready
 +                    & (skp_count != 6'd0) & (skp_count < 6'(RUN_FLITS));
 +  assign run_allowed = idle_state | (skp_count == 6'd0) | (skp_count >= 6'(RUN_FLITS));
@@ -161,7 +163,7 @@ diff -ruN a/rtl/ll_tx_fifo.sv b/rtl/ll_tx_fifo.sv
    assign rd_position_next = rd_position + 1'b1;
  
    // go idle only between flits and with no whole flit waiting
-@@ -220,27 +255,50 @@
+@@ -220,27 +257,50 @@
      if (rd_joint_reset) begin
        rd_position <= from_gray(wr_gray_sync);
        rd_gray <= wr_gray_sync;
@@ -219,7 +221,7 @@ diff -ruN a/rtl/ll_tx_fifo.sv b/rtl/ll_tx_fifo.sv
          skp_count <= '0;
        end
        idle_state <= idle_next;
-@@ -251,10 +309,12 @@
+@@ -251,10 +311,12 @@
    always_ff @(posedge rd_clk) begin
      if (rd_reset) begin
        lane_skp <= 1'b0;
@@ -233,7 +235,7 @@ diff -ruN a/rtl/ll_tx_fifo.sv b/rtl/ll_tx_fifo.sv
        lane_idle <= idle_next;
        elecidle_level <= idle_state & elecidle_seen;
      end
-@@ -293,6 +353,8 @@
+@@ -293,6 +355,8 @@
    assert property (@(posedge wr_clk) !$past(wr_reset && reader_reset_seen) |-> $countones(wr_gray ^ $past(wr_gray)) <= 1);
    assert property (@(posedge rd_clk) !$past(rd_reset && writer_reset_seen) |-> $countones(rd_gray ^ $past(rd_gray)) <= 1);
    assert property (@(posedge wr_clk) disable iff (wr_reset) !(wr_valid && !reader_flush_seen && used >= 7'(DEPTH)));
