@@ -741,9 +741,10 @@ To keep the rule, the lanes count the flits sent since the last run. The
 first flit after a run starts once four of its beats are in the FIFO, so
 that at full rate the next flit is there by its last beat. In the last beat
 of the first or second flit after a run the lanes look for the next flit's
-first two beats. If these are not in the FIFO, and no flush or
-electrical idle is pending, they send the flit again at once, as a copy, and
-look again in the copy's last beat. At a flit boundary they choose as
+first two beats. If these are not in the FIFO, and no flush is pending,
+they send the flit again at once, as a copy, and look again in the copy's
+last beat. They do so while electrical idle is requested too, since the
+request can be withdrawn before the next boundary. At a flit boundary they choose as
 follows.
 
 .. list-table:: The lanes at a flit boundary
@@ -759,17 +760,19 @@ follows.
      - a SKP word
 
 A copy is the flit itself, header, CRC and FEC included, so the far end
-takes it as it takes a replayed flit. A copy of a payload or null flit is
-accepted, and the flit itself then lies behind the expected number and is
-dropped without a Nak. A copy of an idle or init flit repeats counts that
+takes it as it takes a replayed flit. A payload or null flit is accepted,
+and its copy then lies behind the expected number and is dropped without a
+Nak. A copy of an idle or init flit repeats counts that
 the far end already has. The lanes send a lone flit up to three times when
 the writer is slower than the line, as it is between idle flits. At full
 rate the next flit is always there in time, so the lanes send no copy.
 
 The copy is read from the flit's own entries. The Gray read pointer has
-passed them, but the writer is then less than a flit ahead, and it would
-have to write 24 more beats to reach them, where a flit takes the lanes 8
-cycles. The read position returns to the Gray pointer at the copy's end.
+passed them, but the writer is then at most 5 beats past the read pointer,
+counting the two synchronizers, and it would have to write 19 more beats to
+reach them, about 18 ns, where a copy takes the lanes 8 cycles. Each
+further copy is decided under the same bound. The read position returns to
+the Gray pointer at the copy's end.
 
 A pad flit is eight data words of the SKP word's symbols with ``txN_os``
 low. It fails the far end's FEC and CRC check, so the far end drops it as a
