@@ -42,8 +42,19 @@ $(ECO)/ll_port_eco1.v: $(ECO)/synth/ll_port.v $(PNR)/final.def scripts/eco_netli
 	    --chains $(PNR)/scan_chains.txt --chains-out $(ECO)/scan_chains.txt \
 	    --summary $(ECO)/eco_netlist.txt --out $@ || { rm -f $@; exit 1; }
 
+# The reference for equivalence: release 1.0's synthesized netlist with the
+# changed registers' cones of the new synthesis, the same cones that the
+# layout takes. Sign-off could not decide the CRC correction terms between
+# two whole syntheses (219 undecided registers, runs/eco1_layout.rst).
+$(ECO)/reference/ll_port.v: $(ECO)/synth/ll_port.v $(SYNTH)/ll_port.v scripts/eco_netlist.py $(ECO_REGISTERS)
+	@mkdir -p $(@D)
+	@echo "== ECO 1: reference netlist"
+	@$(PYTHON) scripts/eco_netlist.py --plain --layout $(SYNTH)/ll_port.v --changed $(ECO)/synth/ll_port.v \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --registers $(ECO_REGISTERS) \
+	    --summary $(@D)/eco_netlist.txt --out $@ > $(@D)/eco_netlist.log 2>&1 || { rm -f $@; tail -5 $(@D)/eco_netlist.log; exit 1; }
+
 # the ECO stage on the release's routed database, then the GDS
-eco: $(ECO_PNR)/final.gds
+eco: $(ECO_PNR)/final.gds $(ECO)/reference/ll_port.v
 $(ECO_PNR)/final.sha: $(PNR)/final.sha $(ECO)/synth/inputs.sha FORCE
 	$(call fingerprint,$(PNR)/final.sha $(ECO)/synth/inputs.sha $(LAYOUT_COMMON) $(ECO_HOOKS) flow/eco1.tcl scripts/eco_netlist.py $(ECO_REGISTERS))
 $(ECO_PNR)/final.def: $(ECO_PNR)/final.sha $(ECO)/ll_port_eco1.v $(PNR)/final.def
@@ -96,3 +107,8 @@ doc/images/eco1_layout.png: $(ECO_PNR)/final.def flow/eco_image.tcl
 	@convert $(ECO)/image/layout.png -fill none -stroke white -strokewidth 3 \
 	    -draw "$$(awk '{ printf "circle %d,%d %d,%d ", $$1, $$2, $$1 + 7, $$2 }' $(ECO)/image/marks.txt)" -resize 720x PNG8:$@
 	@grep eco_image: $(ECO)/image/image.log
+
+# the two linked ports on the changed RTL
+.PHONY: eco-link-bench
+eco-link-bench: $(ECO)/design.json
+	@$(MAKE) --no-print-directory link-bench RTL="$(ECO_RTL)" LINK_BENCH=$(ECO)/link_bench

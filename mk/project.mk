@@ -21,7 +21,7 @@ bench: views
 # Two ports linked lane to lane, on the simulator. Sign-off's bench holds
 # the design once, as dut, so this run stands outside it. RTL takes another
 # copy of the sources (make link-bench RTL="...").
-LINK_BENCH := $(BUILD)/link_bench
+LINK_BENCH ?= $(BUILD)/link_bench
 LINK_FILES := tests/cases/ll_flit_vectors.sv tb/ll_ref_pkg.sv tb/ll_score_pkg.sv tb/ll_lanes_pkg.sv \
     tb/ll_crossbar_pkg.sv tb/ll_link_tb.sv
 LINK_SEED ?= 1
@@ -67,6 +67,7 @@ signoff: finish eco views
 	$(MAKE) reports || status=1; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port_eco1 || status=1; \
 	$(MAKE) eco-reports || status=1; \
+	$(MAKE) eco-link-bench || status=1; \
 	exit $$status
 
 # Print the supply sources of the bump map that the block requires, for
@@ -80,4 +81,5 @@ bump-map: $(PNR)/final.def
 ci:
 	$(MAKE) bench
 	$(MAKE) eco-mutants
+	$(MAKE) eco-link-bench
 	$(MAKE) check-sdc place check-floorplan check-floorplan-bad check-grid-bad equiv early

@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--registers", required=True, help="file of patterns of the registers whose cones change")
     parser.add_argument("--scan-cell", default="SDFHx1_ASAP7_75t_L")
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--plain", action="store_true",
+                        help="the base is a netlist without scan: new registers keep the changed netlist's cells")
     parser.add_argument("--chains", help="scan chain list of the layout, rewritten to --chains-out")
     parser.add_argument("--chains-out")
     parser.add_argument("--out", required=True)
@@ -222,7 +224,17 @@ def main():
 
     chain_inserts = []
     chain_ends = {}
-    for name in new_registers:
+    for name in new_registers if args.plain else []:
+        master, pins = changed.cells[name]
+        own = {pin: (register_nets.get(name) if directions[master].get(pin) == "OUTPUT" else net)
+               for pin, net in pins.items()}
+        own["D"] = data_pin[name]
+        for pin, net in own.items():
+            if net is None:
+                own[pin] = added_register_output(name, pin)
+        added[name] = [master, own]
+        print(f"eco_netlist: {name} comes as {master}")
+    for name in [] if args.plain else new_registers:
         side = neighbour(name)
         side_pins = layout.cells[side][1]
         out = register_nets.get(name) or added_register_output(name, "QN")
@@ -245,6 +257,40 @@ def main():
     for name in targets:
         if name in layout.cells:
             layout.cells[name][1]["D"] = data_pin[name]
+
+    # In a netlist without scan, drop the gates that nothing reads any more,
+    # as the router's update does in the layout.
+    swept = 0
+    if args.plain:
+        cells = dict(layout.cells)
+        cells.update(added)
+        ports = set(re.findall(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", layout.head, re.M))
+        outputs = set()
+        for high, low, name in ports:
+            if high:
+                outputs.update(f"{name}[{bit}]" for bit in range(int(low), int(high) + 1))
+            else:
+                outputs.add(name)
+        while True:
+            readers = {}
+            for cell, (master, pins) in cells.items():
+                for pin, connection in pins.items():
+                    if directions[master].get(pin) != "OUTPUT":
+                        for net in bits(connection):
+                            readers[net] = readers.get(net, 0) + 1
+            dead = [cell for cell, (master, pins) in cells.items()
+                    if not is_sequential(master) and not master.startswith("TAP")
+                    and all(net not in outputs and readers.get(net, 0) == 0
+                            for pin, connection in pins.items() if directions[master].get(pin) == "OUTPUT"
+                            for net in bits(connection))]
+            if not dead:
+                break
+            for cell in dead:
+                del cells[cell]
+            swept += len(dead)
+        layout.order = [name for name in layout.order if name in cells]
+        added = {name: value for name, value in added.items() if name in cells}
+        print(f"eco_netlist: {swept} gates that nothing reads are dropped")
 
     # write the netlist
     def escaped(name):
@@ -285,6 +331,7 @@ def main():
         summary.write(f"new registers\t{len(new_registers)}\n")
         summary.write(f"registers gone\t{len(gone)}\n")
         summary.write(f"gates copied\t{len(copied)}\n")
+        summary.write(f"gates dropped\t{swept}\n")
         for name in targets:
             summary.write(f"cone\t{name}\n")
         for name in new_registers:
