@@ -280,3 +280,87 @@ checks it.
 Idle power, static IR drop and the 350 ps cap on clock insertion were found
 close to their limits and cannot be settled by arithmetic. They are
 measured by the idle power report and by sign-off.
+
+ECO 1
+-----
+
+ECO 1 changes the transmit path of the plan (specification, Transmit FIFO
+and lanes, and L1), so it went through the same kind of review: one pass by
+a reviewer who had no part in the change, who worked cases through the
+patched RTL cycle by cycle and on the testbench, and a second pass on the
+redesigned change (E4 to E6). The cases covered a transmit reset, a core reset and
+both in each new state, L1 entry and exit, a flush from either side, full
+rate, the ``tx_clk`` and ``core_clk`` crossing, and the far end.
+
+.. list-table:: Findings on ECO 1
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - At full rate the lanes see only 6 to 8 beats at a flit boundary.
+       The first version waited after each SKP run at the interval until
+       18 beats were present before it started, which cost about 10 SKP
+       words in every 32 flits: ``test=workload`` gave 8.344 line cycles
+       per flit, against 8.0.
+     - serious
+     - The lanes decide in the last beat of the first and second flit
+       after a run whether the next flit is there, and send the same flit
+       again only if it is not. The first flit after a run starts with
+       four beats present, so that at full rate its successor is there in
+       time. The workload gives 8.000.
+     - ``test=workload`` and ``test=one_vc`` (``cycles_per_flit``)
+   * - E2
+     - The bench took every copy of a payload flit for a replay without a
+       Nak, and windows of 10 and 20 ns for corrupting the port's flits
+       could hold no flit end once a lone flit could wait. No run put a
+       transmit or core reset into a copy or a pad.
+     - serious
+     - The partner model takes a copy as the flit repeated and a pad as a
+       bad flit, and the window that spoils port flits lasts until a Nak
+       has gone out. Transmit, core and joint resets are aimed at a copy,
+       a pad, the first flit after a run and a boundary at 1 or 2 flits,
+       and a run fails if an aimed state is never met.
+     - ``test=resets``, ``test=reset_min``, the lane monitor of every run
+   * - E3
+     - The integration notes allowed 40 core cycles for the block's own
+       paths in the round trip of the quiet time, with at least 11 from a
+       grant to the first beat on ``txN_data``. With the change that time
+       reaches 27.2 core cycles (23.6 in release 1.0), and a far end of this
+       design sends up to two copies after a flit.
+     - minor
+     - The integration notes (Quiet time after a core reset) allow 60 core
+       cycles for the block's own paths and the copies, which leaves 964
+       to the partner and the channel.
+     - ``test=workload`` and the other runs' latency lines
+   * - E4
+     - ``pm_l1_req`` withdrawn 0 to 2 core cycles after the port is drained
+       for L1: the electrical idle request reaches the lanes in the last
+       beat of a flit at 1 or 2 flits since a run and stops the copy, and
+       is gone at the boundary, so the lanes send a pad flit in ACTIVE with
+       no flush. The far end Naks it.
+     - moderate
+     - Copies go on while electrical idle is requested; the lanes go idle
+       at the next boundary with three flits sent (RTL patch of commit
+       8960472).
+     - ``test=l1``, withdrawn-request sweep
+   * - E5
+     - The specification said that a copy is accepted and the flit dropped;
+       the flit comes first, so the flit is accepted and its copy dropped.
+     - minor
+     - The specification is corrected.
+     - the partner model of every bench run
+   * - E6
+     - The specification's margin for the copied entries counted the writer
+       a flit behind; it can be 5 beats past the read pointer when a copy
+       is decided, which leaves 19 beats, about 18 ns, against the copy's 8
+       cycles.
+     - minor
+     - The specification states the 19 beats, and that each further copy
+       is decided under the same bound. An assertion in the transmit FIFO
+       checks the writer's seen lead during a copy.
+     - the RTL assertions in every bench run
