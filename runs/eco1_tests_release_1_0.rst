@@ -27,7 +27,7 @@ Tests
        pads only at 1 or 2 flits since the run and only around a core
        reset; a copy is the same eight words as the flit it repeats
    * - L1 request sweep
-     - ``test=l1``, last phase
+     - ``test=l1``, second to last phase
      - ``pm_l1_req`` rises at 64 times around the partner's last numbered
        flit; the first header after each L1 exit carries the current Ack
        and freed counts
@@ -38,6 +38,11 @@ Tests
        in order both ways, and a probe flit received at once after each
        event (280 ns after a lane reset's release, the next run after a
        slip or a lost set)
+   * - L1 request withdrawn around the drain
+     - ``test=l1``, last phase
+     - ``pm_l1_req`` falls 0 to 8 core cycles after the last word of the
+       newest flit that carries the Ack of a lone partner payload, at 12
+       start phases (108 requests); no pad flit, and every round drains
    * - ``scan_en`` held at 0
      - every run of the main bench
      - power-on with the clock gates under their functional enables only
@@ -92,6 +97,13 @@ Results
        ack 143 nak 3 vc 0 freed 37/36/37/32 ..., expected ack 143 freed
        37/36/38/32``
      - pass: 64 requests from -67.9 to 3.1 core cycles, none stale
+   * - L1 request withdrawn around the drain
+     - not reached: the run stops at the L1 request sweep, even with
+       ``+lanes_lenient``
+     -
+     - fail at seeds 1 to 4: ``[41168.370 ns] ERROR port tx lanes at
+       41168.370 ns: pad flit outside a flush of the transmit FIFO (state
+       after L1 exit)`` (seed 1). The fixed patch passes at seeds 1 to 4
    * - linked ports, lane monitor
      - fail
      - ``[70.349 ns] ERROR port A tx lanes at 70.349 ns: SKP run after 1
@@ -209,6 +221,74 @@ met: tx reset, copy`` (``test=reset_min``, seed 1). ``test=resets`` now ends
 at 74 us of simulated time in 4.7 s, and ``test=reset_min`` at 58 us in
 3.5 s. The slowest of the 48 runs at seeds 1 to 4 took 6.2 s, against the
 40 s limit.
+
+L1 request withdrawn around the drain
+-------------------------------------
+
+The patch of commit d514591 can send a pad flit in ACTIVE when ``pm_l1_req``
+is withdrawn just after the port has drained for L1. The drained point can
+come while the lanes send a copy, and a withdrawn request gives an electrical
+idle request of one or a few core cycles. If the transmit side sees it in
+the last beat of the first copy, the second copy is held off. If it is gone
+at the boundary, the lanes have no flit, may not start a SKP run and send a
+pad, which the far end Naks. The fixed patch lets the copies go on while
+electrical idle is requested.
+
+The bench aims the withdrawal from the pins alone. The partner sends one
+payload, and the request rises 12 core cycles after its last word leaves.
+The request falls 0 to 8 core cycles after the last word of the newest flit
+on the pins that carries the payload's Ack. The count restarts at every
+flit, because a copy of an idle flit can not be told from a new flit at the
+pins. Each offset is repeated at 12 start phases 0.17 ns apart, so the core
+clock meets ``tx_clk`` at different phases (108 requests a run). A round is
+a hit when the lanes go to electrical idle after the request fell, without
+``pm_l1_ack``, so the withdrawal came after the drained point and before
+the lanes acted on it. The run fails if no round is a hit. The lane monitor
+stops the run at the first pad, since no flush is open, and every round
+must drain with every flit delivered.
+
+.. list-table:: Withdrawn requests in ``test=l1``, seeds 1 to 4
+   :header-rows: 1
+
+   * - RTL
+     - result
+     - hits
+     - lanes never idle
+     - lanes already idle
+     - pads with ``+lanes_lenient``
+   * - patch of d514591
+     - fail at every seed, first pad at 41168.370, 43492.370, 45642.370
+       and 43402.370 ns
+     - 41 to 44
+     - 46 to 52
+     - 15 to 18
+     - 7, 4, 3 and 4
+   * - fixed patch
+     - pass at every seed
+     - 30 to 33
+     - 62 to 64
+     - 13 to 15
+     - 0
+
+Every one of the 18 pads came in a round withdrawn 3 or 4 core cycles after
+the flit, in which the lanes never went idle. Such a round looks the same at
+the pins as one withdrawn before the drained point, so the hit count shows
+only that the offsets reach both sides of the drained point, not that each
+pad case was met. Release 1.0 stops earlier in ``test=l1`` at the stale
+first header after L1 exit, even with ``+lanes_lenient``, so the withdrawn
+requests were not run on it.
+
+Sign-off's bench check (``make eco-bench``) on the patch of d514591 failed
+one run of 12: ``fail run/test=l1: BENCH FAIL port tx lanes at 41168.370
+ns: pad flit outside a flush of the transmit FIFO (state after L1 exit)``.
+The other 11 passed, and the slowest run took 4.4 s. On the fixed patch
+(``make eco-bench`` with ``ECO_PATCH`` set to it) the bench check passed 20 of
+20 items, with 31 hits in ``test=l1``. There ``test=l1`` reached 64.6 us of
+simulated time in 2.7 s, and the slowest run was ``test=resets`` with
+14.0 s on a loaded machine, against the 40 s limit. The seeds 2 to 4 and the
+lenient runs used the simulator build that sign-off's bench uses (Verilator
+5.046, the same options), outside sign-off. Coverage and mutants were not
+run again.
 
 Other seeds
 -----------

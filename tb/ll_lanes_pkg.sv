@@ -72,6 +72,11 @@ package ll_lanes_pkg;
     bit copy_now;
     bit pad_now;
 
+    // Last flit that was neither a copy nor a pad
+    int new_flits;
+    header_t new_header;
+    real new_end;
+
     // Counts
     int violations;
     int violations_in [string];
@@ -176,6 +181,11 @@ package ll_lanes_pkg;
         previous_valid = 0;
       end else begin
         judge_repeat(t);
+        if (!copy_now) begin
+          new_flits++;
+          new_header = header_of(flit);
+          new_end = t;
+        end
         previous = flit;
         previous_valid = 1;
         if (idle_left) begin

@@ -1640,6 +1640,7 @@ module ll_port_tb;
     drain(6000.0, "after L1 in the quiet time");
     payloads_in_l1();
     l1_request_sweep();
+    l1_withdraw_sweep();
   endtask
 
   // L1 requested around the start of the idle flit that carries an owed Ack
@@ -1714,6 +1715,110 @@ module ll_port_tb;
     end
     say($sformatf("64 L1 requests from %0.1f to %0.1f core cycles after the partner's last numbered flit, %0d first headers after exit stale",
                   offset_low, offset_high, sweep_stale));
+  endtask
+
+  // L1 request withdrawn around the drain for L1
+  // The drained point can come while the lanes send a copy of the flit that
+  // carries the Ack, and a withdrawn request then gives an electrical idle
+  // request of one or a few core cycles. The request falls WITHDRAW_FIRST to
+  // WITHDRAW_LAST core cycles after the last word of the newest flit with
+  // the Ack, so that it meets each flit boundary of the copies. The count
+  // restarts at every flit, because a copy of an idle flit looks like a new
+  // flit at the pins. A hit is a round in which the lanes went idle after the
+  // request fell, which shows that the offsets reach past the drained point.
+  localparam int WITHDRAW_FIRST = 0;
+  localparam int WITHDRAW_LAST = 8;
+  localparam int WITHDRAW_PHASES = 12;
+  int withdraw_rounds;
+  int withdraw_hits;
+  int withdraw_never_idle;
+  int withdraw_idle;
+  int withdraw_acked;
+  int withdraw_unaimed;
+
+  task automatic l1_withdraw_sweep();
+    real idle_rise;
+    real drop;
+    real anchor_end;
+    string outcome;
+    bit idle_at_drop;
+    bit acked;
+    bit anchored;
+    int seen;
+    int count;
+    say("L1 request withdrawn around the drain for L1");
+    for (int phase = 0; phase < WITHDRAW_PHASES; phase++) begin
+      for (int offset = WITHDRAW_FIRST; offset <= WITHDRAW_LAST; offset++) begin
+        // Drain, then move the start against tx_clk at each pass
+        drain(6000.0, "before a withdrawn L1 request");
+        wait_ns(0.17 * phase);
+
+        // Send one payload, then request L1 as the port receives it
+        queue_partner(1, 4'hF);
+        while (link.payload_in_flight() == 0) cycles(1);
+        seen = lane_mon.new_flits;
+        while (link.payload_in_flight() > 0) @(posedge rx_lclk[0]);
+        cycles(12);
+        pm_l1_req = 1;
+
+        // Count core cycles from the newest flit that carries the Ack
+        anchored = 0;
+        count = 0;
+        while (!anchored || count < offset) begin
+          @(posedge core_clk);
+          count++;
+          if (lane_mon.new_flits != seen) begin
+            seen = lane_mon.new_flits;
+            if (lane_mon.new_header.ack == link.next_seq) begin
+              anchored = 1;
+              count = 0;
+            end
+          end
+          if (tx_elecidle != 0) break;
+        end
+        if (!anchored) withdraw_unaimed++;
+
+        // Withdraw the request
+        idle_at_drop = tx_elecidle != 0;
+        drop = $realtime;
+        anchor_end = lane_mon.new_end;
+        link.disturb($realtime);
+        pm_l1_req = 0;
+        l1_exit_time = $realtime;
+        link.settle($realtime + 60.0);
+        acked = 0;
+        idle_rise = -1.0;
+        repeat (120) begin
+          @(negedge tx_clk);
+          if (tx_elecidle != 0 && idle_rise < 0.0) idle_rise = $realtime;
+          if (pm_l1_ack) acked = 1;
+        end
+        wait_for_ack(0, 500.0);
+        withdraw_rounds++;
+
+        // Count the outcome at the ports
+        if (acked) begin
+          withdraw_acked++;
+          outcome = "pm_l1_ack";
+        end else if (idle_at_drop || !anchored) begin
+          withdraw_idle++;
+          outcome = "lanes already idle";
+        end else if (idle_rise >= 0.0) begin
+          withdraw_hits++;
+          outcome = $sformatf("hit, lanes idle at %0.3f ns", idle_rise);
+        end else begin
+          withdraw_never_idle++;
+          outcome = "lanes never idle";
+        end
+        trace($sformatf("pm_l1_req fell at %0.3f ns, %0d core cycles after the flit that ended at %0.3f ns: %s",
+                        drop, offset, anchor_end, outcome));
+      end
+    end
+    drain(6000.0, "after the withdrawn L1 requests");
+    say($sformatf("%0d L1 requests withdrawn %0d to %0d core cycles after a flit with the Ack: %0d hits (lanes idle after the withdrawal), %0d with the lanes never idle, %0d with the lanes already idle (%0d of them before a flit with the Ack), %0d acknowledged",
+                  withdraw_rounds, WITHDRAW_FIRST, WITHDRAW_LAST, withdraw_hits, withdraw_never_idle, withdraw_idle,
+                  withdraw_unaimed, withdraw_acked));
+    if (withdraw_hits == 0) fail("no withdrawn L1 request fell between the drained point and electrical idle");
   endtask
 
   // Payloads received while L1 is held, then the first headers after L1 exit
