@@ -15,3 +15,19 @@ ll_port,setup_slack_ns,0.053197
 ll_port,synth_cells,71426
 ll_port,timed_endpoints,71264
 ll_port,wire_length_um,681512
+ll_port_eco1,bench_cycles_per_flit,8
+ll_port_eco1,bench_l1_end_ns,4548
+ll_port_eco1,bench_l1_start_ns,2348
+ll_port_eco1,cell_area_um2,13339.2
+ll_port_eco1,core_area_um2,31221.5
+ll_port_eco1,die_area_um2,34418.8
+ll_port_eco1,excepted_endpoints,2508
+ll_port_eco1,exceptions,18
+ll_port_eco1,hold_slack_ns,0.010025
+ll_port_eco1,max_delays_ns,2.4433
+ll_port_eco1,period_ns,0.9433
+ll_port_eco1,power_mw,57.2579
+ll_port_eco1,setup_slack_ns,0.052386
+ll_port_eco1,synth_cells,71786
+ll_port_eco1,timed_endpoints,71280
+ll_port_eco1,wire_length_um,682051
