@@ -7,8 +7,32 @@ on its south edge and joins the crossbar on its north edge. These notes tell
 you how to place, connect, time, power and test each copy without reading
 the RTL. The ports themselves are tabled in the Longitude-LL port interface.
 
-Figures below name the run that they come from. Run 7 is the signed-off
-layout, and it passed the whole sign-off.
+Figures below name the run that they come from. Release 1.1 is the
+current hand-off: run 10, which is ECO 1 on the routed database of run 9
+(release 1.0). Where ECO 1 leaves a figure as it was, the figure of run 9
+stands.
+
+Changes in release 1.1
+----------------------
+
+ECO 1 changes the function of the transmit lanes and of L1 entry, and
+nothing that you place, connect or time against:
+
+- The transmit lanes send at least three flits between two runs of SKP
+  ordered-set words, in every state, so that the far end's markers are far
+  enough apart for its realignment bounds. To keep that rule a flit may go
+  out twice in a row (a copy, which the far end drops as a duplicate), and
+  after a core reset the lanes may send pad flits (eight words of SKP and
+  SKP_END symbols with ``txN_os`` low), which the far end drops as bad
+  flits (see SerDes).
+- An idle flit owed for an Ack is no longer started in the cycles just
+  before the lanes go to electrical idle for L1, so the first header after
+  L1 exit always carries current counts.
+
+The abstract is release 1.0's. Its outline and every pin, with its layer and
+shape, are unchanged, and ``make lef-pins`` checks that. The ECO added 102
+cells, removed 12, and moved none of the others. The clock trees are those
+of run 9, with four more flip-flops on a leaf of the ``tx_clk`` tree.
 
 Deliverables
 ------------
@@ -322,10 +346,12 @@ The round trip of the link must therefore fit in the quiet time. From a flit
 leaving ``txN_data``, through the channel and the partner's receive and
 transmit paths, to the partner's answer arriving on ``rxN_data``, it must
 take less than 1,024 core cycles less the block's own paths. The testbench
-measured 13 to 14 core cycles from a flit's last word on ``rxN_data`` to the
-link control, and at least 11 from a grant to the first beat on
-``txN_data``. Allow 40 core cycles for the two, which leaves the partner and
-the channel 984 core cycles (928 ns).
+measured 13 to 14.2 core cycles from a flit's last word on ``rxN_data`` to
+the link control, and up to 27.2 from a grant to the first beat on
+``txN_data`` with release 1.1 (23.6 with release 1.0). A far end of this
+design may also send a flit twice more after it, about 17 core cycles. Allow
+60 core cycles for these, which leaves the partner and the channel 964 core
+cycles (909 ns).
 
 Crossbar
 --------
@@ -358,7 +384,11 @@ The transmit side must take ``txN_data``, ``txN_os`` and ``txN_elecidle``
 on ``tx_clk``. ``txN_os`` marks a SKP ordered-set word, which carries a SKP
 group in its low half and a SKP_END group (``0xE1 0x00 0x00 0x00``) in its
 high half. ``txN_elecidle`` high means electrical idle with zero data, in L1
-or during a transmit reset.
+or during a transmit reset. Between two runs of SKP words the block sends
+at least three flits. It may send a flit twice in a row, and after a core
+reset it may send pad flits, whose words carry the SKP word's symbols with
+``txN_os`` low. A far end of this design drops both, and so must any other
+far end.
 
 L1
 --
@@ -413,13 +443,13 @@ reset and stay out of the chains.
 
    * - chains
      - clock
-     - flip-flops each (run 9)
+     - flip-flops each (run 10)
    * - 0 to 3
      - ``rx_lclk0`` to ``rx_lclk3``
      - 702
    * - 4
      - ``tx_clk``
-     - 554
+     - 558 (554 in release 1.0; ECO 1 added four)
    * - 5 to 15
      - ``core_clk``
      - 1,236 or 1,237
@@ -511,7 +541,8 @@ Current
 ~~~~~~~
 
 Sign-off's power of run 9 gives 58.18 mW at TT (0.70 V) over the testbench's
-workload run, both directions at line rate. The memories' part is their
+workload run, both directions at line rate; run 10 (release 1.1) gives
+57.26 mW, within 2% of it, so the table keeps run 9's split. The memories' part is their
 power estimate, so the totals are estimates.
 
 .. list-table::
@@ -547,7 +578,8 @@ drop your total allowance less 3% on each rail, carrying the current of all
 sixteen copies.
 
 Run 9 measured 1.16% (8.1 mV) on ``VDD`` and 0.79% (5.6 mV) on ``VSS``
-with the required bump array. The worst ``VDD`` node is in the south-west
+with the required bump array, and run 10 (release 1.1) 1.15% (8.07 mV) and
+0.79% (5.53 mV). The worst ``VDD`` node is in the south-west
 corner of the lane strip, west of the first column of bumps.
 
 Hand-off views

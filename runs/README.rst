@@ -11,8 +11,9 @@ flit built only after L1 exit (commit 73b1294, for the bench run
 ``test=l1``), the RTL of run 9.
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
-run; it is written by ``signoff run signoff/ll_port.toml --record`` (run 9)
-and compared by sign-off's ``record`` check.
+run of each configuration; it is written by ``signoff run ... --record``
+(release 1.0: run 9; ECO 1: run 10) and compared by sign-off's ``record``
+check. ECO 1 changes release 1.0's RTL only by the patch in ``eco/``.
 
 Each row is a run that decided something. The record named in the last
 column gives the paths or report lines, the diagnosis and the fix. Timing is
@@ -170,3 +171,42 @@ markers, area as standard-cell area in um2.
      - 0
      - 13,330
      - ``l1_exit_header.rst``, ``mutants.rst``, ``release_1_0.rst``
+   * - ECO 1 trials on release 1.0's routed database: netlist update from
+       the whole new synthesis, then from the changed cones
+     - patches of eco/ from d514591 back
+     - ECO stage; the whole synthesis moved 40,000 cells and lost scan,
+       the cones moved 8 cells of the release, then none
+     - 74 to 132 added
+     - +20.0 to +78.3 (tx_clk, flow)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 
+     - ``eco1_layout.rst``
+   * - ECO 1 trial sign-off, working checkout
+     - d514591
+     - whole sign-off: 28 passed, equiv undecided (219 registers), record
+       missing; equivalence passed against the reference netlist
+     - 71,747 synthesized
+     - +53.2 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 13,343
+     - ``eco1_layout.rst``
+   * - run10, release 1.0 rebuilt and ECO 1 on it, from a fresh clone
+     - 71bba20 (patch of 8960472)
+     - ``ll_port`` SIGNOFF OPEN on its pending rows; ``ll_port_eco1``
+       SIGNOFF PASS, recorded; own reports, linked ports, hand-off check
+       and abstract pins pass
+     - 71,786 reference netlist
+     - +52.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 13,339
+     - ``eco1_layout.rst``, ``eco1_tests_release_1_0.rst``,
+       ``release_1_1.rst``

@@ -131,3 +131,21 @@ The last bench also judges the first headers after L1 exit when payloads
 arrive in L1; that check failed on RTL a23492c (``l1_exit_header.rst``).
 The last two rows are from runs of sign-off's bench, coverage and mutants
 checks alone; the whole sign-off gives the figure that stands.
+
+ECO 1
+-----
+
+On the RTL of ECO 1 (the patch of commit 8960472) with the bench of commit
+71bba20, sign-off's mutant check in CI caught 28 of 30 over all modules and
+20 of 20 in control logic (two control mutants set aside by rule), and its
+coverage reached 99.6% of lines and 99.3% of branches. The survivors are
+again 18 (the route table clocked on the other edge) and 19 (the test enable
+of the transmitter's clock gate inverted).
+
+The bench now holds ``scan_en`` at 0 in every functional run, as the chip
+does. With the test enable inverted, the transmitter's data clock gate is
+then always open: its registers load in cycles where nothing reads them, so
+no port shows the mutant, and only the idle clock power rises. The bench
+cannot catch it. Sign-off sets aside a mutant that shows only when a clock
+gate's test pin rises; this one holds the test pin high in function, so it
+stays in the draw.

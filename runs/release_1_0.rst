@@ -137,3 +137,16 @@ The release run's verdicts, as printed (``signoff run signoff/ll_port.toml --rel
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ll_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+After ECO 1's tests
+-------------------
+
+The bench gained ECO 1's tests at commit 0b293a8
+(``eco1_tests_release_1_0.rst``).
+Release 1.0's RTL fails them: every run stops at the lane monitor, so its
+configuration now stays open on the bench, gate-level, coverage, mutant,
+power, drop, throughput and record items that need those runs, each listed
+in ``signoff/pending`` with the fault and ECO 1 as its fix. Its layout is
+unchanged: run 10 rebuilt it from an empty build folder and its DEF is
+byte for byte run 9's. Release 1.1 (``release_1_1.rst``) replaces it as the
+hand-off.
