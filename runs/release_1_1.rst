@@ -31,7 +31,7 @@ byte that of run 9, ran the ECO stage on it, and judged both.
      - PASS, 7 views; size and all 1,184 pins equal to release 1.0's
    * - ``signoff run signoff/ll_port_eco1.toml --release``
      - b5d09a7 (the record committed)
-     - see below
+     - SIGNOFF PASS, 30 passed, record within 2% (18 of 18)
 
 Frozen figures
 --------------
