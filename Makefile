@@ -193,3 +193,4 @@ include mk/project.mk
 include mk/reports.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/regression.mk

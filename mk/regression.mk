@@ -1,0 +1,39 @@
+# Regression of the bench over many seeds, outside CI
+
+REGRESSION := $(BUILD)/regression
+REGRESSION_RTL ?= $(ECO_RTL)
+REGRESSION_DESIGN ?= $(ECO)/design.json
+REGRESSION_TESTS := abort config fec init l1 one_vc replay reset_min resets skew slip workload
+REGRESSION_SEEDS ?= 1-50
+REGRESSION_LINK_SEEDS ?= 1-10
+REGRESSION_JOBS ?= 12
+REGRESSION_RECORD ?= runs/regression_1_1.rst
+REGRESSION_TITLE ?= Regression of release 1.1
+REGRESSION_FILES = $(wildcard rtl/macros/*.sv) tests/models/ICGx2_ASAP7_75t_L.sv $(REGRESSION_RTL) $(BENCH_FILES)
+
+# Verilator options of sign-off's own bench build, whose random streams the
+# seeds of sign-off's bench runs follow
+VERILATOR_BENCH_OPTIONS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+    --x-initial unique --x-assign unique --cc --main --exe --prefix Vbench -o bench
+
+.PHONY: regression regression-benches
+regression-benches: $(REGRESSION_DESIGN)
+	@echo "== regression: bench builds"
+	@rm -rf $(REGRESSION)/verilator && mkdir -p $(REGRESSION)/verilator
+	@verilator $(VERILATOR_BENCH_OPTIONS) --Mdir $(REGRESSION)/verilator --top-module ll_port_tb \
+	    -Itests/cases -Itb $(REGRESSION_FILES) > $(REGRESSION)/verilator.log 2>&1 \
+	    || { tail -20 $(REGRESSION)/verilator.log; exit 1; }
+	@$(MAKE) -s -C $(REGRESSION)/verilator -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(REGRESSION)/verilator.log 2>&1 \
+	    || { tail -20 $(REGRESSION)/verilator.log; exit 1; }
+	@sh tools/compile_bench.sh $(REGRESSION)/simulator ll_port_tb $(REGRESSION_FILES) > $(REGRESSION)/simulator.log 2>&1 \
+	    || { tail -20 $(REGRESSION)/simulator.log; exit 1; }
+
+# Every bench test at every seed on both builds, then the linked ports, four
+# simulation threads a run
+regression: regression-benches
+	@$(PYTHON) scripts/regression.py --out $(REGRESSION) --record $(REGRESSION_RECORD) --title "$(REGRESSION_TITLE)" \
+	    --bench verilator=$(REGRESSION)/verilator/bench --bench simulator=$(REGRESSION)/simulator/bench \
+	    --tests $(REGRESSION_TESTS) --seeds $(REGRESSION_SEEDS) --link-seeds $(REGRESSION_LINK_SEEDS) \
+	    --link-command "$(MAKE) --no-print-directory link-bench RTL=\"$(REGRESSION_RTL)\" LINK_SEED={seed} LINK_BENCH={folder}" \
+	    --jobs $(REGRESSION_JOBS)
