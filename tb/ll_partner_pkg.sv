@@ -110,6 +110,8 @@ package ll_partner_pkg;
     bit measured;
     bit lost;
     bit realign;
+    bit after_set;
+    bit [3:0] lanes_started;
     real done_time;
   endclass
 
@@ -196,6 +198,7 @@ package ll_partner_pkg;
     int delay [4];
     bit half_word;
     int flits_since_set;
+    bit set_queued;
     int set_interval = 8;
     bit force_set;
     bit losing;
@@ -621,6 +624,8 @@ package ll_partner_pkg;
         r.good.push_back(w.good);
       end
       if (plan.kind == ERR_DROP) return;
+      w.after_set = set_queued;
+      set_queued = 0;
       inflight.push_back(w);
       sent_flits++;
       if (verbose > 1) trace($sformatf("partner flit %s%s", header_text(w.header), w.good ? "" : " (bad)"));
@@ -725,6 +730,7 @@ package ll_partner_pkg;
         disturb(t);
       end
       flits_since_set = 0;
+      set_queued = 1;
       force_set = 0;
       set_interval = $urandom_range(skp_max, skp_min);
       skp_sets++;
@@ -826,6 +832,24 @@ package ll_partner_pkg;
       foreach (inflight[i]) inflight[i].certain = 0;
       foreach (done[i]) done[i].certain = 0;
       freed_lower_from = 1.0e12;
+      realign_queued_sets();
+    endfunction
+
+    // Leave unjudged the flits behind a set still queued for the pins
+    // A slip or a lost set acts on the head of a lane's queue, so a set queued
+    // before the event can be the first one after it at the pins. Deskew may
+    // align again at that set and then drain a backlog, as after a later set.
+    function void realign_queued_sets();
+      bit behind;
+      behind = 0;
+      foreach (inflight[i]) begin
+        if (inflight[i].after_set && inflight[i].lanes_started != 4'hF) behind = 1;
+        if (behind) inflight[i].realign = 1;
+      end
+      if (behind || set_queued) begin
+        set_after_disturb = 1;
+        trace("partner set queued before the disturbance: flits behind it not judged for latency");
+      end
     endfunction
 
     // Lane reset released at t: flits from the first marker on that lane 8 ns or more later are certain
@@ -941,6 +965,7 @@ package ll_partner_pkg;
       index = -1;
       foreach (inflight[i]) if (inflight[i].id == int'(g.flit_id)) index = i;
       if (index < 0) return;
+      if (g.first) inflight[index].lanes_started[lane] = 1;
       if (g.first && lane == 0 && rx_measure && inflight[index].measured && rx_mark_first < 0)
         rx_mark_first = rx_line_words - 1;
       if (g.last) inflight[index].lanes_done[lane] = 1;
