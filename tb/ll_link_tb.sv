@@ -15,6 +15,11 @@ module ll_link_tb;
     real sent;
   } line_word_t;
 
+  // Time in ps, as a key
+  function automatic longint time_key(real t);
+    return longint'(t * 1000.0);
+  endfunction
+
   class lane_channel;
     line_word_t words [$];
     bit lose_run;
@@ -22,6 +27,13 @@ module ll_link_tb;
     real lost_run_end = -1.0;
     real latency_min = 1.0e12;
     real latency_max;
+    real latency_last;
+    int pause_words;
+    int drop_words;
+    bit drop_skp;
+    real caught_up = -1.0;
+    bit after_set;
+    real marker_at [longint];
 
     function void push(bit [63:0] data, bit os, bit elecidle, real t);
       line_word_t w;
@@ -36,10 +48,25 @@ module ll_link_tb;
     function line_word_t pop(real t);
       line_word_t w;
       w = '{default: 0};
+
+      // Deliver nothing while paused, so the lane falls behind by a word each cycle
+      if (pause_words > 0) begin
+        pause_words--;
+        return w;
+      end
+
+      // Catch up once the words in front allow it
+      if (drop_words > 0 && can_drop()) begin
+        repeat (drop_words) void'(words.pop_front());
+        drop_words = 0;
+        caught_up = t;
+      end
+
       if (words.size() < 2) return w;
       w = words.pop_front();
       if (t - w.sent < latency_min) latency_min = t - w.sent;
       if (t - w.sent > latency_max) latency_max = t - w.sent;
+      latency_last = t - w.sent;
       if (lose_run && w.valid && w.os) begin
         losing = 1;
         w.valid = 0;
@@ -48,7 +75,24 @@ module ll_link_tb;
         lose_run = 0;
         lost_run_end = t;
       end
+
+      // Note when each marker reaches the pins, by the time it was sent
+      if (w.valid && w.os) begin
+        after_set = 1;
+      end else if (w.valid && after_set) begin
+        after_set = 0;
+        marker_at[time_key(w.sent)] = t;
+      end
       return w;
+    endfunction
+
+    // Words in front that the lane may drop, SKP words of a longer run or data words past a marker
+    // Either way every set and its marker stay in place.
+    function bit can_drop();
+      if (words.size() < drop_words + 2 || (!drop_skp && after_set)) return 0;
+      for (int k = 0; k < drop_words + int'(drop_skp); k++)
+        if (!words[k].valid || words[k].os != drop_skp) return 0;
+      return 1;
     endfunction
 
     // One lane gains a word against the others, or loses one
@@ -161,6 +205,12 @@ module ll_link_tb;
   bit judging;
   int seed;
   real watchdog_ns = 60000.0;
+  localparam int EB_DEPTH = 8;
+
+  // Probes after an overflow on the way into each port
+  // A deskew that does not search again after an overflow shows only at some
+  // phases of the lanes, so each side gets eight.
+  localparam int OVERFLOW_PROBES = 8;
 
   // What one side sent and what it holds for the other
   class side_book;
@@ -176,9 +226,17 @@ module ll_link_tb;
     real first_sent [int];
     real first_sent_end [int];
     real run_before [int];
+
+    // Replays and Naks on the tx lanes
+    int resent;
+    int naks;
+    bit [3:0] nak_seen;
   endclass
 
   side_book book [2];
+
+  // Elastic-buffer overflows inside each port
+  int overflows [2][4];
 
   // Realignment probes
   int probes_judged;
@@ -249,7 +307,7 @@ module ll_link_tb;
       for (int lane = 0; lane < 4; lane++)
         channel[side][lane].push(tx_data[side][lane], tx_os[side][lane], tx_elecidle[side][lane], $realtime);
 
-      // Note the first transmission of each numbered payload
+      // Note the first transmission of each numbered payload, and count replays and Naks
       if (lane_mon[side].whole_flits != flits_before && !lane_mon[side].pad_now) begin
         h = header_of(lane_mon[side].flit);
         tag = int'(lane_mon[side].flit[8*12 +: 32]);
@@ -257,6 +315,12 @@ module ll_link_tb;
           book[side].first_sent[tag] = lane_mon[side].flit_start;
           book[side].first_sent_end[tag] = $realtime;
           book[side].run_before[tag] = lane_mon[side].last_run_end;
+        end else if (h.kind == KIND_PAYLOAD && book[side].first_sent.exists(tag) && !lane_mon[side].copy_now) begin
+          book[side].resent++;
+        end
+        if (h.nak_count != book[side].nak_seen) begin
+          book[side].naks += int'(4'(h.nak_count - book[side].nak_seen));
+          book[side].nak_seen = h.nak_count;
         end
       end
     end
@@ -284,6 +348,15 @@ module ll_link_tb;
         end
       end
       while (xbar[side].taken.size() > 0) judge_delivery(side);
+
+      // Count elastic-buffer overflows by hierarchical reference
+      // The count shares this process because a process of its own would
+      // change the random seeds of the others.
+      overflows[side][0] += int'(side == 0 ? port_a.u_eb0.rd_overflow : port_b.u_eb0.rd_overflow);
+      overflows[side][1] += int'(side == 0 ? port_a.u_eb1.rd_overflow : port_b.u_eb1.rd_overflow);
+      overflows[side][2] += int'(side == 0 ? port_a.u_eb2.rd_overflow : port_b.u_eb2.rd_overflow);
+      overflows[side][3] += int'(side == 0 ? port_a.u_eb3.rd_overflow : port_b.u_eb3.rd_overflow);
+
       ig_ready[side] <= drive.ig_ready;
       ig_credit[side] <= drive.ig_credit;
       eg_req[side] <= drive.eg_req;
@@ -444,15 +517,19 @@ module ll_link_tb;
     end
   end
 
-  // A probe flit from side s, sent long enough after an event at side r's pins, must arrive at once
+  // Latest time at which a flit from side s that nothing holds leaves the far ingress
   // The receive path takes at most three lane cycles and 14 core cycles from
   // the last word at the pins to ig_valid, and one core cycle more to take the
   // last beat of a flit nothing holds.
+  function automatic real reception_bound(int s, int tag, real latency);
+    return book[s].first_sent_end[tag] + latency + 3.0 * tx_period_of[s] + 15.0 * core_period + 8.0 * core_period + 0.5;
+  endfunction
+
+  // A probe flit from side s, sent long enough after an event at side r's pins, must arrive at once
   task automatic probe(int s, real event_time, real from_ns, string what, real after_run = -1.0);
     int tag;
     int r;
     real arrival;
-    real arrival_end;
     real bound;
     r = 1 - s;
     tag = book[s].next_tag;
@@ -463,8 +540,7 @@ module ll_link_tb;
     end
     if (!book[s].first_sent.exists(tag)) fail($sformatf("%s: probe tag %0d delivered but never seen on the tx lanes", what, tag));
     arrival = book[s].first_sent[tag] + channel_latency_min(s);
-    arrival_end = book[s].first_sent_end[tag] + channel_latency_max(s);
-    bound = arrival_end + 3.0 * tx_period_of[s] + 15.0 * core_period + 8.0 * core_period + 0.5;
+    bound = reception_bound(s, tag, channel_latency_max(s));
     if (arrival < event_time + from_ns || (after_run >= 0.0 && book[s].run_before[tag] + channel_latency_min(s) < after_run)) begin
       probes_skipped++;
       say($sformatf("%s: probe arrived %0.1f ns after the event, too early to judge", what, arrival - event_time));
@@ -557,6 +633,166 @@ module ll_link_tb;
     end
   endtask
 
+  function automatic int overflow_count(int r);
+    int n;
+    n = 0;
+    for (int lane = 0; lane < 4; lane++) n += overflows[r][lane];
+    return n;
+  endfunction
+
+  // Shortest or longest latency of the channel from side s as its lanes stand now
+  function automatic real latency_now(int s, bit longest);
+    real v;
+    v = channel[s][0].latency_last;
+    for (int lane = 1; lane < 4; lane++)
+      if (longest ? channel[s][lane].latency_last > v : channel[s][lane].latency_last < v) v = channel[s][lane].latency_last;
+    return v;
+  endfunction
+
+  // Time from the skew's end at the pins after which a set's marker must align deskew
+  // The last word under skew reaches the pins before the skew's end and its
+  // elastic buffer three lane cycles later. An overflow that this word meets
+  // leaves no older word in the buffer one lane cycle and EB_DEPTH + 5 core
+  // cycles after that, 16.3 ns in all at the signed-off periods, and deskew
+  // aligns at the first set whose marker reaches every lane later still.
+  function automatic real overflow_clear_ns(int s);
+    return 4.0 * tx_period_of[s] + real'(EB_DEPTH + 5) * core_period;
+  endfunction
+
+  // Hold lane L into side r back by some words, then let it drop as many to catch up
+  // The skew ends at the lane cycle in which lane L delivers its first word
+  // level with the other lanes.
+  task automatic hold_lane(int r, int lane, int words, real hold_ns, bit drop_skp, output real skew_end);
+    int s;
+    real start;
+    s = 1 - r;
+    channel[s][lane].pause_words = words;
+    #(hold_ns);
+    channel[s][lane].drop_skp = drop_skp;
+    channel[s][lane].drop_words = words;
+    start = $realtime;
+    while (channel[s][lane].drop_words > 0) begin
+      cycles(1);
+      if ($realtime - start > 4000.0)
+        fail($sformatf("port %s lane %0d found no %0d %s words to drop in 4 us", side_name[r], lane, words,
+                       drop_skp ? "SKP" : "data"));
+    end
+    skew_end = channel[s][lane].caught_up;
+  endtask
+
+  // Hold lane L into side r beyond the skew tolerance in traffic, and expect every lost flit replayed
+  // The lane catches up by dropping SKP words, so a flit lost in this round
+  // can only have been lost inside port r.
+  task automatic overflow_replay(int r, int lane, int words, real hold_ns);
+    int s;
+    int overflows_before;
+    int resent_before;
+    int naks_before;
+    real skew_end;
+    s = 1 - r;
+    overflows_before = overflow_count(r);
+    resent_before = book[s].resent;
+    naks_before = book[r].naks;
+    say($sformatf("port %s lane %0d held back %0d words in traffic, beyond the tolerance of %0d", side_name[r], lane,
+                  words, EB_DEPTH - 6));
+    traffic(40, 40);
+    trickle_on[0] = 1;
+    trickle_on[1] = 1;
+    #(100.0 + real'($urandom_range(100)));
+    hold_lane(r, lane, words, hold_ns, 1, skew_end);
+    trickle_on[0] = 0;
+    trickle_on[1] = 0;
+    drain(20000.0, "lost flits replayed after the overflows");
+    say($sformatf("port %s: %0d elastic-buffer overflows inside, %0d Naks sent, %0d flits replayed by port %s",
+                  side_name[r], overflow_count(r) - overflows_before, book[r].naks - naks_before,
+                  book[s].resent - resent_before, side_name[s]));
+    if (overflow_count(r) == overflows_before)
+      fail($sformatf("precondition: no elastic buffer of port %s overflowed with lane %0d %0d words behind",
+                     side_name[r], lane, words));
+    if (book[s].resent == resent_before)
+      fail($sformatf("port %s replayed no flit across the overflows in port %s", side_name[s], side_name[r]));
+  endtask
+
+  // Hold lane L into side r beyond the skew tolerance, then probe behind the first set past the overflow bound
+  // Only idle flits cross the held channel, so the probe is the next numbered
+  // flit that port r expects. The lane catches up by dropping data words, so
+  // the skew ends in mid-flit, where the other lanes may have just overflowed.
+  task automatic overflow_probe(int r, int lane, int words, real hold_ns);
+    int s;
+    int tag;
+    int overflows_before;
+    int naks_before;
+    int sets;
+    int sets_past;
+    real skew_end;
+    real clear_at;
+    real marker_first;
+    real marker_last;
+    real bound;
+    longint key;
+    s = 1 - r;
+    trickle_on[r] = 1;
+    #(100.0 + real'($urandom_range(100)));
+    overflows_before = overflow_count(r);
+    naks_before = book[r].naks;
+    say($sformatf("port %s lane %0d held back %0d words for %0.0f ns", side_name[r], lane, words, hold_ns));
+    hold_lane(r, lane, words, hold_ns, 0, skew_end);
+    if (overflow_count(r) == overflows_before)
+      fail($sformatf("precondition: no elastic buffer of port %s overflowed with lane %0d %0d words behind",
+                     side_name[r], lane, words));
+    clear_at = skew_end + overflow_clear_ns(s);
+
+    // Queue the probe in the first SKP run whose marker reaches the pins past the bound
+    while (!(lane_mon[s].in_run && $realtime + latency_now(s, 0) >= clear_at)) begin
+      cycles(1);
+      if ($realtime - skew_end > 4000.0) fail($sformatf("port %s sent no SKP run in 4 us after the skew's end", side_name[s]));
+    end
+    tag = book[s].next_tag;
+    queue_data(s, 0);
+    while (!book[s].expected[tag].delivered) begin
+      cycles(4);
+      if ($realtime - skew_end > 20000.0) fail($sformatf("overflow probe tag %0d never delivered", tag));
+    end
+    trickle_on[r] = 0;
+
+    // Find the set in front of the probe on every lane
+    key = time_key(book[s].run_before[tag]);
+    marker_first = 1.0e12;
+    marker_last = 0.0;
+    for (int other = 0; other < 4; other++) begin
+      if (!channel[s][other].marker_at.exists(key))
+        fail($sformatf("overflow probe tag %0d: the set in front of it never reached port %s lane %0d", tag,
+                       side_name[r], other));
+      if (channel[s][other].marker_at[key] < marker_first) marker_first = channel[s][other].marker_at[key];
+      if (channel[s][other].marker_at[key] > marker_last) marker_last = channel[s][other].marker_at[key];
+    end
+    if (marker_first < clear_at)
+      fail($sformatf("overflow probe tag %0d came behind a set that reached port %s %0.1f ns after the skew's end, inside the bound of %0.1f ns",
+                     tag, side_name[r], marker_first - skew_end, clear_at - skew_end));
+
+    // Count the sets since the skew's end and since the bound, that one included
+    sets = 0;
+    sets_past = 0;
+    do begin
+      sets++;
+      if (channel[s][lane].marker_at[key] >= clear_at) sets_past++;
+    end while (channel[s][lane].marker_at.prev(key) && channel[s][lane].marker_at[key] >= skew_end);
+
+    // Judge the probe as the others
+    bound = reception_bound(s, tag, latency_now(s, 1));
+    say($sformatf("port %s: %0d elastic-buffer overflows inside, %0d Naks sent, probe behind set %0d after the skew's end and set %0d past the bound (marker %0.1f to %0.1f ns after the end)",
+                  side_name[r], overflow_count(r) - overflows_before, book[r].naks - naks_before, sets, sets_past,
+                  marker_first - skew_end, marker_last - skew_end));
+    probes_judged++;
+    if (book[s].expected[tag].delivered_time > bound)
+      fail($sformatf("overflow probe from port %s left port %s's ingress at %0.3f ns, %0.1f ns after the bound, so port %s was not aligned at the first set after the overflow",
+                     side_name[s], side_name[r], book[s].expected[tag].delivered_time,
+                     book[s].expected[tag].delivered_time - bound, side_name[r]));
+    say($sformatf("overflow in port %s: probe received at once, %0.1f ns inside the bound", side_name[r],
+                  bound - book[s].expected[tag].delivered_time));
+    drain(20000.0, "after an overflow probe");
+  endtask
+
   // Both ports enter L1, hold it and leave, with traffic around it
   task automatic l1_round(int round);
     say($sformatf("L1 entry and exit, round %0d", round));
@@ -627,6 +863,9 @@ module ll_link_tb;
       end
     end
     if (cfg_port_id[1] == cfg_port_id[0]) cfg_port_id[1] = ~cfg_port_id[0];
+    if (port_a.EB_DEPTH != EB_DEPTH || port_b.EB_DEPTH != EB_DEPTH)
+      fail($sformatf("ports built with EB_DEPTH %0d and %0d, the bench assumes %0d", port_a.EB_DEPTH, port_b.EB_DEPTH,
+                     EB_DEPTH));
     say($sformatf("linked ports: A id %03x tx %0.4f ns, B id %03x tx %0.4f ns, core %0.4f ns, seed %0d",
                   cfg_port_id[0], tx_period_of[0], cfg_port_id[1], tx_period_of[1], core_period, seed));
     check_pad_flit();
@@ -660,8 +899,18 @@ module ll_link_tb;
     lose_set(1, 3);
     lose_set(0, 0);
 
-    // L1 entry and exit, then traffic to the end
+    // L1 entry and exit
     for (int round = 0; round < 2; round++) l1_round(round);
+
+    // One lane held beyond the skew tolerance on the way into each port
+    for (int r = 1; r >= 0; r--) begin
+      overflow_replay(r, $urandom_range(3), EB_DEPTH, 400.0);
+      for (int round = 0; round < OVERFLOW_PROBES; round++)
+        overflow_probe(r, $urandom_range(3), $urandom_range(EB_DEPTH + 2, EB_DEPTH - 4),
+                       150.0 + real'($urandom_range(150)));
+    end
+
+    // Traffic to the end
     traffic(60, 60);
     drain(20000.0, "end of run");
 
