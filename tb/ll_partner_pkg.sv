@@ -222,6 +222,7 @@ package ll_partner_pkg;
 
     // Port transmit reference
     bit [9:0] port_next;
+    bit port_wrapped;
     port_sent port_store [1024];
     bit port_replaying;
     bit [9:0] port_replay_next;
@@ -773,6 +774,7 @@ package ll_partner_pkg;
       reset_generation = partner_generation;
       foreach (port_store[s]) port_store[s] = null;
       port_next = 0;
+      port_wrapped = 0;
       port_replaying = 0;
       triggers.delete();
       disturb(t);
@@ -1277,6 +1279,7 @@ package ll_partner_pkg;
           port_store[port_next] = p;
           trace($sformatf("port flit seq %0d lost on the tx lanes", port_next));
           port_next++;
+          if (port_next == 0) port_wrapped = 1;
         end
         port_replaying = 0;
         new_port_flit(f, h, crc_ok, t);
@@ -1327,7 +1330,10 @@ package ll_partner_pkg;
       port_store[h.seq] = p;
       if (g.abort_beat < 0) note_tx_latency(g, t);
       port_next++;
-      if (port_next == 0) port_wraps++;
+      if (port_next == 0) begin
+        port_wraps++;
+        port_wrapped = 1;
+      end
       port_payloads++;
     endfunction
 
@@ -1427,6 +1433,7 @@ package ll_partner_pkg;
       grant_rec keep [$];
       tx_resync = 0;
       port_next = resync_next;
+      port_wrapped = 0;
       port_replaying = 0;
       triggers.delete();
       foreach (grant_q[i]) begin
@@ -1447,9 +1454,15 @@ package ll_partner_pkg;
     endfunction
 
     // Earliest time the port's base can have reached a sequence number
+    // Base holds 0 from the clear that starts the port's numbering, and no
+    // Ack moves it there before a wrap, so a granted seq 0 is timed from its
+    // grant, however late the partner first sent ack 0.
     function real base_since(bit [9:0] a, bit certain_only = 0);
       real first;
-      first = ack_first_sent(a, certain_only);
+      if (a == 0 && !port_wrapped && port_store[a] != null && port_store[a].grant != null)
+        first = -1.0;
+      else
+        first = ack_first_sent(a, certain_only);
       if (port_store[a] != null && port_store[a].grant != null && port_store[a].grant.grant_time > first)
         first = port_store[a].grant.grant_time;
       return first;
@@ -1502,6 +1515,7 @@ package ll_partner_pkg;
         clear_link(t);
         if (!tx_resync) begin
           port_next = 0;
+          port_wrapped = 0;
           port_replaying = 0;
           triggers.delete();
         end
