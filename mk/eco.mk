@@ -110,5 +110,6 @@ doc/images/eco1_layout.png: $(ECO_PNR)/final.def flow/eco_image.tcl
 
 # the two linked ports on the changed RTL
 .PHONY: eco-link-bench
+ECO_LINK_BENCH ?= $(ECO)/link_bench
 eco-link-bench: $(ECO)/design.json
-	@$(MAKE) --no-print-directory link-bench RTL="$(ECO_RTL)" LINK_BENCH=$(ECO)/link_bench
+	@$(MAKE) --no-print-directory link-bench RTL="$(ECO_RTL)" LINK_BENCH=$(ECO_LINK_BENCH)
