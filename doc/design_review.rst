@@ -320,9 +320,11 @@ rate, the ``tx_clk`` and ``core_clk`` crossing, and the far end.
        could hold no flit end once a lone flit could wait. No run put a
        transmit or core reset into a copy or a pad.
      - serious
-     - The partner model takes a copy as the flit repeated and a pad as a
-       bad flit, and the window that spoils port flits lasts until a Nak
-       has gone out. Transmit, core and joint resets are aimed at a copy,
+     - The partner model takes a copy into its receiver as the flit
+       repeated, where line errors strike it as any flit, and a pad as a
+       bad flit. Every window that spoils port flits lasts until a Nak has
+       gone out (the one in ``test=replay`` only since the regression of
+       release 1.1, which found it still fixed at 20 ns). Transmit, core and joint resets are aimed at a copy,
        a pad, the first flit after a run and a boundary at 1 or 2 flits,
        and a run fails if an aimed state is never met.
      - ``test=resets``, ``test=reset_min``, the lane monitor of every run

@@ -132,6 +132,7 @@ package ll_partner_pkg;
   typedef struct {
     real t;
     bit [9:0] ack;
+    bit idle;
   } trigger_t;
 
   typedef struct {
@@ -157,6 +158,7 @@ package ll_partner_pkg;
     int rx_permille_bad;
     int rx_permille_lost;
     int rx_drop_numbered;
+    bit drop_copies;
     real rx_block_until;
     int fixed_vc = -1;
     int channel_groups = 24;
@@ -1077,6 +1079,8 @@ package ll_partner_pkg;
     // Receive side: the port's transmit lanes at each tx_clk edge
 
     function void tx_cycle(bit [3:0][63:0] data, bit [3:0] os, bit [3:0] idle, real t);
+      flit_t fixed;
+      bit good;
       advance(t);
       if (!mon_on) return;
       if (os != 0 && os != 4'hF) fail($sformatf("tx lanes disagree on txN_os (%b)", os));
@@ -1109,14 +1113,20 @@ package ll_partner_pkg;
         flits_since_skp++;
         if (flits_since_skp > 32) fail("more than 32 flits on the tx lanes without a SKP ordered set");
 
-        // Take a pad as a bad flit, and a copy as the flit already taken
+        // Take a pad as a bad flit
         if (lane_pad) begin
           trace("port pad flit on the tx lanes");
           port_protocol(0, '0, t);
           return;
         end
+
+        // Pass a copy to the receiver unchecked
+        // Its flit has passed the port checks already, but line errors strike
+        // a copy as they strike any flit.
         if (lane_copy) begin
           if (verbose > 1) trace("port copy of the last flit on the tx lanes");
+          good = flit_good(mon_flit, fixed);
+          port_protocol(good, header_of(fixed), t, 1);
           return;
         end
         receive_port(mon_flit, mon_t0, t);
@@ -1477,10 +1487,16 @@ package ll_partner_pkg;
         return;
       end
       if (!partner_view(t, view)) return;
-      while (triggers.size() > 0 && (triggers[0].t < 0.0 || triggers[0].t < t - 600.0)) void'(triggers.pop_front());
+
+      // Keep a Nak that met no unacknowledged flit for 100 ns
+      // The port replays the flits that it sends before it takes the Nak.
+      while (triggers.size() > 0 && (triggers[0].t < 0.0 || triggers[0].t < t - 600.0 ||
+                                     triggers[0].idle && triggers[0].t < t - 100.0))
+        void'(triggers.pop_front());
       if (view.ack == port_next) begin
         if (caught_up_since < 0.0) caught_up_since = t;
-        if (t - caught_up_since > 100.0) triggers.delete();
+        if (t - caught_up_since > 100.0)
+          while (triggers.size() > 0 && triggers[0].t < t - 100.0) void'(triggers.pop_front());
         return;
       end
       caught_up_since = -1.0;
@@ -1495,17 +1511,24 @@ package ll_partner_pkg;
     endfunction
 
     // Act on a port flit as the partner's link layer
-    function void port_protocol(bit good, header_t h, real t);
+    function void port_protocol(bit good, header_t h, real t, bit copy = 0);
       rx_result_t r;
       bit [3:0] nak_before;
       if (good && t < rx_block_until) return;
-      if (good && (h.kind == KIND_PAYLOAD || h.kind == KIND_NULL) && rx_drop_numbered > 0) begin
+
+      // Lose the copies of a dropped flit with it
+      if (copy && drop_copies) return;
+      if (!copy) drop_copies = 0;
+      if (!copy && good && (h.kind == KIND_PAYLOAD || h.kind == KIND_NULL) && rx_drop_numbered > 0) begin
         rx_drop_numbered--;
+        drop_copies = 1;
         trace($sformatf("partner loses port flit seq %0d", h.seq));
         return;
       end
-      if (good && $urandom_range(999) < rx_permille_lost) return;
-      if (good && $urandom_range(999) < rx_permille_bad) good = 0;
+
+      // Draw line errors on a copy only while they are set, so runs without them keep their stimulus
+      if (good && (!copy || rx_permille_lost > 0) && $urandom_range(999) < rx_permille_lost) return;
+      if (good && (!copy || rx_permille_bad > 0) && $urandom_range(999) < rx_permille_bad) good = 0;
       nak_before = rx.nak_count;
       r = rx.receive(good, h, 0);
       if (r.nak) partner_naks++;
@@ -1556,6 +1579,7 @@ package ll_partner_pkg;
       trigger_t tr;
       tr.t = t;
       tr.ack = h.ack;
+      tr.idle = h.ack == port_next;
       triggers.push_back(tr);
     endfunction
 

@@ -625,6 +625,8 @@ module ll_port_tb;
 
   task automatic test_replay();
     int replays;
+    int naks;
+    real start;
     bring_up(16);
     say("flits dropped, corrupted and lost in both directions");
     link.permille_unfixable = 20;
@@ -684,9 +686,17 @@ module ll_port_tb;
     link.rx_drop_numbered = 3;
     wait_ns(2500.0);
     if (link.rx.expected == link.port_next) fail("lost flits came back although the timer is stopped");
+
+    // Spoil port flits until the partner has sent a Nak
+    naks = link.partner_naks;
+    start = $realtime;
     link.rx_permille_bad = 1000;
-    wait_ns(20.0);
+    while (link.partner_naks == naks) begin
+      cycles(1);
+      if ($realtime - start > 1000.0) fail("partner sent no Nak with every port flit spoilt for 1000 ns");
+    end
     link.rx_permille_bad = 0;
+    say($sformatf("partner Nak %0.1f ns into the spoilt flits", $realtime - start));
     drain(3000.0, "Nak after the timer stopped");
     link.queue_config(CFG_REPLAY_TIMEOUT, 1024, 2);
     say("sequence numbers wrap past 1023");
@@ -868,8 +878,8 @@ module ll_port_tb;
     end
 
     // Spoil port flits until the partner has sent a Nak
-    // The lanes may send a copy or a pad in these cycles, which the partner
-    // does not take as a new flit, so one fixed window can miss every flit.
+    // The lanes may send a SKP run in these cycles, so one fixed window can
+    // miss every flit.
     naks = link.partner_naks;
     link.rx_permille_bad = 1000;
     wait_ns(10.0);
