@@ -29,7 +29,8 @@ def seed_list(text):
 
 def judge(log_text, code, timed_out):
     lines = log_text.splitlines()
-    errors = [line for line in lines if re.match(r"^\[\s*[0-9.]+ ns\] ERROR ", line)]
+    errors = [line for line in lines if re.match(r"^\[\s*[0-9.]+ ns\] ERROR ", line)
+              or line.startswith("%Error") or "Assertion failed" in line]
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     if timed_out:
         return "no verdict", "time-out"
