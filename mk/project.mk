@@ -79,9 +79,16 @@ bump-map: $(PNR)/final.def
 	@$(PYTHON) scripts/bump_map.py --def $(PNR)/final.def $(BUMP_MAP) --format toml
 
 # The landing test: release 1.0's bench, which stays open on the rows
-# that ECO 1 fixes, then ECO 1's bench, coverage and mutants.
-ci:
-	$(MAKE) bench
-	$(MAKE) eco-mutants
-	$(MAKE) eco-link-bench
-	$(MAKE) check-sdc place check-floorplan check-floorplan-bad check-grid-bad equiv early
+# that ECO 1 fixes, then ECO 1's bench, coverage and mutants, and beside
+# them release 1.0's flow through placement with its checks
+.PHONY: ci-function ci-layout
+ci: views
+	$(MAKE) -j 2 --output-sync=line ci-function ci-layout
+
+ci-function:
+	$(MAKE) -j 1 bench
+	$(MAKE) -j 1 eco-mutants
+	$(MAKE) -j 1 eco-link-bench
+
+ci-layout:
+	$(MAKE) -j 1 check-sdc place check-floorplan check-floorplan-bad check-grid-bad equiv early
