@@ -315,6 +315,13 @@ to seq 0 (19189.247 ns), so the replay reached the pins 1.2 ns early by the
 model. Release 1.0 passes this part at seed 6. Whether the model maps seq 0
 to the right grant, or the port starts its timer early, was not found.
 
+The regression of release 1.1 later found the causes of both, each in the
+partner model (Causes of the regression failures of release 1.1). The
+model timed seq 0 from the partner's first header with ack 0, not from its
+grant, and the port's timer fired exactly 1,024 cycles after seq 0 was
+sent; the latency misses came from flits behind a set that was queued
+before a slip and reached the pins after it.
+
 Linked run outside sign-off's bench
 -----------------------------------
 
