@@ -210,3 +210,41 @@ markers, area as standard-cell area in um2.
      - 13,339
      - ``eco1_layout.rst``, ``eco1_tests_release_1_0.rst``,
        ``release_1_1.rst``
+   * - regression of release 1.1: twelve bench tests at seeds 1 to 50 on
+       two bench builds, linked ports at seeds 1 to 10
+     - 32ffa43 (patch of 8960472)
+     - RTL simulation: 1,185 of 1,210 runs passed, three failure groups,
+       each a bench fault
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``regression_1_1.rst``, ``regression_1_1_causes.rst``
+   * - the same with the corrected bench and the overflow phase
+     - 6bd1699 (patch of 8960472)
+     - RTL simulation: 1,210 of 1,210 runs passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``regression_1_1_fixed.rst``
+   * - run11, release 1.0 rebuilt and ECO 1 on it, from a fresh clone, on
+       the corrected bench
+     - 6bd1699 (patch of 8960472)
+     - ``ll_port`` SIGNOFF OPEN on its pending rows; ``ll_port_eco1``
+       SIGNOFF PASS, record equal to run 10's; own reports and linked
+       ports pass
+     - 71,786 reference netlist
+     - +52.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 13,339
+     - ``release_1_1.rst``

@@ -141,6 +141,10 @@ On the RTL of ECO 1 (the patch of commit 8960472) with the bench of commit
 coverage reached 99.6% of lines and 99.3% of branches. The survivors are
 again 18 (the route table clocked on the other edge) and 19 (the test enable
 of the transmitter's clock gate inverted).
+With the bench corrected by the regression of release 1.1 (commit 6bd1699),
+the whole sign-off of run 11 caught the same 28 of 30 and 20 of 20, with
+the same survivors, and coverage reached 99.8% of lines and 99.5% of
+branches.
 
 The bench now holds ``scan_en`` at 0 in every functional run, as the chip
 does. With the test enable inverted, the transmitter's data clock gate is

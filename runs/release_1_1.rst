@@ -117,14 +117,55 @@ Against release 1.0
      - 7 views pass, largest difference 0.99 ps
      - 7 views pass, every port within 5 ps
 
+Regression and the corrected bench
+----------------------------------
+
+Sign-off runs each bench test at seed 1 only. ``make regression`` ran the
+twelve tests at seeds 1 to 50 on two bench builds and the linked ports at
+seeds 1 to 10 on release 1.1's RTL (commit 32ffa43): 1,185 of 1,210 runs
+passed. The 25 failures fell into three groups, and each was traced to a
+bench model that left the specification, never to the port (Causes of the
+regression failures of release 1.1): the Nak phase of ``test=replay``
+spoiled port flits in a window that could hold only copies, which the
+partner never took; the replay-timer check timed seq 0 from the partner's
+first Ack of 0 instead of its grant (``test=skew`` seed 6, the miss left
+open at run 10); and flits behind a SKP set queued before a slip were
+judged against the steady latency window. The linked ports gained an
+overflow phase that judges the realignment after an elastic-buffer
+overflow at the ports. With the corrected bench (commit 6bd1699), 1,210 of
+1,210 runs passed (Regression of release 1.1 with the corrected bench).
+
+Release 1.1's RTL and layout are unchanged. Run 11, ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder at
+commit 6bd1699 (the corrected bench), rebuilt release 1.0 and ECO 1 and
+gave ``ll_port`` SIGNOFF OPEN (21 passed, open only on its pending rows,
+where the corrected lane monitor still fails release 1.0's transmitter in
+every test) and ``ll_port_eco1`` SIGNOFF PASS (29 passed). It wrote
+``signoff.csv`` byte for byte as run 10 had, and every figure of the table
+above is the same, except sign-off's coverage, 99.8% of lines and 99.5% of
+branches. Every own report passed on the ECO layout, and the linked ports
+passed with the overflow phase. The release run at b5d09a7 was not
+repeated on the corrected bench. From run 11:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 352 s
+   PASS  coverage     3 of 3 items passed, 836 s
+   PASS  mutants      2 of 2 items passed, 3797 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS ll_port_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   [ 22280.946 ns] overflow in port A: probe received at once, 2.2 ns inside the bound
+   BENCH PASS
+
 Open
 ----
 
 - Mutants 18 and 19 survive (``mutants.rst``).
-- ``test=skew`` fails at seed 6 on ECO 1's RTL, 1.2 ns before the partner
-  model allows a timer replay; seeds 1 to 5 pass; cause not found
-  (``eco1_tests_release_1_0.rst``).
-- The linked-port run never overflows an elastic buffer.
+- The replay-timer check allows the port's latency from a grant to the
+  replayed word at the pins, which the specification does not bound, so a
+  timer up to about 24 cycles early passes the bench.
+- The overflow phase does not catch an elastic buffer that keeps its
+  backlog after an overflow, or reports it late.
 - The hand-off check does not judge the resets' bound from pin to
   synchronizer.
 
