@@ -25,12 +25,13 @@ LINK_BENCH ?= $(BUILD)/link_bench
 LINK_FILES := tests/cases/ll_flit_vectors.sv tb/ll_ref_pkg.sv tb/ll_score_pkg.sv tb/ll_lanes_pkg.sv \
     tb/ll_crossbar_pkg.sv tb/ll_link_tb.sv
 LINK_SEED ?= 1
+LINK_PERIOD ?= 0.9433
 link-bench:
 	@mkdir -p $(LINK_BENCH)
 	@printf '%s\n' $(wildcard $(dir $(firstword $(RTL)))macros/*.sv) tests/models/*.sv $(RTL) $(LINK_FILES) > $(LINK_BENCH)/files.f
 	@echo "== linked ports, seed $(LINK_SEED)"
 	@sh tools/simulate.sh $(LINK_BENCH)/files.f ll_link_tb $(LINK_SEED) --timescale 1ns/1ps +test=linked \
-	    +period_ns=0.9433 $(LINK_ARGS) > $(LINK_BENCH)/run.log 2>&1; \
+	    +period_ns=$(LINK_PERIOD) $(LINK_ARGS) > $(LINK_BENCH)/run.log 2>&1; \
 	grep -E '(ERROR|BENCH)' $(LINK_BENCH)/run.log | head -3; \
 	test "$$(grep -v '^- ' $(LINK_BENCH)/run.log | grep -E '^(BENCH|ERROR)' | tail -1)" = "BENCH PASS" && \
 	    ! grep -qE '^(ERROR|BENCH FAIL)' $(LINK_BENCH)/run.log

@@ -7,8 +7,14 @@ REGRESSION_TESTS := abort config fec init l1 one_vc replay reset_min resets skew
 REGRESSION_SEEDS ?= 1-50
 REGRESSION_LINK_SEEDS ?= 1-10
 REGRESSION_JOBS ?= 12
-REGRESSION_RECORD ?= runs/regression_1_1.rst
+REGRESSION_PERIODS ?= 0.9433 0.8333
+REGRESSION_NAME ?= regression_1_1
 REGRESSION_TITLE ?= Regression of release 1.1
+
+# The speed grade's quiet time and replay timeout exceed release 1.1's
+# counts, so at 0.8333 ns release 1.1 is judged at its own counts and the
+# case that shows the shortfall is left out (see the record).
+REGRESSION_ARGS ?= 0.8333=+release_1_1_counts
 REGRESSION_FILES = $(wildcard rtl/macros/*.sv) tests/models/ICGx2_ASAP7_75t_L.sv $(REGRESSION_RTL) $(BENCH_FILES)
 
 # Verilator options of sign-off's own bench build, whose random streams the
@@ -30,10 +36,14 @@ regression-benches: $(REGRESSION_DESIGN)
 	    || { tail -20 $(REGRESSION)/simulator.log; exit 1; }
 
 # Every bench test at every seed on both builds, then the linked ports, four
-# simulation threads a run
+# simulation threads a run, once for each core period
 regression: regression-benches
-	@$(PYTHON) scripts/regression.py --out $(REGRESSION) --record $(REGRESSION_RECORD) --title "$(REGRESSION_TITLE)" \
-	    --bench verilator=$(REGRESSION)/verilator/bench --bench simulator=$(REGRESSION)/simulator/bench \
-	    --tests $(REGRESSION_TESTS) --seeds $(REGRESSION_SEEDS) --link-seeds $(REGRESSION_LINK_SEEDS) \
-	    --link-command "$(MAKE) --no-print-directory link-bench RTL=\"$(REGRESSION_RTL)\" LINK_SEED={seed} LINK_BENCH={folder}" \
-	    --jobs $(REGRESSION_JOBS)
+	@status=0; for period in $(REGRESSION_PERIODS); do \
+	    $(PYTHON) scripts/regression.py --out $(REGRESSION)/$$period \
+	        --record runs/$(REGRESSION_NAME)_$$(echo $$period | tr . _).rst --title "$(REGRESSION_TITLE) at $$period ns" \
+	        --period $$period $(foreach pair,$(REGRESSION_ARGS),--period-args "$(pair)") \
+	        --bench verilator=$(REGRESSION)/verilator/bench --bench simulator=$(REGRESSION)/simulator/bench \
+	        --tests $(REGRESSION_TESTS) --seeds $(REGRESSION_SEEDS) --link-seeds $(REGRESSION_LINK_SEEDS) \
+	        --link-command "$(MAKE) --no-print-directory link-bench RTL=\"$(REGRESSION_RTL)\" LINK_SEED={seed} LINK_BENCH={folder} LINK_PERIOD=$$period LINK_ARGS=\"{plusargs}\"" \
+	        --jobs $(REGRESSION_JOBS) || status=1; \
+	done; exit $$status

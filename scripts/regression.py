@@ -13,9 +13,6 @@ import sys
 import textwrap
 import time
 
-PERIOD_NS = "0.9433"
-
-
 def seed_list(text):
     seeds = []
     for part in text.split(","):
@@ -49,10 +46,10 @@ def signature(first_error):
     return re.sub(r"[0-9]+(\.[0-9]+)?", "N", text)
 
 
-def run_bench(name, binary, test, seed, out, timeout):
+def run_bench(name, binary, test, seed, out, timeout, period, plusargs):
     log = os.path.join(out, name, "%s.%d.log" % (test, seed))
     command = [binary, "+verilator+seed+%d" % seed, "+seed=%d" % seed, "+test=%s" % test,
-               "+period_ns=%s" % PERIOD_NS]
+               "+period_ns=%s" % period] + plusargs
     start = time.time()
     timed_out = False
     with open(log, "w") as handle:
@@ -68,10 +65,10 @@ def run_bench(name, binary, test, seed, out, timeout):
             "seconds": round(time.time() - start, 1), "log": log}
 
 
-def run_link(template, seed, out, timeout):
+def run_link(template, seed, out, timeout, plusargs):
     folder = os.path.join(out, "link", "seed%d" % seed)
     os.makedirs(folder, exist_ok=True)
-    command = template.replace("{seed}", str(seed)).replace("{folder}", folder)
+    command = template.replace("{seed}", str(seed)).replace("{folder}", folder).replace("{plusargs}", " ".join(plusargs))
     start = time.time()
     timed_out = False
     with open(os.path.join(folder, "make.log"), "w") as handle:
@@ -112,8 +109,10 @@ def write_record(args, results, commit, dirty, started, minutes):
               "simulator compiled with the same options. Each run gets ``+seed=N`` and "
               "``+verilator+seed+N``. The linked ports ran at seeds %s. A run passes when its last bench "
               "line is BENCH PASS, no ERROR line was printed and it exited 0; a time-out or a run without "
-              "a verdict counts as a failure." % (started, commit, " with uncommitted changes" if dirty else "",
-                                                  minutes, args.jobs, args.seeds, args.link_seeds)]
+              "a verdict counts as a failure. Every run had a core period of %s ns%s." % (
+                  started, commit, " with uncommitted changes" if dirty else "", minutes, args.jobs, args.seeds,
+                  args.link_seeds, args.period,
+                  " and the plusargs ``%s``" % " ".join(args.plusargs) if args.plusargs else " and no further plusargs")]
     lines = lines[:-1] + textwrap.wrap(lines[-1], 78) + [""]
     passed = sum(1 for r in results if r["verdict"] == "pass")
     lines += ["%d of %d runs passed." % (passed, len(results)), ""]
@@ -143,6 +142,7 @@ def write_record(args, results, commit, dirty, started, minutes):
             groups.setdefault(signature(r["first_error"]), []).append(r)
         for key, members in sorted(groups.items(), key=lambda item: -len(item[1])):
             lines += ["- %d run%s: ``%s``" % (len(members), "" if len(members) == 1 else "s", key), ""]
+            members.sort(key=lambda r: (r["run"], r["test"], r["seed"]))
             named = ", ".join("%s %s seed %d" % (r["run"], r["test"], r["seed"]) for r in members)
             lines += ["  " + line for line in textwrap.wrap(named, 76)] + [""]
 
@@ -176,13 +176,20 @@ def main():
     parser.add_argument("--seeds", required=True)
     parser.add_argument("--link-seeds", default="")
     parser.add_argument("--link-command", default="")
+    parser.add_argument("--period", default="0.9433")
+    parser.add_argument("--period-args", action="append", default=[], help="PERIOD=PLUSARGS")
     parser.add_argument("--jobs", type=int, default=12)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--link-timeout", type=int, default=3600)
     args = parser.parse_args()
+    args.plusargs = []
+    for pair in args.period_args:
+        period, _, words = pair.partition("=")
+        if float(period) == float(args.period):
+            args.plusargs += words.split()
 
     commit = git("rev-parse", "--short", "HEAD")
-    dirty = any(line and not line.endswith(args.record)
+    dirty = any(line and "runs/regression_" not in line
                 for line in git("status", "--porcelain", "--untracked-files=no").splitlines())
     started = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M")
     start = time.time()
@@ -202,7 +209,7 @@ def main():
     results = []
     print("regression: %d bench runs, %d at a time" % (len(jobs), args.jobs), flush=True)
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        futures = [pool.submit(run_bench, *job, args.out, args.timeout) for job in jobs]
+        futures = [pool.submit(run_bench, *job, args.out, args.timeout, args.period, args.plusargs) for job in jobs]
         for count, future in enumerate(concurrent.futures.as_completed(futures), 1):
             r = future.result()
             results.append(r)
@@ -218,7 +225,7 @@ def main():
             sys.exit("regression: link seeds given without a link command")
         print("regression: %d linked runs" % len(link_seeds), flush=True)
         with concurrent.futures.ThreadPoolExecutor(max(1, args.jobs // 4)) as pool:
-            futures = [pool.submit(run_link, args.link_command, seed, args.out, args.link_timeout)
+            futures = [pool.submit(run_link, args.link_command, seed, args.out, args.link_timeout, args.plusargs)
                        for seed in link_seeds]
             for future in concurrent.futures.as_completed(futures):
                 r = future.result()
