@@ -194,3 +194,4 @@ include mk/reports.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/regression.mk
+include mk/speed_grade.mk
