@@ -248,3 +248,28 @@ markers, area as standard-cell area in um2.
      - 0
      - 13,339
      - ``release_1_1.rst``
+   * - release 1.1's signed-off layout timed at the speed grade's clocks
+       and budgets, 20 worst endpoints of each group at both periods
+     - 09aa595 (patch of 8960472)
+     - timing of run 11's routed netlist and slow extraction: ``core_clk``
+       misses by 9.0 ps at 0.8333 ns (15 of its 20 worst endpoints)
+     - 71,786 reference netlist
+     - -9.0 at 0.8333 ns, +45.7 at 0.9433 ns
+     - -52.2
+     -
+     -
+     -
+     -
+     - ``speed_grade_paths.rst``
+   * - trial synthesis and placement of release 1.1's RTL at 0.8333 ns on
+       the present floorplan
+     - 09aa595 (patch of 8960472)
+     - placement: every clock met, 52.1% starting utilization, 3.6% SLVT
+     - 79,108 placed
+     - +31.9
+     - 0
+     - +10.0
+     -
+     -
+     -
+     - ``speed_grade_paths.rst``
