@@ -1032,21 +1032,62 @@ module ll_port_tb;
     end
   end
 
+  // Clock edges at the pins, for aiming core resets
+  real core_edge_seen = -1000.0;
+  real tx_edge_seen = -1000.0;
+  always @(posedge core_clk) core_edge_seen = $realtime;
+  always @(posedge tx_clk) tx_edge_seen = $realtime;
+
+  // Word that a core reset falling now first reaches
+  // The synchronizer takes rst_core_n at the next core_clk edge and the core
+  // is reset four edges later. The reader sees the flush from the third
+  // tx_clk edge after that, three words ahead of the monitor. The word is
+  // counted from the start of the unit on the pins, as the count of phases
+  // above judges it, and follows from both periods. An edge within 20 ps of
+  // the one it is compared with gives -1, and the aim waits a word.
+  function automatic int core_reset_reach();
+    real first_edge;
+    real core_reset_edge;
+    real tx_edges;
+    real fraction;
+    first_edge = core_edge_seen + core_period;
+    if ($realtime - core_edge_seen < 0.02 || first_edge - $realtime < 0.02) return -1;
+    core_reset_edge = first_edge + 4.0 * core_period;
+    tx_edges = (core_reset_edge - tx_edge_seen) / tx_period;
+    fraction = tx_edges - $floor(tx_edges);
+    if (fraction < 0.02 || fraction > 0.98) return -1;
+    return lane_mon.beat + 5 + int'($floor(tx_edges));
+  endfunction
+
   // Where to aim a reset, from what the pins have shown
-  // A core reset reaches the reader about ten words after rst_core_n falls,
-  // so it is aimed at the flit before the phase: at a lone flit after a run,
-  // which the lanes copy, or at the last flit before the interval run.
+  // A transmit reset stops the reader three words ahead of the monitor. A
+  // core reset reaches it nine or ten words after rst_core_n falls, so it is
+  // aimed at the unit before the phase (a lone flit after a run, which the
+  // lanes copy, the last flit before the interval run, or the first pad). It
+  // falls once the word that it reaches lies between the target and the
+  // limit: word 14 for a copy, to stay short of the boundary, word 16 for
+  // the boundary, the slot after the second flit, and word 15 otherwise.
   function automatic bit lanes_aim(string kind, bit [3:0] phase, int target, bit provoke);
     bit in_flit;
+    bit in_unit;
+    int reach;
+    int limit;
     in_flit = !lane_mon.in_run && lane_mon.beat == target && !lane_mon.pad_started;
-    if (provoke) return in_flit && lane_mon.flits_since_run == 31;
+    in_unit = !lane_mon.in_run && lane_mon.beat >= 1;
+    if (provoke || kind == "core") begin
+      reach = core_reset_reach();
+      limit = phase == PHASE_BOUNDARY ? 16 : phase == PHASE_COPY ? 14 : 15;
+      if (reach < target || reach > limit || !in_unit) return 0;
+    end
+    if (provoke) return !lane_mon.pad_started && lane_mon.flits_since_run == 31;
     if (phase == PHASE_PAD && kind == "core")
-      return lane_mon.pad_started && lane_mon.beat >= 1 && lane_mon.beat <= target && rst_core_n && xb_port_ready;
+      return lane_mon.pad_started && lane_mon.flits_since_run == 1 && rst_core_n && xb_port_ready;
     if (phase == PHASE_PAD) return lane_mon.pad_started && lane_mon.beat == target && rst_core_n && xb_port_ready;
     if (kind == "core") begin
-      if (phase == PHASE_FIRST) return in_flit && lane_mon.flits_since_run == 31;
-      if (phase == PHASE_COPY) return in_flit && lane_mon.flits_since_run == 0 && lane_mon.unit_numbered();
-      return in_flit && lane_mon.flits_since_run == 0;
+      if (lane_mon.pad_started) return 0;
+      if (phase == PHASE_FIRST) return lane_mon.flits_since_run == 31;
+      if (phase == PHASE_COPY) return lane_mon.flits_since_run == 0 && lane_mon.unit_numbered();
+      return lane_mon.flits_since_run == 0;
     end
     if (phase == PHASE_COPY) return in_flit && lane_mon.unit_copy;
     if (phase == PHASE_FIRST) return in_flit && lane_mon.flits_since_run == 0;
@@ -1067,14 +1108,18 @@ module ll_port_tb;
     end
   endtask
 
-  // Word of the unit on the pins at which to aim
+  // Word at which to aim
+  // For a transmit reset this is the word of the unit on the pins. For a core
+  // reset it is the first word that the reset may reach, counted from the
+  // start of the unit on the pins. The unit after a lone flit is its copy,
+  // the interval run is one SKP word, and pads follow each other.
   function automatic int aim_target(string kind, bit [3:0] phase);
     if (kind == "core") begin
       case (phase)
-        PHASE_COPY: return 1 + $urandom_range(2);
-        PHASE_PAD: return 5;
-        PHASE_FIRST: return 1 + $urandom_range(3);
-        default: return 5 + $urandom_range(1);
+        PHASE_COPY: return 9 + $urandom_range(4);
+        PHASE_PAD: return 9;
+        PHASE_FIRST: return 10 + $urandom_range(4);
+        default: return 15 + $urandom_range(1);
       endcase
     end
     case (phase)
@@ -1129,7 +1174,7 @@ module ll_port_tb;
 
     // Start the flush that sends pads
     if (phase == PHASE_PAD) begin
-      wait_aim(kind, phase, kind == "core" ? 1 : 1 + $urandom_range(2), 1, 4000, found);
+      wait_aim(kind, phase, 10 + $urandom_range(3), 1, 4000, found);
       if (found) begin
         pulse_reset("core", low);
         core_touched = 1;
@@ -1142,6 +1187,7 @@ module ll_port_tb;
     // Reset at the aim, unless the bench is told to hold it back
     if (found) begin
       trace({"aimed ", what});
+      if (kind == "core") trace($sformatf("core reset reaches word %0d from the start of the unit on the pins", core_reset_reach()));
       if (directed_off) wait_ns(hold);
       else if (kind == "tx") pulse_reset("tx", hold);
       else if (kind == "core") pulse_reset("core", hold);
