@@ -30,7 +30,10 @@ module ll_link_tb;
     real latency_last;
     int pause_words;
     int drop_words;
-    bit drop_skp;
+    int skp_drops;
+    real hold_from = -1.0;
+    int hold_words;
+    int hold_drops;
     real caught_up = -1.0;
     bit after_set;
     real marker_at [longint];
@@ -49,6 +52,13 @@ module ll_link_tb;
       line_word_t w;
       w = '{default: 0};
 
+      // Start a hold at a chosen word, to catch up on data words once it ends
+      if (hold_from >= 0.0 && words.size() > 0 && words[0].sent >= hold_from) begin
+        pause_words = hold_words;
+        drop_words = hold_drops;
+        hold_from = -1.0;
+      end
+
       // Deliver nothing while paused, so the lane falls behind by a word each cycle
       if (pause_words > 0) begin
         pause_words--;
@@ -60,6 +70,13 @@ module ll_link_tb;
         repeat (drop_words) void'(words.pop_front());
         drop_words = 0;
         caught_up = t;
+      end
+
+      // Take SKP words out of a run, always keeping its last word, so every set and its marker stay
+      while (skp_drops > 0 && words.size() >= 3 && skp_word(words[0]) && skp_word(words[1])) begin
+        void'(words.pop_front());
+        skp_drops--;
+        if (skp_drops == 0) caught_up = t;
       end
 
       if (words.size() < 2) return w;
@@ -86,13 +103,27 @@ module ll_link_tb;
       return w;
     endfunction
 
-    // Words in front that the lane may drop, SKP words of a longer run or data words past a marker
-    // Either way every set and its marker stay in place.
+    // Data words in front that the lane may drop, past a marker and short of the next set
     function bit can_drop();
-      if (words.size() < drop_words + 2 || (!drop_skp && after_set)) return 0;
-      for (int k = 0; k < drop_words + int'(drop_skp); k++)
-        if (!words[k].valid || words[k].os != drop_skp) return 0;
+      if (words.size() < drop_words + 2 || after_set) return 0;
+      for (int k = 0; k < drop_words; k++)
+        if (!data_word(words[k])) return 0;
       return 1;
+    endfunction
+
+    function bit skp_word(line_word_t w);
+      return w.valid && w.os;
+    endfunction
+
+    function bit data_word(line_word_t w);
+      return w.valid && !w.os;
+    endfunction
+
+    // Position of the word sent at time t, or -1
+    function int find_sent(real t);
+      foreach (words[k])
+        if (words[k].sent == t) return k;
+      return -1;
     endfunction
 
     // One lane gains a word against the others, or loses one
@@ -204,13 +235,17 @@ module ll_link_tb;
   lane_channel channel [2][4];
   bit judging;
   int seed;
-  real watchdog_ns = 60000.0;
+  real watchdog_ns = 150000.0;
   localparam int EB_DEPTH = 8;
 
   // Probes after an overflow on the way into each port
   // A deskew that does not search again after an overflow shows only at some
   // phases of the lanes, so each side gets eight.
   localparam int OVERFLOW_PROBES = 8;
+
+  // Squeezed probes on the way into each port, and the spare words that they use
+  localparam int SQUEEZED_PROBES = 6;
+  localparam int SPARE_WORDS = 64;
 
   // What one side sent and what it holds for the other
   class side_book;
@@ -659,32 +694,51 @@ module ll_link_tb;
     return 4.0 * tx_period_of[s] + real'(EB_DEPTH + 5) * core_period;
   endfunction
 
-  // Hold lane L into side r back by some words, then let it drop as many to catch up
-  // The skew ends at the lane cycle in which lane L delivers its first word
-  // level with the other lanes.
-  task automatic hold_lane(int r, int lane, int words, real hold_ns, bit drop_skp, output real skew_end);
+  // Hold lanes into side r back by some words each, then let them drop as many to catch up
+  // SKP words go one run at a time, each run keeping its last word. The skew
+  // ends at the lane cycle in which the last held lane delivers its first
+  // word level with the others.
+  task automatic hold_lanes(int r, int held [4], real hold_ns, bit drop_skp, output real skew_end);
     int s;
+    int left;
     real start;
     s = 1 - r;
-    channel[s][lane].pause_words = words;
+    for (int lane = 0; lane < 4; lane++) channel[s][lane].pause_words = held[lane];
     #(hold_ns);
-    channel[s][lane].drop_skp = drop_skp;
-    channel[s][lane].drop_words = words;
-    start = $realtime;
-    while (channel[s][lane].drop_words > 0) begin
-      cycles(1);
-      if ($realtime - start > 4000.0)
-        fail($sformatf("port %s lane %0d found no %0d %s words to drop in 4 us", side_name[r], lane, words,
-                       drop_skp ? "SKP" : "data"));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (held[lane] == 0) continue;
+      if (drop_skp) channel[s][lane].skp_drops = held[lane];
+      else channel[s][lane].drop_words = held[lane];
     end
-    skew_end = channel[s][lane].caught_up;
+    start = $realtime;
+    do begin
+      cycles(1);
+      left = 0;
+      for (int lane = 0; lane < 4; lane++) left += channel[s][lane].skp_drops + channel[s][lane].drop_words;
+      if ($realtime - start > 4000.0)
+        fail($sformatf("port %s lanes held %s found no %s words to drop in 4 us", side_name[r], held_text(held),
+                       drop_skp ? "SKP" : "data"));
+    end while (left > 0);
+    skew_end = 0.0;
+    for (int lane = 0; lane < 4; lane++)
+      if (held[lane] > 0 && channel[s][lane].caught_up > skew_end) skew_end = channel[s][lane].caught_up;
   endtask
+
+  function automatic string held_text(int held [4]);
+    return $sformatf("%0d/%0d/%0d/%0d", held[0], held[1], held[2], held[3]);
+  endfunction
+
+  // Skew at side r's pins as the lanes stand now, in ns
+  function automatic real skew_now(int s);
+    return latency_now(s, 1) - latency_now(s, 0);
+  endfunction
 
   // Hold lane L into side r beyond the skew tolerance in traffic, and expect every lost flit replayed
   // The lane catches up by dropping SKP words, so a flit lost in this round
   // can only have been lost inside port r.
   task automatic overflow_replay(int r, int lane, int words, real hold_ns);
     int s;
+    int held [4];
     int overflows_before;
     int resent_before;
     int naks_before;
@@ -699,7 +753,9 @@ module ll_link_tb;
     trickle_on[0] = 1;
     trickle_on[1] = 1;
     #(100.0 + real'($urandom_range(100)));
-    hold_lane(r, lane, words, hold_ns, 1, skew_end);
+    held = '{0, 0, 0, 0};
+    held[lane] = words;
+    hold_lanes(r, held, hold_ns, 1, skew_end);
     trickle_on[0] = 0;
     trickle_on[1] = 0;
     drain(20000.0, "lost flits replayed after the overflows");
@@ -713,17 +769,112 @@ module ll_link_tb;
       fail($sformatf("port %s replayed no flit across the overflows in port %s", side_name[s], side_name[r]));
   endtask
 
-  // Hold lane L into side r beyond the skew tolerance, then probe behind the first set past the overflow bound
+  // Hold lanes into side r within the skew tolerance in traffic, and expect nothing lost
+  // Every flit sent while the skew stands must arrive within the steady bound,
+  // with no Nak from port r and no replay by port s. The lanes catch up by
+  // dropping SKP words.
+  task automatic skew_absorbed(int r, int held [4], real hold_ns);
+    int s;
+    int first_tag;
+    int last_tag;
+    int overflows_before;
+    int resent_before;
+    int naks_before;
+    int late;
+    real skew;
+    real latency_longest;
+    real bound;
+    s = 1 - r;
+    overflows_before = overflow_count(r);
+    resent_before = book[s].resent;
+    naks_before = book[r].naks;
+    first_tag = book[s].next_tag;
+    traffic(30, 30);
+    trickle_on[0] = 1;
+    trickle_on[1] = 1;
+    #(100.0 + real'($urandom_range(100)));
+
+    // Hold the lanes and measure the skew once it stands
+    for (int lane = 0; lane < 4; lane++) channel[s][lane].pause_words = held[lane];
+    repeat (16) begin
+      cycles(1);
+      if (channel[s][0].pause_words + channel[s][1].pause_words + channel[s][2].pause_words +
+          channel[s][3].pause_words == 0) break;
+    end
+    cycles(4);
+    skew = skew_now(s);
+    latency_longest = latency_now(s, 1);
+    say($sformatf("port %s lanes held %s words in traffic: skew %0.3f ns (%0.2f words), tolerance %0d words",
+                  side_name[r], held_text(held), skew, skew / tx_period_of[s], EB_DEPTH - 6));
+    if (skew > real'(EB_DEPTH - 6) * tx_period_of[s] + 0.001)
+      fail($sformatf("bench: skew %0.3f ns on port %s is beyond the tolerance it means to test", skew, side_name[r]));
+    #(hold_ns);
+    if (latency_now(s, 1) > latency_longest) latency_longest = latency_now(s, 1);
+    for (int lane = 0; lane < 4; lane++) channel[s][lane].skp_drops = held[lane];
+    while (channel[s][0].skp_drops + channel[s][1].skp_drops + channel[s][2].skp_drops + channel[s][3].skp_drops > 0)
+      cycles(1);
+    trickle_on[0] = 0;
+    trickle_on[1] = 0;
+    last_tag = book[s].next_tag - 1;
+    drain(20000.0, "after a skew within the tolerance");
+
+    // Judge every flit from port s of the round at port r
+    late = 0;
+    for (int tag = first_tag; tag <= last_tag; tag++) begin
+      if (!book[s].first_sent_end.exists(tag)) fail($sformatf("flit tag %0d delivered but never seen on the tx lanes", tag));
+      bound = reception_bound(s, tag, latency_longest);
+      if (book[s].expected[tag].delivered_time > bound) begin
+        late++;
+        if (late == 1)
+          say($sformatf("flit tag %0d left port %s's ingress %0.1f ns after its bound", tag, side_name[r],
+                        book[s].expected[tag].delivered_time - bound));
+      end
+    end
+    say($sformatf("port %s: %0d flits judged, %0d late, %0d Naks sent, %0d flits replayed by port %s, %0d elastic-buffer overflows inside",
+                  side_name[r], last_tag - first_tag + 1, late, book[r].naks - naks_before,
+                  book[s].resent - resent_before, side_name[s], overflow_count(r) - overflows_before));
+    if (book[r].naks != naks_before || book[s].resent != resent_before || late > 0)
+      fail($sformatf("port %s lost or delayed flits with lanes held %s words, a skew of %0.2f words within the tolerance of %0d",
+                     side_name[r], held_text(held), skew / tx_period_of[s], EB_DEPTH - 6));
+  endtask
+
+  // Lane holds within the skew tolerance
+  // Lanes in order of latency, earliest first, get some words of hold each.
+  // Pattern 0 holds every lane up to the closest pair by the tolerance, which
+  // gives the largest skew at the pins that stays within it.
+  function automatic void tolerance_holds(int s, int pattern, output int held [4]);
+    int order [4];
+    int steps [4];
+    int closest;
+    for (int lane = 0; lane < 4; lane++) order[lane] = lane;
+    order.sort() with (channel[s][item].latency_last);
+    closest = 0;
+    for (int k = 1; k < 3; k++)
+      if (channel[s][order[k + 1]].latency_last - channel[s][order[k]].latency_last <
+          channel[s][order[closest + 1]].latency_last - channel[s][order[closest]].latency_last) closest = k;
+    case (pattern)
+      0: for (int k = 0; k < 4; k++) steps[k] = k <= closest ? EB_DEPTH - 6 : 0;
+      1: steps = '{2, 1, 0, 0};
+      default: steps = '{2, 2, 1, 0};
+    endcase
+    for (int k = 0; k < 4; k++) held[order[k]] = steps[k];
+  endfunction
+
+  // Hold lanes into side r beyond the skew tolerance, then probe behind the first set past the overflow bound
   // Only idle flits cross the held channel, so the probe is the next numbered
-  // flit that port r expects. The lane catches up by dropping data words, so
+  // flit that port r expects. The lanes catch up by dropping data words, so
   // the skew ends in mid-flit, where the other lanes may have just overflowed.
-  task automatic overflow_probe(int r, int lane, int words, real hold_ns);
+  // Just past the tolerance the port gives no guarantee, so an overflow may
+  // not come, and the probe is then judged from the skew's end all the same.
+  task automatic overflow_probe(int r, int held [4], real hold_ns, bit overflow_needed = 1);
     int s;
     int tag;
+    int lane;
     int overflows_before;
     int naks_before;
     int sets;
     int sets_past;
+    int backlog;
     real skew_end;
     real clear_at;
     real marker_first;
@@ -731,15 +882,17 @@ module ll_link_tb;
     real bound;
     longint key;
     s = 1 - r;
+    lane = 0;
+    for (int other = 3; other >= 0; other--) if (held[other] > 0) lane = other;
     trickle_on[r] = 1;
     #(100.0 + real'($urandom_range(100)));
     overflows_before = overflow_count(r);
     naks_before = book[r].naks;
-    say($sformatf("port %s lane %0d held back %0d words for %0.0f ns", side_name[r], lane, words, hold_ns));
-    hold_lane(r, lane, words, hold_ns, 0, skew_end);
-    if (overflow_count(r) == overflows_before)
-      fail($sformatf("precondition: no elastic buffer of port %s overflowed with lane %0d %0d words behind",
-                     side_name[r], lane, words));
+    say($sformatf("port %s lanes held back %s words for %0.0f ns", side_name[r], held_text(held), hold_ns));
+    hold_lanes(r, held, hold_ns, 0, skew_end);
+    if (overflow_needed && overflow_count(r) == overflows_before)
+      fail($sformatf("precondition: no elastic buffer of port %s overflowed with lanes %s words behind",
+                     side_name[r], held_text(held)));
     clear_at = skew_end + overflow_clear_ns(s);
 
     // Queue the probe in the first SKP run whose marker reaches the pins past the bound
@@ -779,7 +932,15 @@ module ll_link_tb;
     end while (channel[s][lane].marker_at.prev(key) && channel[s][lane].marker_at[key] >= skew_end);
 
     // Judge the probe as the others
+    // Just past the tolerance a lane that did not overflow can keep a backlog
+    // of up to the skew in words, which deskew drops at one word per core
+    // cycle after the mismatch at the first set, so that set may align late.
     bound = reception_bound(s, tag, latency_now(s, 1));
+    if (!overflow_needed) begin
+      backlog = 0;
+      for (int other = 0; other < 4; other++) if (held[other] > backlog) backlog = held[other];
+      bound += real'(backlog) * core_period;
+    end
     say($sformatf("port %s: %0d elastic-buffer overflows inside, %0d Naks sent, probe behind set %0d after the skew's end and set %0d past the bound (marker %0.1f to %0.1f ns after the end)",
                   side_name[r], overflow_count(r) - overflows_before, book[r].naks - naks_before, sets, sets_past,
                   marker_first - skew_end, marker_last - skew_end));
@@ -791,6 +952,168 @@ module ll_link_tb;
     say($sformatf("overflow in port %s: probe received at once, %0.1f ns inside the bound", side_name[r],
                   bound - book[s].expected[tag].delivered_time));
     drain(20000.0, "after an overflow probe");
+  endtask
+
+  // Overflow the lanes into side r just before a probe, with a one-word SKP run in front of the probe
+  // The far end's run in front of a probe is long enough for a reader to
+  // empty a full buffer, so the channel first takes on spare words, as a gap
+  // on all four lanes, and then drops them from that run. The latest lane is
+  // paused inside the last flits before the run, long enough for the other
+  // lanes to overflow, and then drops data words until it leads them by the
+  // skew tolerance, so that the probe's marker reaches the pins just past the
+  // overflow bound. A backlog kept in the overflowed buffers adds to that
+  // skew, and an overflow reported late meets the marker.
+  task automatic overflow_squeezed(int r, int words);
+    int s;
+    int lane;
+    int tag;
+    int attempt;
+    int start_index;
+    int run_words;
+    int run_index;
+    int hold_index;
+    int lead;
+    int ahead;
+    int order [4];
+    int closest;
+    int left;
+    int overflows_before;
+    bit usable;
+    real skew;
+    real start_sent;
+    real skew_end;
+    real clear_at;
+    real marker_first;
+    real marker_last;
+    real bound;
+    real start;
+    longint key;
+    s = 1 - r;
+    lead = int'($ceil(overflow_clear_ns(s) / tx_period_of[s])) + 2;
+    ahead = EB_DEPTH - 6;
+
+    // Pause the latest lane, and let it and the lanes closest behind it lead the rest by the tolerance
+    for (int other = 0; other < 4; other++) order[other] = other;
+    order.sort() with (channel[s][item].latency_last);
+    lane = order[3];
+    closest = 2;
+    for (int k = 1; k >= 0; k--)
+      if (channel[s][order[k + 1]].latency_last - channel[s][order[k]].latency_last <
+          channel[s][order[closest + 1]].latency_last - channel[s][order[closest]].latency_last) closest = k;
+    say($sformatf("port %s lane %0d paused %0d words just before a probe, %0d lanes left %0d words ahead, the SKP run cut to one word",
+                  side_name[r], lane, words, 3 - closest, ahead));
+    trickle_on[r] = 1;
+    #(100.0 + real'($urandom_range(100)));
+
+    // Give every lane the same spare words
+    for (int other = 0; other < 4; other++) channel[s][other].pause_words = SPARE_WORDS;
+    while (channel[s][0].pause_words + channel[s][1].pause_words + channel[s][2].pause_words +
+           channel[s][3].pause_words > 0)
+      cycles(1);
+    #(40.0);
+
+    // Find a probe that follows a run, with room for the hold before the run
+    usable = 0;
+    for (attempt = 0; attempt < 32 && !usable; attempt++) begin
+      tag = book[s].next_tag;
+      queue_data(s, 0);
+      start = $realtime;
+      while (!(lane_mon[s].beat >= 1 && lane_mon[s].flit[8*12 +: 32] == 32'(tag))) begin
+        cycles(1);
+        if ($realtime - start > 2000.0) fail($sformatf("squeezed probe tag %0d not sent in 2 us", tag));
+      end
+      start_sent = lane_mon[s].flit_start;
+      start_index = channel[s][lane].find_sent(start_sent);
+      run_words = 0;
+      if (lane_mon[s].flits_since_run == 0 && lane_mon[s].last_run_end == start_sent && start_index > 0)
+        while (run_words < start_index && channel[s][lane].skp_word(channel[s][lane].words[start_index - run_words - 1]))
+          run_words++;
+      run_index = start_index - run_words;
+      hold_index = run_index + 1 - lead - words - ahead;
+      usable = run_words > 0 && hold_index >= 1;
+      for (int k = hold_index - 1; usable && k < run_index; k++)
+        if (!channel[s][lane].data_word(channel[s][lane].words[k])) usable = 0;
+      if (!usable) begin
+        say($sformatf("squeezed probe tag %0d: %0d-word run, hold at word %0d, not usable", tag, run_words, hold_index));
+        drain(20000.0, "after an unusable squeezed probe");
+      end
+    end
+    if (!usable) fail($sformatf("port %s: no probe in 32 came straight after a SKP run with room for the hold", side_name[s]));
+
+    // Hold lane L at the chosen word, then drop as many data words
+    overflows_before = overflow_count(r);
+    for (int k = closest + 1; k < 4; k++) begin
+      channel[s][order[k]].hold_words = order[k] == lane ? words : 0;
+      channel[s][order[k]].hold_drops = order[k] == lane ? words + ahead : ahead;
+      channel[s][order[k]].hold_from = channel[s][lane].words[order[k] == lane ? hold_index : hold_index + words].sent;
+    end
+    start = $realtime;
+    do begin
+      cycles(1);
+      left = 0;
+      for (int k = closest + 1; k < 4; k++)
+        if (channel[s][order[k]].hold_from >= 0.0 || channel[s][order[k]].pause_words > 0 || channel[s][order[k]].drop_words > 0) left++;
+      if ($realtime - start > 1000.0) fail($sformatf("port %s lane %0d did not catch up in 1 us", side_name[r], lane));
+    end while (left > 0);
+    skew_end = channel[s][lane].caught_up;
+    for (int k = closest + 1; k < 4; k++)
+      if (channel[s][order[k]].caught_up > skew_end) skew_end = channel[s][order[k]].caught_up;
+    clear_at = skew_end + overflow_clear_ns(s);
+    cycles(4);
+    skew = skew_now(s);
+    if (skew > real'(EB_DEPTH - 6) * tx_period_of[s] + 0.001)
+      fail($sformatf("bench: skew %0.3f ns on port %s after the hold is beyond the tolerance", skew, side_name[r]));
+
+    // Cut the probe's run to its last word on every lane
+    for (int other = 0; other < 4; other++) channel[s][other].skp_drops = run_words - 1;
+    while (!book[s].expected[tag].delivered) begin
+      cycles(4);
+      if ($realtime - skew_end > 20000.0) fail($sformatf("squeezed probe tag %0d never delivered", tag));
+    end
+    if (overflow_count(r) == overflows_before)
+      fail($sformatf("precondition: no elastic buffer of port %s overflowed with lane %0d paused %0d words",
+                     side_name[r], lane, words));
+
+    // Find the set in front of the probe on every lane
+    key = time_key(book[s].run_before[tag]);
+    marker_first = 1.0e12;
+    marker_last = 0.0;
+    for (int other = 0; other < 4; other++) begin
+      if (!channel[s][other].marker_at.exists(key))
+        fail($sformatf("squeezed probe tag %0d: the set in front of it never reached port %s lane %0d", tag,
+                       side_name[r], other));
+      if (channel[s][other].marker_at[key] < marker_first) marker_first = channel[s][other].marker_at[key];
+      if (channel[s][other].marker_at[key] > marker_last) marker_last = channel[s][other].marker_at[key];
+    end
+    if (marker_first < clear_at)
+      fail($sformatf("bench: squeezed probe tag %0d came behind a marker %0.1f ns after the skew's end, inside the bound of %0.1f ns",
+                     tag, marker_first - skew_end, clear_at - skew_end));
+
+    // Judge the probe
+    bound = reception_bound(s, tag, latency_now(s, 1));
+    say($sformatf("port %s: %0d elastic-buffer overflows inside, skew %0.2f words after the hold, run of %0d words cut to 1, marker %0.1f to %0.1f ns after the hold's end (bound %0.1f ns)",
+                  side_name[r], overflow_count(r) - overflows_before, skew / tx_period_of[s], run_words,
+                  marker_first - skew_end, marker_last - skew_end, clear_at - skew_end));
+    probes_judged++;
+    if (book[s].expected[tag].delivered_time > bound)
+      fail($sformatf("squeezed probe from port %s left port %s's ingress at %0.3f ns, %0.1f ns after the bound, so port %s was not aligned at the first set after the overflow",
+                     side_name[s], side_name[r], book[s].expected[tag].delivered_time,
+                     book[s].expected[tag].delivered_time - bound, side_name[r]));
+    say($sformatf("overflow in port %s: squeezed probe received at once, %0.1f ns inside the bound", side_name[r],
+                  bound - book[s].expected[tag].delivered_time));
+
+    // Take the lead and the spare words out again
+    for (int k = closest + 1; k < 4; k++) channel[s][order[k]].pause_words = ahead;
+    for (int other = 0; other < 4; other++) channel[s][other].skp_drops = SPARE_WORDS - (run_words - 1);
+    start = $realtime;
+    do begin
+      cycles(4);
+      left = 0;
+      for (int other = 0; other < 4; other++) left += channel[s][other].skp_drops;
+      if ($realtime - start > 20000.0) fail($sformatf("port %s: spare words not taken out in 20 us", side_name[r]));
+    end while (left > 0);
+    trickle_on[r] = 0;
+    drain(20000.0, "after a squeezed probe");
   endtask
 
   // Both ports enter L1, hold it and leave, with traffic around it
@@ -843,6 +1166,8 @@ module ll_link_tb;
 
   initial begin
     real start;
+    int held [4];
+    int unheld;
     scoreboard_init();
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
@@ -861,6 +1186,9 @@ module ll_link_tb;
         channel[side][lane] = new();
         lane_phase[side][lane] = real'($urandom_range(950)) / 1000.0;
       end
+
+      // Give lanes 1 and 3 one phase, so that a skew of exactly the tolerance can be set
+      lane_phase[side][3] = lane_phase[side][1];
     end
     if (cfg_port_id[1] == cfg_port_id[0]) cfg_port_id[1] = ~cfg_port_id[0];
     if (port_a.EB_DEPTH != EB_DEPTH || port_b.EB_DEPTH != EB_DEPTH)
@@ -905,10 +1233,40 @@ module ll_link_tb;
     // One lane held beyond the skew tolerance on the way into each port
     for (int r = 1; r >= 0; r--) begin
       overflow_replay(r, $urandom_range(3), EB_DEPTH, 400.0);
-      for (int round = 0; round < OVERFLOW_PROBES; round++)
-        overflow_probe(r, $urandom_range(3), $urandom_range(EB_DEPTH + 2, EB_DEPTH - 4),
-                       150.0 + real'($urandom_range(150)));
+      for (int round = 0; round < OVERFLOW_PROBES; round++) begin
+        held = '{0, 0, 0, 0};
+        held[$urandom_range(3)] = $urandom_range(EB_DEPTH + 2, EB_DEPTH - 3);
+        overflow_probe(r, held, 150.0 + real'($urandom_range(150)));
+      end
     end
+
+    // Skew at the tolerance, on one, two and three lanes, then one word past it
+    for (int r = 1; r >= 0; r--) begin
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        tolerance_holds(1 - r, pattern, held);
+        skew_absorbed(r, held, 200.0 + real'($urandom_range(200)));
+      end
+      tolerance_holds(1 - r, 0, held);
+      for (int lane = 0; lane < 4; lane++) if (held[lane] > 0) held[lane]++;
+      overflow_probe(r, held, 150.0 + real'($urandom_range(150)), 0);
+    end
+
+    // Several lanes beyond the tolerance by different amounts
+    for (int r = 1; r >= 0; r--) begin
+      for (int round = 0; round < 2; round++) begin
+        held = '{0, 0, 0, 0};
+        for (int lane = 0; lane < 4; lane++) held[lane] = $urandom_range(EB_DEPTH + 2, EB_DEPTH - 5);
+        unheld = $urandom_range(3);
+        held[unheld] = 0;
+        held[(unheld + 1 + $urandom_range(2)) % 4] = EB_DEPTH + 2;
+        overflow_probe(r, held, 150.0 + real'($urandom_range(150)));
+      end
+    end
+
+    // An overflow just before a probe behind a one-word run
+    for (int r = 1; r >= 0; r--)
+      for (int round = 0; round < SQUEEZED_PROBES; round++)
+        overflow_squeezed(r, $urandom_range(7, 5));
 
     // Traffic to the end
     traffic(60, 60);
