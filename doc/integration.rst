@@ -347,8 +347,10 @@ leaving ``txN_data``, through the channel and the partner's receive and
 transmit paths, to the partner's answer arriving on ``rxN_data``, it must
 take less than 1,024 core cycles less the block's own paths. The testbench
 measured 13 to 14.2 core cycles from a flit's last word on ``rxN_data`` to
-the link control, and up to 27.2 from a grant to the first beat on
-``txN_data`` with release 1.1 (23.6 with release 1.0). A far end of this
+the link control, and up to 27.3 from a grant to the first word on
+``txN_data`` with release 1.1 (23.6 with release 1.0). The specification's
+bound for that time, 35 ``tx_clk`` cycles, allows a FIFO full of granted
+flits, which the quiet time never has. A far end of this
 design may also send a flit twice more after it, about 17 core cycles. Allow
 60 core cycles for these, which leaves the partner and the channel 964 core
 cycles (909 ns).

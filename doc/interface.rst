@@ -273,7 +273,9 @@ place of every remaining beat: ``eg_*`` carries nothing else until the cycle
 in which the aborted flit's eighth beat would have come, so the next flit's
 first beat comes at the earliest in the cycle after that. The port fills the
 aborted flit's remaining beats in those cycles. The port never stalls
-``eg_*``.
+``eg_*``. The earliest and latest time from the grant, and from the first
+beat, to the flit's first word on ``txN_data`` are given in the
+specification (Transmitter).
 
 While ``xb_port_ready`` is low the crossbar neither requests, streams beats
 nor returns credits, and it discards and retries a flit that it was

@@ -270,7 +270,10 @@ While unacknowledged flits exist, a timer counts core cycles. It restarts
 whenever ``base`` moves and when a replay starts. When it reaches the
 replay timeout (register ``REPLAY_TIMEOUT``, 1,024 cycles after reset) the
 transmitter replays from ``base`` as for a Nak. A timeout of 0 stops the
-timer.
+timer. A flit granted while every earlier flit is acknowledged restarts the
+timer in the cycle in which it enters the transmit path, so without a later
+restart its timer replay enters that path the timeout plus 5 cycles after
+the flit first did, or later if it is held (see Transmitter).
 
 Replay store
 ~~~~~~~~~~~~
@@ -709,6 +712,32 @@ so a flit streamed on ``eg_*`` never waits.
 Beat 0 gets a fresh link header. Bytes 8 to 241 come from the crossbar, the
 replay store or zeros. The CRC and FEC generator then fills bytes 242 to
 255, with two pipeline stages.
+
+A flit enters the transmit path in the cycle in which the transmitter issues
+its beat 0. A granted flit enters it, and is numbered, in the cycle after its
+first beat on ``eg_*``. A replay enters it in the fourth cycle after the
+replay timer expires or the Nak is taken, unless a granted flit, an idle or
+init flit or a full FIFO holds it.
+
+From the cycle in which a flit enters the transmit path, its first word is
+launched on ``txN_data`` at least 6 core cycles and 4 ``tx_clk`` cycles
+later, or 8 core cycles and 4 ``tx_clk`` cycles for the first flit after a
+SKP run. The core cycles are the beat register, the two CRC and FEC stages,
+the FIFO's stage register and write, and the one or three further beats
+that the lanes wait for. The ``tx_clk`` cycles are the second flop of the
+write pointer's synchronizer, its decode and the two lane registers. The
+first flop adds up to one more ``tx_clk`` cycle, with the clocks' phase.
+Counted from ``eg_gnt``, which comes 2 to 6 cycles before the first beat,
+the earliest first word is 9 core cycles and 4 ``tx_clk`` cycles after the
+grant.
+
+A granted flit's first word is launched no later than 35 ``tx_clk`` cycles
+after ``eg_gnt``. The grant leaves at most 24 beats of earlier flits in the
+FIFO, and before them the lanes may finish a copy (8 words) and send a SKP
+word, with the two lane registers after. The flit's own beats reach the
+lanes well within that time. A transmit reset or L1 holds the flits in the
+FIFO until the lanes leave electrical idle, so a flit granted before that is
+not bound by this figure.
 
 Transmit FIFO and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~

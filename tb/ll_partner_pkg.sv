@@ -5,6 +5,9 @@ package ll_partner_pkg;
   import ll_ref_pkg::*;
   import ll_score_pkg::*;
 
+  // Clock edges fall on whole picoseconds, so a bound may be missed by one
+  localparam real TX_ROUNDING = 0.005;
+
   // Four symbols on one lane
   typedef struct packed {
     bit [31:0] symbols;
@@ -256,6 +259,8 @@ package ll_partner_pkg;
     int mon_beat;
     flit_t mon_flit;
     real mon_t0;
+    bit mon_after_run;
+    bit after_run;
     bit need_skp;
     int flits_since_skp;
     bit idle_allowed;
@@ -299,7 +304,13 @@ package ll_partner_pkg;
     real tx_latency_min = 1.0e12;
     real tx_latency_max;
     real tx_own_min = 1.0e12;
+    real tx_own_max;
     int tx_latency_count;
+    int tx_latency_held;
+    real lanes_stopped = -1.0;
+    real timer_margin_min = 1.0e12;
+    real timer_margin_max = -1.0e12;
+    int timer_margin_count;
 
     // Transmit line cycles per payload flit; SKP words beyond one per 31 flits count as lost
     function real tx_figure();
@@ -1082,6 +1093,7 @@ package ll_partner_pkg;
       flit_t fixed;
       bit good;
       advance(t);
+      if (idle_allowed || idle[0]) lanes_stopped = t;
       if (!mon_on) return;
       if (os != 0 && os != 4'hF) fail($sformatf("tx lanes disagree on txN_os (%b)", os));
       if (idle != 0 && idle != 4'hF) fail($sformatf("tx lanes disagree on txN_elecidle (%b)", idle));
@@ -1100,11 +1112,16 @@ package ll_partner_pkg;
         need_skp = 0;
         flits_since_skp = 0;
         tx_skp_words++;
+        after_run = 1;
         return;
       end
       if (need_skp) fail("tx lanes send data without a SKP ordered set first");
       tx_line_words++;
-      if (mon_beat == 0) mon_t0 = t;
+      if (mon_beat == 0) begin
+        mon_t0 = t;
+        mon_after_run = after_run;
+      end
+      after_run = 0;
       for (int lane = 0; lane < 4; lane++) mon_flit = put_lane_word(mon_flit, mon_beat, lane, data[lane]);
       mon_beat++;
       if (mon_beat == 8) begin
@@ -1338,7 +1355,7 @@ package ll_partner_pkg;
       g.numbered = 1;
       g.seq = h.seq;
       port_store[h.seq] = p;
-      if (g.abort_beat < 0) note_tx_latency(g, t);
+      note_tx_latency(g, t);
       port_next++;
       if (port_next == 0) begin
         port_wraps++;
@@ -1347,14 +1364,48 @@ package ll_partner_pkg;
       port_payloads++;
     endfunction
 
-    // Grant on eg_gnt to the flit's first beat on txN_data, both as seen at the pins
+    // Earliest first word after a flit's first beat on eg_*
+    // The first flit after a SKP run waits for four beats in place of two.
+    function real tx_own_low(bit after_run);
+      return (after_run ? 9.0 : 7.0) * core_period + 4.0 * tx_period;
+    endfunction
+
+    // Latest first word after eg_gnt
+    function real tx_grant_high();
+      return 35.0 * tx_period;
+    endfunction
+
+    // Launch edge of a granted flit's first beat on eg_*
+    function real first_beat_time(grant_rec g);
+      return g.grant_time - core_period + g.start_cycles * core_period;
+    endfunction
+
+    // Time a granted flit's first word on txN_data, launch edge to launch edge
+    // Electrical idle holds the flits in the FIFO, so a flit granted before
+    // the lanes last left it is not held to the upper bound.
     function void note_tx_latency(grant_rec g, real t);
       real latency;
+      real own;
       latency = (t - tx_period) - (g.grant_time - core_period);
-      tx_latency_count++;
-      if (latency < tx_latency_min) tx_latency_min = latency;
-      if (latency > tx_latency_max) tx_latency_max = latency;
-      if (latency - g.start_cycles * core_period < tx_own_min) tx_own_min = latency - g.start_cycles * core_period;
+      own = (t - tx_period) - first_beat_time(g);
+      if (own < tx_own_low(mon_after_run) - TX_ROUNDING)
+        fail($sformatf("port flit seq %0d reached txN_data %0.3f ns after its first beat on eg_*, before the %0.3f ns allowed%s",
+                       port_next, own, tx_own_low(mon_after_run), mon_after_run ? " after a SKP run" : ""));
+      if (lanes_stopped < g.grant_time - core_period) begin
+        if (latency > tx_grant_high() + TX_ROUNDING)
+          fail($sformatf("port flit seq %0d reached txN_data %0.3f ns after eg_gnt, later than the %0.3f ns allowed",
+                         port_next, latency, tx_grant_high()));
+        tx_latency_count++;
+        if (latency < tx_latency_min) tx_latency_min = latency;
+        if (latency > tx_latency_max) tx_latency_max = latency;
+        if (own < tx_own_min) tx_own_min = own;
+        if (own > tx_own_max) tx_own_max = own;
+      end else begin
+        tx_latency_held++;
+      end
+      if (verbose > 1)
+        trace($sformatf("port flit seq %0d first word %0.3f ns after eg_gnt, %0.3f ns after its first beat%s", port_next,
+                        latency, own, mon_after_run ? ", after a SKP run" : ""));
     endfunction
 
     function bit same_flit(flit_t f, header_t h, grant_rec g);
@@ -1370,15 +1421,23 @@ package ll_partner_pkg;
       bit [9:0] oldest;
       bit ok;
       bit [9:0] s;
-      real first;
+      real restart;
+      real margin;
+      string timer_early;
       s = h.seq;
       latest = partner_view(t, view) ? view.ack : 10'd0;
       if (!(port_replaying && s == port_replay_next)) begin
         ok = 0;
+        restart = base_since(s);
+        if (port_replay_lb > restart) restart = port_replay_lb;
+
+        // Take the earlier restart when the timer may have started this replay instead of the Nak
         foreach (triggers[i]) begin
           if (!ok && triggers[i].t < t && seq_diff(s, triggers[i].ack) <= seq_diff(latest, triggers[i].ack)) begin
             ok = 1;
             port_replay_lb = triggers[i].t;
+            if (shadow.replay_timeout > 0 && restart + (shadow.replay_timeout + 1) * core_period < port_replay_lb)
+              port_replay_lb = restart + (shadow.replay_timeout + 1) * core_period;
             triggers[i].t = -1.0;
           end
         end
@@ -1388,22 +1447,25 @@ package ll_partner_pkg;
                      seq_diff(s, port_replay_next) <= seq_diff(latest, port_replay_next)) begin
           ok = 1;
         end else if (shadow.replay_timeout > 0) begin
-          first = base_since(s);
           oldest = partner_view(t - 40.0, view, 1) ? view.ack : 10'd0;
-          if (seq_diff(s, oldest) <= seq_diff(latest, oldest) &&
-              t >= first + shadow.replay_timeout * core_period &&
-              t >= port_replay_lb + shadow.replay_timeout * core_period) begin
-            ok = 1;
-            timer_replays_seen++;
-            port_replay_lb = port_replay_lb + shadow.replay_timeout * core_period;
-            if (first + shadow.replay_timeout * core_period > port_replay_lb)
-              port_replay_lb = first + shadow.replay_timeout * core_period;
+          if (seq_diff(s, oldest) <= seq_diff(latest, oldest)) begin
+            margin = (t - tx_period) - timer_replay_earliest(restart);
+            if (margin >= -TX_ROUNDING) begin
+              ok = 1;
+              timer_replays_seen++;
+              timer_margin_count++;
+              if (margin < timer_margin_min) timer_margin_min = margin;
+              if (margin > timer_margin_max) timer_margin_max = margin;
+              port_replay_lb = restart + (shadow.replay_timeout + 1) * core_period;
+            end else begin
+              timer_early = $sformatf(", %0.3f ns before the timer allows", -margin);
+            end
           end
         end
         if (!ok && tx_disturbed(t)) ok = 1;
         if (!ok)
-          fail($sformatf("port replayed from seq %0d without a Nak or timeout (next %0d, partner ack %0d)",
-                         s, port_next, latest));
+          fail($sformatf("port replayed from seq %0d without a Nak or timeout (next %0d, partner ack %0d%s)",
+                         s, port_next, latest, timer_early));
         port_replaying = 1;
         port_replay_start = t;
         port_replays++;
@@ -1463,19 +1525,29 @@ package ll_partner_pkg;
       trace($sformatf("port numbering restarts at %0d", port_next));
     endfunction
 
-    // Earliest time the port's base can have reached a sequence number
+    // Earliest last restart of the port's timer while base is at a sequence number
     // Base holds 0 from the clear that starts the port's numbering, and no
     // Ack moves it there before a wrap, so a granted seq 0 is timed from its
-    // grant, however late the partner first sent ack 0.
+    // numbering, however late the partner first sent ack 0. A granted flit is
+    // numbered in the cycle after its first beat on eg_*.
     function real base_since(bit [9:0] a, bit certain_only = 0);
       real first;
       if (a == 0 && !port_wrapped && port_store[a] != null && port_store[a].grant != null)
         first = -1.0;
       else
         first = ack_first_sent(a, certain_only);
-      if (port_store[a] != null && port_store[a].grant != null && port_store[a].grant.grant_time > first)
-        first = port_store[a].grant.grant_time;
+      if (port_store[a] != null && port_store[a].grant != null &&
+          first_beat_time(port_store[a].grant) + core_period > first)
+        first = first_beat_time(port_store[a].grant) + core_period;
       return first;
+    endfunction
+
+    // Earliest launch of a timer replay's first word on txN_data after a timer restart
+    // The timer expires T + 1 cycles after its restart, and the replay enters
+    // the transmit path four cycles later, where a granted flit enters it in
+    // the cycle after its first beat on eg_*.
+    function real timer_replay_earliest(real restart);
+      return restart + (shadow.replay_timeout + 4) * core_period + tx_own_low(mon_after_run);
     endfunction
 
     // The port must replay after a Nak, and within its timeout when flits stay unacknowledged

@@ -498,9 +498,13 @@ module ll_port_tb;
                     xbar.latency_min / core_period, xbar.latency_max / core_period,
                     xbar.latency_min / core_period - 3.0, xbar.latency_max / core_period - 3.0));
     if (link.tx_latency_count > 0)
-      say($sformatf("eg_gnt to first beat on txN_data %0.1f to %0.1f core cycles over %0d flits, at least %0.1f without the crossbar's own delay",
-                    link.tx_latency_min / core_period, link.tx_latency_max / core_period, link.tx_latency_count,
-                    link.tx_own_min / core_period));
+      say($sformatf("eg_gnt to first word on txN_data %0.2f to %0.2f ns (%0.1f to %0.1f core cycles) over %0d flits, %0.2f to %0.2f ns from the first beat on eg_*; %0d flits held by electrical idle",
+                    link.tx_latency_min, link.tx_latency_max, link.tx_latency_min / core_period,
+                    link.tx_latency_max / core_period, link.tx_latency_count, link.tx_own_min, link.tx_own_max,
+                    link.tx_latency_held));
+    if (link.timer_margin_count > 0)
+      say($sformatf("%0d timer replays reached txN_data %0.2f to %0.2f ns after the earliest time the timer allows",
+                    link.timer_margin_count, link.timer_margin_min, link.timer_margin_max));
     if (link.quiet_flits > 0) say($sformatf("%0d port flits checked inside quiet times", link.quiet_flits));
   endtask
 
