@@ -335,25 +335,31 @@ Core reset and ``xb_port_ready``
 Quiet time after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For 1,024 ``core_clk`` cycles after ``xb_port_ready`` rises, the port sends
-init flits and drops every flit that it receives (the quiet time in the
-specification's section on initialization). A flit that the partner sent
+For a quiet time after ``xb_port_ready`` rises, the port sends init flits
+and drops every flit that it receives. The quiet time is a count of
+``core_clk`` cycles for each core period, 965.9 ns at 0.9433 ns and 960.8 ns
+at 0.8333 ns (specification, Initialization). A flit that the partner sent
 before the reset can then reach only the quiet time, never the new
-handshake. The link therefore comes up no earlier than 1,024 core cycles
-after a core reset ends.
+handshake. The link therefore comes up no earlier than the quiet time after
+a core reset ends.
 
 The round trip of the link must therefore fit in the quiet time. From a flit
 leaving ``txN_data``, through the channel and the partner's receive and
 transmit paths, to the partner's answer arriving on ``rxN_data``, it must
-take less than 1,024 core cycles less the block's own paths. The testbench
+take less than 909 ns at every core period. The testbench
 measured 13 to 14.2 core cycles from a flit's last word on ``rxN_data`` to
 the link control, and up to 27.3 from a grant to the first word on
-``txN_data`` with release 1.1 (23.6 with release 1.0). The specification's
-bound for that time, 35 ``tx_clk`` cycles, allows a FIFO full of granted
-flits, which the quiet time never has. A far end of this
+``txN_data`` with release 1.1 at 0.9433 ns (32.3 at 0.8333 ns, 23.6 with
+release 1.0). Those maxima, and the specification's bound for that time of
+35 ``tx_clk`` cycles, include a FIFO backlog of granted flits, which the
+quiet time never has. A far end of this
 design may also send a flit twice more after it, about 17 core cycles. Allow
-60 core cycles for these, which leaves the partner and the channel 964 core
-cycles (909 ns).
+60 core cycles for these. Of release 1.1's 1,024 cycles at 0.9433 ns they
+leave the partner and the channel 964 cycles (909.3 ns), and of the speed
+grade's 1,153 cycles at 0.8333 ns they leave 1,093 (910.8 ns). The partner
+and the channel do not get faster with the core clock, so a faster grade
+keeps the 909 ns and raises its count. The replay timer's reset value is the
+same count, because a lone flit's Ack takes the same round trip.
 
 Crossbar
 --------

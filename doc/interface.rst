@@ -393,7 +393,8 @@ check a write by the routing and timing of the flits after it.
    * - ``0x1001``
      - ``REPLAY_TIMEOUT``
      - 15:0
-     - 1024
+     - 1024 at a core period of 0.9433 ns, 1153 at 0.8333 ns (965.9 and
+       960.8 ns)
      - replay timer limit in core cycles from data bits 15:0; 0 stops the
        timer
 

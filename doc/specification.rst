@@ -194,7 +194,7 @@ are never replayed and carry no sequence number.
      - on a good init flit with init_done 0
      - on a good init flit with init_done 1
      - on a good idle, payload or null flit
-   * - RESET, quiet time (the first 1,024 core cycles after a core reset)
+   * - RESET, in the quiet time after a core reset
      - init, init_done 0
      - drop it
      - drop it
@@ -225,20 +225,40 @@ still in flight when the link state is cleared are numbered in the new
 numbering, sent with an inverted CRC and replayed as null flits, so no good
 numbered flit leaves outside ACTIVE. Naks are sent only in ACTIVE.
 
-After a core reset the port stays in RESET for a quiet time of 1,024 core
-cycles, counted from the first cycle in which the core is out of reset,
-the edge at which ``xb_port_ready`` rises. In it
+After a core reset the port stays in RESET for a quiet time, counted from
+the first cycle in which the core is out of reset, the edge at which
+``xb_port_ready`` rises. In it
 the port sends init flits with init_done 0 and drops every flit it receives,
 init flits included: it changes no state on them, returns no Ack, Nak or
 freed count, and writes nothing to the ingress buffer. An init or payload
 flit that the partner sent before the reset, and that is still in flight,
-therefore reaches only the quiet time, never the handshake. The quiet time
-must exceed the link's round trip, so the port's transmit path, both lane
-channels, the partner's answer and the port's receive path up to the link
-control must together take less than 1,024 core cycles; the integration
-notes carry this as a requirement on the partner. Once the quiet time has passed,
-the port handles init flits as the table gives, so the link comes up no
-earlier than 1,024 core cycles after a core reset ends.
+therefore reaches only the quiet time, never the handshake. Once the quiet
+time has passed, the port handles init flits as the table gives, so the
+link comes up no earlier than the quiet time after a core reset ends.
+
+The quiet time must exceed the link's round trip. The partner and the
+channel keep 909 ns from a flit leaving ``txN_data`` to the partner's answer
+arriving on ``rxN_data`` (integration notes, Quiet time after a core reset)
+whatever the core period, and the port's own paths are allowed 60 core
+cycles. The quiet time is therefore set as a time and counted in core
+cycles, at least 909 ns divided by the core period plus 60 cycles. Each core
+period that the port is built for has its own count.
+
+.. list-table:: Quiet time and replay timeout after a core reset
+   :header-rows: 1
+
+   * - level
+     - core period
+     - count
+     - time
+   * - ``ll_port``, ``ll_port_eco1`` (releases 1.0 and 1.1)
+     - 0.9433 ns
+     - 1,024 cycles
+     - 965.9 ns
+   * - ``ll_port_1200`` (speed grade)
+     - 0.8333 ns
+     - 1,153 cycles
+     - 960.8 ns
 
 Sequence numbers, Ack and Nak
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,12 +288,15 @@ Replay timer
 
 While unacknowledged flits exist, a timer counts core cycles. It restarts
 whenever ``base`` moves and when a replay starts. When it reaches the
-replay timeout (register ``REPLAY_TIMEOUT``, 1,024 cycles after reset) the
-transmitter replays from ``base`` as for a Nak. A timeout of 0 stops the
-timer. A flit granted while every earlier flit is acknowledged restarts the
-timer in the cycle in which it enters the transmit path, so without a later
-restart its timer replay enters that path the timeout plus 5 cycles after
-the flit first did, or later if it is held (see Transmitter).
+replay timeout (register ``REPLAY_TIMEOUT``) the transmitter replays from
+``base`` as for a Nak. A timeout of 0 stops the timer. After a core reset
+the timeout is the quiet time's count for the core period (Initialization),
+because the Ack of a lone flit takes the same round trip and must arrive
+before the timer expires. A flit granted while every earlier flit is
+acknowledged restarts the timer in the cycle in which it enters the
+transmit path, so without a later restart its timer replay enters that path
+the timeout plus 5 cycles after the flit first did, or later if it is held
+(see Transmitter).
 
 Replay store
 ~~~~~~~~~~~~

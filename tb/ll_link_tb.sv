@@ -1168,10 +1168,12 @@ module ll_link_tb;
     real start;
     int held [4];
     int unheld;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9433;
+    if (!take_counts(core_period))
+      fail($sformatf("no quiet time or replay timeout is specified for a core period of %0.4f ns", core_period));
     scoreboard_init();
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9433;
     void'($urandom(seed));
     tx_period_of[0] = ppm_period(300.0);
     tx_period_of[1] = ppm_period(-300.0);

@@ -254,6 +254,15 @@ package ll_partner_pkg;
     real done_dropped_time = -1.0e12;
     string done_dropped;
 
+    // Partner's answer to a watched port flit
+    bit answer_watch;
+    bit answer_numbered;
+    int answer_id = -1;
+    real answer_from;
+    real answer_sent = -1.0;
+    real answer_done = -1.0;
+    real port_up_time = -1.0;
+
     // Transmit monitor
     bit mon_on;
     int mon_beat;
@@ -799,11 +808,44 @@ package ll_partner_pkg;
     // either way, and the receive reference follows both readings there.
     function void port_quiet(real t, real lane_period);
       port_quiet_start = t;
-      port_quiet_end = t + QUIET_CYCLES * core_period;
+      port_quiet_end = t + quiet_cycles * core_period;
       quiet_band_early = port_quiet_end - 4.0 * lane_period - 20.0 * core_period;
       quiet_band_late = port_quiet_end - 4.0 * core_period;
       port_rx.set_quiet(quiet_band_early, quiet_band_late);
       trace($sformatf("port quiet time until %0.3f ns", port_quiet_end));
+    endfunction
+
+    // Time the partner's answer to the next port init flit, or to the next new payload flit
+    function void watch_answer(bit numbered, real t);
+      answer_watch = 1;
+      answer_from = t;
+      answer_numbered = numbered;
+      answer_id = -1;
+      answer_sent = -1.0;
+      answer_done = -1.0;
+      port_up_time = -1.0;
+    endfunction
+
+    // The first partner flit built after it took the port flit is the answer
+    // Every partner flit at the pins before the answer was sent before the
+    // partner saw the port's reset, so the port must not leave RESET on one.
+    function void note_answer(header_t h, real t0);
+      if (!answer_watch) return;
+      if (answer_id < 0 && t0 >= answer_from && h.kind == (answer_numbered ? KIND_PAYLOAD : KIND_INIT)) begin
+        answer_id = next_id;
+        answer_sent = t0;
+        trace($sformatf("partner answers the port's %s flit from flit %0d on", kind_name(h.kind), answer_id));
+      end
+      if (answer_numbered || port_up_time >= 0.0 || t0 < port_quiet_start) return;
+      if (h.kind == KIND_INIT && !h.init_done) return;
+      port_up_time = t0;
+      trace($sformatf("port out of RESET: %s", header_text(h)));
+      if (answer_done < 0.0)
+        fail($sformatf("port left RESET on a stale partner flit: it sent %s %0.1f ns after xb_port_ready rose, before the partner's answer to its first init flit reached rxN_data",
+                       header_text(h), t0 - port_quiet_start));
+      if (t0 < answer_done + decide_min())
+        fail($sformatf("port left RESET on a stale partner flit: it sent %s %0.1f ns after xb_port_ready rose, %0.1f ns after the partner's answer to its first init flit reached rxN_data",
+                       header_text(h), t0 - port_quiet_start, t0 - answer_done));
     endfunction
 
     // One lane gains a word (words 1) or loses one (words -1), so its data moves a word against the others
@@ -1036,6 +1078,7 @@ package ll_partner_pkg;
 
     // A partner flit has left the pins on every lane: what the port may use at once
     function void sent_out(wire_flit w, real t);
+      if (answer_id >= 0 && answer_done < 0.0 && w.id >= answer_id) answer_done = t;
       if (verbose > 1) trace($sformatf("partner flit %s at the pins%s", header_text(w.header), w.good ? "" : " (bad)"));
       if (w.lost) return;
       if (tx_resync && init0_time < 0.0 && w.kind == KIND_INIT && !w.header.init_done) init0_time = t;
@@ -1186,6 +1229,7 @@ package ll_partner_pkg;
       if (!crc_ok && !inverted) fail($sformatf("port flit CRC is wrong (%s)", header_text(h)));
       if (h.reserved_kind || h.reserved_vc) fail($sformatf("port header reserved bits set (%s)", header_text(h)));
       old = t0 < port_reset_time + 30.0;
+      if (crc_ok && !old) note_answer(h, t0);
 
       // Send only init flits with init_done 0 until the quiet time has passed
       if (!old && t0 >= port_quiet_start && t0 < port_quiet_end) begin

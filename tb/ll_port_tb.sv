@@ -246,7 +246,7 @@ module ll_port_tb;
   endfunction
 
   function automatic real quiet_ns();
-    return QUIET_CYCLES * core_period;
+    return quiet_cycles * core_period;
   endfunction
 
   // Sequencing tasks
@@ -376,12 +376,12 @@ module ll_port_tb;
   endtask
 
   // Reset every domain at once for the given time
-  task automatic power_on(real hold);
+  task automatic power_on(real hold, bit stream = 1);
     rst_core_n = 0;
     rst_tx_n = 0;
     rst_rx_n = 0;
     start_lanes();
-    link.stream_on = 1;
+    link.stream_on = stream;
 
     // Hold scan_en at 0 throughout, as the chip does in function
     wait_ns(hold * 0.5);
@@ -1325,11 +1325,90 @@ module ll_port_tb;
     #0.1;
   endtask
 
+  // Partner and channel at the round-trip limit of the quiet time
+  // The partner's flits wait in a channel deep enough that its answer to a
+  // port flit reaches rxN_data just inside 909 ns after that flit left
+  // txN_data. A second core reset inside the first one's quiet time, with the
+  // partner in ACK, leaves init flits with init_done 1 in the channel that
+  // the partner sent before it saw the reset.
+  localparam real ROUND_TRIP_LIMIT = 909.0;
+  localparam int LIMIT_GROUPS = 1770;
+
+  task automatic quiet_limit();
+    real low;
+    real start;
+    int in_flight;
+    int replays;
+    peer_header_t view;
+    low = 16.0 * slowest_period() + 0.01;
+    say($sformatf("partner and channel at the round-trip limit of %0.0f ns", ROUND_TRIP_LIMIT));
+    link.channel_groups = LIMIT_GROUPS;
+    drain(8000.0, "channel at the round-trip limit");
+
+    // Put the partner in ACK with a core reset
+    pulse_reset("core", low);
+    start = $realtime;
+    while (link.rx.state != LINK_ACK) begin
+      cycles(1);
+      if ($realtime - start > 500.0) fail("partner not in ACK 500 ns after the core reset");
+    end
+    wait_ns(150.0);
+    if (!xb_port_ready || $realtime > link.port_quiet_end - 200.0)
+      fail("second core reset not inside the first one's quiet time");
+
+    // Reset again with init_done 1 in flight
+    in_flight = link.init_done_in_flight();
+    say($sformatf("core reset at minimum length with %0d init flits with init_done 1 in the channel", in_flight));
+    if (in_flight == 0) fail("bench channel holds no init flit with init_done 1 at the reset");
+    pulse_reset("core", low);
+    link.watch_answer(0, $realtime);
+    wait_link_up(4000.0);
+    say($sformatf("partner answered the port's first init flit after %0.1f ns, %0.1f ns before the quiet time ended; port left RESET %0.1f ns after xb_port_ready rose",
+                  link.answer_done - link.answer_sent, link.port_quiet_end - link.answer_done,
+                  link.port_up_time - link.port_quiet_start));
+    check_round_trip();
+
+    // Send a lone flit with the replay timeout at its reset value
+    drain(8000.0, "link up at the round-trip limit");
+    start = $realtime;
+    while (!partner_view($realtime - state_max(), view) || view.ack != link.port_next) begin
+      cycles(1);
+      if ($realtime - start > 3000.0) fail("port flits still unacknowledged 3 us after the drain");
+    end
+    cycles(10);
+    replays = link.port_replays;
+    link.watch_answer(1, $realtime);
+    xbar.queue_flits(1, 4'hF);
+    start = $realtime;
+    while (link.answer_done < 0.0 || $realtime < link.answer_done + state_max() + 10.0 * core_period) begin
+      cycles(1);
+      if ($realtime - start > 3000.0) fail("no Ack for the lone flit after 3 us");
+    end
+    if (link.port_replays != replays)
+      fail($sformatf("port replayed its lone flit %0.1f ns after sending it, with its Ack at rxN_data %0.1f ns after it",
+                     link.port_replay_start - link.answer_sent, link.answer_done - link.answer_sent));
+    say($sformatf("lone flit acknowledged without a replay, the Ack at rxN_data %0.1f ns after the flit left txN_data (timeout %0.1f ns)",
+                  link.answer_done - link.answer_sent, shadow.replay_timeout * core_period));
+    check_round_trip();
+    drain(6000.0, "lone flit at the round-trip limit");
+    link.answer_watch = 0;
+    link.channel_groups = 24;
+    configure_routes(12);
+    drain(8000.0, "after the round-trip limit");
+  endtask
+
+  // The watched answer came just inside the round-trip limit
+  function automatic void check_round_trip();
+    real round_trip;
+    round_trip = link.answer_done - link.answer_sent;
+    if (link.answer_done < 0.0 || round_trip > ROUND_TRIP_LIMIT || round_trip < ROUND_TRIP_LIMIT - 16.0)
+      fail($sformatf("bench partner answered after %0.1f ns, not within 16 ns inside the limit", round_trip));
+  endfunction
+
   task automatic test_init();
     say("partner silent until 400 ns after the port's quiet time");
-    link.stream_on = 0;
     fork
-      power_on(40.0);
+      power_on(40.0, 0);
       begin
         wait_ns(400.0 + quiet_ns());
         link.stream_on = 1;
@@ -1338,6 +1417,8 @@ module ll_port_tb;
     wait_link_up(3000.0);
     configure_routes(12);
     drain(3000.0, "route table written");
+    if (release_1_1_counts) say("quiet-limit case left out by +release_1_1_counts");
+    else quiet_limit();
     say("partner reset while the crossbar holds the port's ingress buffer");
     keep_busy(60);
     xbar.ready_permille = 0;
@@ -1975,6 +2056,9 @@ module ll_port_tb;
   endtask
 
   initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9433;
+    if (!take_counts(core_period))
+      fail($sformatf("no quiet time or replay timeout is specified for a core period of %0.4f ns", core_period));
     scoreboard_init();
     link = new();
     xbar = new();
@@ -1984,13 +2068,14 @@ module ll_port_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
     void'($value$plusargs("skew=%d", skew_words));
-    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9433;
     void'($urandom(seed));
     for (int lane = 0; lane < 4; lane++) lane_period[lane] = ppm_period(300.0);
     tx_period = 1.0;
     port_id = 12'($urandom);
     cfg_port_id = port_id;
     say($sformatf("test %s seed %0d core period %0.4f ns port id %03x", test, seed, core_period, port_id));
+    say($sformatf("quiet time and replay timeout after reset %0d core cycles (%0.1f ns)", quiet_cycles, quiet_ns()));
+    if (release_1_1_counts) say("release 1.1's counts judged at every period by +release_1_1_counts");
     self_test();
     set_lane_periods();
     case (test)

@@ -18,12 +18,28 @@ package ll_ref_pkg;
 
   localparam int SLOTS_SHARED = 11;
   localparam int REPLAY_SLOTS = 32;
-  localparam int QUIET_CYCLES = 1024;
 
   localparam int CFG_VC_REMAP = 16'h1000;
   localparam int CFG_REPLAY_TIMEOUT = 16'h1001;
 
   typedef enum int {LINK_RESET, LINK_ACK, LINK_ACTIVE} link_state_t;
+
+  // Quiet time and replay timeout after reset, in core cycles
+  int quiet_cycles;
+  int reset_timeout;
+  bit release_1_1_counts;
+
+  // Take both counts for a core period, or return 0 for a period without them
+  // Under +release_1_1_counts release 1.1's counts judge any period.
+  function automatic bit take_counts(real period);
+    release_1_1_counts = $test$plusargs("release_1_1_counts");
+    if (release_1_1_counts) quiet_cycles = 1024;
+    else if (period > 0.94325 && period < 0.94335) quiet_cycles = 1024;
+    else if (period > 0.83325 && period < 0.83335) quiet_cycles = 1153;
+    else return 0;
+    reset_timeout = quiet_cycles;
+    return 1;
+  endfunction
 
   typedef struct packed {
     bit [3:0] reserved_top;
@@ -321,7 +337,8 @@ package ll_ref_pkg;
       foreach (written[w]) written[w] = 0;
       foreach (entry[d]) entry[d] = 0;
       vc_remap = 32'hE4E4E4E4;
-      replay_timeout = 1024;
+      if (reset_timeout == 0) $fatal(1, "replay timeout reset value not taken for the core period");
+      replay_timeout = reset_timeout;
     endfunction
 
     function void write(int address, bit [31:0] data);
