@@ -366,3 +366,58 @@ rate, the ``tx_clk`` and ``core_clk`` crossing, and the far end.
        is decided under the same bound. An assertion in the transmit FIFO
        checks the writer's seen lead during a copy.
      - the RTL assertions in every bench run
+
+Speed grade ll_port_1200
+------------------------
+
+The plan of the speed grade (``core_clk`` at 0.8333 ns, the lane and
+transmit clocks unchanged, release 1.1's function and outline) was read
+against the requirements, the specification, the integration notes and the
+RTL for what breaks or misses a budget at the faster core clock. Most
+cycle-counted rules hold, because a faster core only drains the elastic
+buffers and refills the transmit FIFO sooner. The cases below are named S1
+to S3 within this section.
+
+.. list-table:: Findings for the speed grade
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The quiet time after a core reset and the replay timer's reset value
+       are a fixed 1,024 core cycles. At 0.8333 ns that is 853 ns, below the
+       909 ns that the integration notes give the partner and the channel,
+       so a stale init flit with init_done 1 from a partner inside the
+       published limit can bring the link up, and a lone flit is replayed
+       before its Ack can return.
+     - serious
+     - The specification states both as times with a count for each core
+       period (Initialization: 1,024 cycles at 0.9433 ns, 1,153 at 0.8333
+       ns). The speed grade's RTL patch raises both counts.
+     - the quiet-limit case of ``test=init`` at both periods; it fails
+       release 1.1 at 0.8333 ns
+   * - S2
+     - The outline is frozen and the starting utilization must stay at 52%
+       +/- 1 point, so the speed grade's synthesis may grow cell area by
+       about 290 um2 (2.7%) at most.
+     - moderate
+     - Synthesis stays near release 1.1's area; the speed comes from
+       threshold assignment and sizing during placement and repair.
+     - the trial synthesis at 0.8333 ns (52.1% starting utilization), then
+       the speed grade's own outline report
+   * - S3
+     - The crossbar budgets of 451 and 416 ps assume that the crossbar's own
+       paths get about 59 and 54 ps faster over top-level wires that do not
+       shrink.
+     - minor
+     - Stated in the integration notes as an assumption for the switch to
+       confirm; the block is held to the scaled budgets.
+     - the speed grade's integration notes, not yet written
+
+Synchronizer resolution time falls by about 110 ps at 0.8333 ns, and no
+MTBF figure is given yet. The speed grade's integration notes are to give
+one for its synchronizers at both core periods.

@@ -273,3 +273,31 @@ markers, area as standard-cell area in um2.
      -
      -
      - ``speed_grade_paths.rst``
+   * - first regression of release 1.1 at 0.8333 ns, the speed grade's core
+       period
+     - 4929b9a (patch of 8960472)
+     - RTL simulation: 1,154 of 1,201 runs passed; aimed core resets and
+       the linked ports' catch-up failed at 0.8333 ns, both bench faults
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``regression_1_1_0_8333_first.rst``, ``regression_1_1_periods_causes.rst``
+   * - regression of release 1.1 at both core periods with the bench to be
+       locked for the speed grade
+     - 81499d8 (patch of 8960472)
+     - RTL simulation: 1,210 of 1,210 runs at 0.9433 ns; 1,209 of 1,210 at
+       0.8333 ns, linked ports seed 1 failing on the port (stale marker
+       after an overflow, for the speed grade)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``regression_1_1_0_9433.rst``, ``regression_1_1_0_8333.rst``,
+       ``regression_1_1_periods_causes.rst``

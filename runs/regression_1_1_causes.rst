@@ -183,6 +183,11 @@ here), which the specification does not bound, so a timer that is up to
 about 24 cycles early is not caught. A replay of seq 0 after a wrap, and of
 null flits numbered at a clear, keep the old bound and were not exercised.
 
+The check was tightened afterwards with a bound on the transmit path (Causes
+of the regression failures of release 1.1 at both core periods): timers 8
+to 32 cycles early then failed ``test=replay`` at seeds 1 to 20 at both
+periods.
+
 Elastic-buffer overflow in the linked ports
 -------------------------------------------
 
