@@ -301,3 +301,17 @@ markers, area as standard-cell area in um2.
      -
      - ``regression_1_1_0_9433.rst``, ``regression_1_1_0_8333.rst``,
        ``regression_1_1_periods_causes.rst``
+   * - run12, release 1.0 rebuilt and ECO 1 on it, from a fresh clone, on
+       the bench to be locked for the speed grade
+     - 81499d8 (patch of 8960472)
+     - ``ll_port`` SIGNOFF OPEN on its pending rows; ``ll_port_eco1``
+       SIGNOFF PASS, record equal to run 10's; own reports and linked
+       ports pass
+     - 71,786 reference netlist
+     - +52.4 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 13,339
+     - ``release_1_1.rst``

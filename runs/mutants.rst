@@ -145,6 +145,11 @@ With the bench corrected by the regression of release 1.1 (commit 6bd1699),
 the whole sign-off of run 11 caught the same 28 of 30 and 20 of 20, with
 the same survivors, and coverage reached 99.8% of lines and 99.5% of
 branches.
+With the bench made right at both core periods (commit 81499d8), run 12
+caught the same 28 of 30 and 20 of 20, with the same survivors and the same
+coverage. Scratch mutants outside sign-off's draw, of the replay timer, the
+transmit path, the elastic buffers and deskew, are in Causes of the
+regression failures of release 1.1 at both core periods.
 
 The bench now holds ``scan_en`` at 0 in every functional run, as the chip
 does. With the test enable inverted, the transmitter's data clock gate is

@@ -157,15 +157,51 @@ repeated on the corrected bench. From run 11:
    [ 22280.946 ns] overflow in port A: probe received at once, 2.2 ns inside the bound
    BENCH PASS
 
+The bench at both core periods
+------------------------------
+
+Before the testbench is locked for the speed grade ``ll_port_1200``, it was
+made right at both core periods (Causes of the regression failures of
+release 1.1 at both core periods). The aimed core resets now work from the
+clock edges seen at the pins, the linked ports' catch-up takes short SKP
+runs, the specification bounds the transmit path and the replay-timer
+check uses that bound, the quiet time and the replay timeout are stated as
+times with a count for each core period, ``test=init`` has the quiet-limit
+case, and the linked ports hold lanes within and beyond the skew
+tolerance. With that bench (commit 81499d8) the regression passed 1,210 of
+1,210 runs at 0.9433 ns and 1,209 of 1,210 at 0.8333 ns, where linked ports
+seed 1 fails on the port, a finding for the speed grade.
+
+Release 1.1's RTL and layout are unchanged. Run 12, ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder at
+commit 81499d8, gave ``ll_port`` SIGNOFF OPEN (21 passed, open only on its
+pending rows) and ``ll_port_eco1`` SIGNOFF PASS (29 passed). It wrote
+``signoff.csv`` byte for byte as runs 10 and 11 had, mutants stayed at 28 of
+30 and 20 of 20 and coverage at 99.8% of lines and 99.5% of branches. Every
+own report passed on the ECO layout, and the linked ports passed with the
+new cases. RELEASE_PARAGRAPH From run 12:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 1342 s
+   PASS  coverage     3 of 3 items passed, 1418 s
+   PASS  gatesim      24 of 24 items passed, 3472 s
+   PASS  mutants      2 of 2 items passed, 3964 s
+   SIGNOFF PASS ll_port_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   [ 39907.450 ns] overflow in port A: squeezed probe received at once, 2.1 ns inside the bound
+   BENCH PASS
+
 Open
 ----
 
 - Mutants 18 and 19 survive (``mutants.rst``).
-- The replay-timer check allows the port's latency from a grant to the
-  replayed word at the pins, which the specification does not bound, so a
-  timer up to about 24 cycles early passes the bench.
-- The overflow phase does not catch an elastic buffer that keeps its
-  backlog after an overflow, or reports it late.
+- Two findings for the speed grade: the quiet time and replay timeout of
+  1,024 cycles fail the quiet-limit case at 0.8333 ns, and an elastic
+  buffer keeps a marker stored before an overflow (linked ports seed 1 at
+  0.8333 ns).
+- A kept backlog after an overflow, an overflow reported 10 or fewer cycles
+  late and a buffer one entry smaller are not seen at the ports; a replay
+  held behind another flit can hide an early timer.
 - The hand-off check does not judge the resets' bound from pin to
   synchronizer.
 
