@@ -32,6 +32,14 @@ byte that of run 9, ran the ECO stage on it, and judged both.
    * - ``signoff run signoff/ll_port_eco1.toml --release``
      - b5d09a7 (the record committed)
      - SIGNOFF PASS, 30 passed, record within 2% (18 of 18)
+   * - run 12: ``make signoff SIGNOFF_FLAGS=--record``, fresh clone, the
+       bench to be locked for the speed grade
+     - 81499d8
+     - ``ll_port`` SIGNOFF OPEN on its pending rows; ``ll_port_eco1``
+       SIGNOFF PASS, 29 passed, record equal to run 10's
+   * - ``signoff run signoff/ll_port_eco1.toml --release`` after run 12
+     - 81499d8
+     - SIGNOFF PASS (30 passed, record within 2%, 18 of 18)
 
 Frozen figures
 --------------
@@ -179,7 +187,8 @@ pending rows) and ``ll_port_eco1`` SIGNOFF PASS (29 passed). It wrote
 ``signoff.csv`` byte for byte as runs 10 and 11 had, mutants stayed at 28 of
 30 and 20 of 20 and coverage at 99.8% of lines and 99.5% of branches. Every
 own report passed on the ECO layout, and the linked ports passed with the
-new cases. RELEASE_PARAGRAPH From run 12:
+new cases. ``signoff run signoff/ll_port_eco1.toml --release`` in the same clone at
+commit 81499d8 ended SIGNOFF PASS (30 passed, record within 2%, 18 of 18). From run 12:
 
 .. code-block:: text
 
