@@ -18,7 +18,12 @@ EQUIV := $(BUILD)/equiv
 RTL ?= rtl/ll_pkg.sv $(filter-out rtl/ll_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/func.sdc
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
-LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl $(LAYOUT_HOOKS) $(SDC)
+
+# A level other than release 1.0 gives its own layout settings, read after
+# the common ones, and the DEF whose pins its floorplan keeps.
+LEVEL_SETTINGS ?=
+PIN_DEF ?=
+LAYOUT_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl $(LAYOUT_HOOKS) $(SDC) $(LEVEL_SETTINGS)
 
 empty :=
 space := $(empty) $(empty)
@@ -41,6 +46,7 @@ define layout
 	@mkdir -p $(PNR) $(PNR_LOGS) $(PNR_REPORTS)
 	@echo "== $(1)"
 	@env RESULTS_DIR=$(PNR) REPORTS_DIR=$(PNR_REPORTS) SDC_FILE=$(SDC) $(2) \
+	    $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS=$(LEVEL_SETTINGS)) $(if $(PIN_DEF),PIN_DEF=$(PIN_DEF)) \
 	    $(PLACE_AND_ROUTE) flow/$(1).tcl > $(PNR_LOGS)/$(1).log 2>&1 \
 	    || { rm -f $@; tail -30 $(PNR_LOGS)/$(1).log; exit 1; }
 endef
@@ -60,7 +66,7 @@ $(SYNTH)/ll_port.v: $(SYNTH)/inputs.sha
 # floorplan, power grid and scan flip-flops
 floorplan: $(PNR)/2_1_floorplan.odb
 $(PNR)/2_1_floorplan.sha: $(SYNTH)/inputs.sha FORCE
-	$(call fingerprint,$< $(LAYOUT_COMMON) flow/floorplan.tcl)
+	$(call fingerprint,$< $(LAYOUT_COMMON) flow/floorplan.tcl $(PIN_DEF))
 $(PNR)/2_1_floorplan.odb: $(PNR)/2_1_floorplan.sha $(SYNTH)/ll_port.v
 	$(call layout,floorplan,NETLIST=$(SYNTH)/ll_port.v)
 
@@ -195,3 +201,4 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/regression.mk
 include mk/speed_grade.mk
+include mk/grade.mk

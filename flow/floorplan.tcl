@@ -180,6 +180,56 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_name $port }
 }
 
+# Keep the pins of a given DEF exactly, shape for shape, for a level that
+# integration takes with an abstract it already holds.
+proc copy_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech [$block getTech]
+    set handle [open $def_file]
+    set text [read $handle]
+    close $handle
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {$start < 0 || $end < 0} {
+        error "copy_pins: no PINS section in $def_file"
+    }
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units]} {
+        error "copy_pins: no units in $def_file"
+    }
+    set scale [expr {[$block getDbUnitsPerMicron] / double($def_units)}]
+    set copied 0
+    foreach entry [split [string range $text $start $end] ";"] {
+        if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET} $entry -> name] || [string match "*+ SPECIAL*" $entry]} continue
+        set pattern {\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\).*\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N\s*$}
+        if {![regexp $pattern $entry -> layer x0 y0 x1 y1 x y]} {
+            error "copy_pins: pin $name in $def_file is not one placed shape facing north"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "copy_pins: pin $name of $def_file is no port of the design"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set box [lmap value [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] {
+            expr {round($value * $scale)}
+        }]
+        odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+        $bpin setPlacementStatus PLACED
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[llength [$bterm getBPins]] == 0} {
+            error "copy_pins: port [$bterm getName] has no pin in $def_file"
+        }
+    }
+    puts "copy_pins: $copied pins from $def_file"
+}
+if {[info exists ::env(PIN_DEF)]} {
+    copy_pins $::env(PIN_DEF)
+    save_stage 2_1_floorplan
+    return
+}
+
 # Give each lane the quarter of the south edge over its slice, transmit
 # clock and reset between lanes 1 and 2.
 set quarter [expr {($core_x1 - $core_x0) / 4}]

@@ -1,0 +1,66 @@
+# Speed grade ll_port_1200: release 1.1's function laid out again with
+# core_clk at 0.8333 ns, in release 1.1's outline and pins (release 1.2)
+
+GRADE := $(BUILD)/grade
+GRADE_LEVEL := ll_port_1200
+GRADE_PATCH := grade/ll_1200.patch
+GRADE_PERIOD_NS := 0.8333
+GRADE_SDC := constraints/$(GRADE_LEVEL)/func.sdc
+GRADE_SETTINGS := flow/$(GRADE_LEVEL).tcl
+GRADE_RTL = $(GRADE)/rtl/ll_pkg.sv $(filter-out $(GRADE)/rtl/ll_pkg.sv,$(patsubst rtl/%,$(GRADE)/rtl/%,$(sort $(wildcard rtl/*.sv))))
+GRADE_PNR := $(GRADE)/pnr
+GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_LEVEL).toml
+GRADE_FLOW = $(MAKE) --no-print-directory BUILD=$(GRADE) SDC=$(GRADE_SDC) RTL="$(GRADE_RTL)" \
+    LEVEL_SETTINGS=$(GRADE_SETTINGS) PIN_DEF=$(ECO_PNR)/final.def
+
+.PHONY: grade grade-rtl grade-synth grade-place grade-cts grade-route grade-finish grade-eco \
+    grade-bench grade-mutants grade-link-bench grade-regression grade-reports grade-early
+
+# the grade's RTL: a copy of the release's with ECO 1's patch and the grade's
+grade-rtl: $(GRADE)/design.json
+$(GRADE)/rtl.sha: FORCE
+	$(call fingerprint,$(RTL) $(wildcard rtl/macros/*.sv) design.json $(ECO_PATCH) $(GRADE_PATCH) scripts/grade_design.py)
+$(GRADE)/design.json: $(GRADE)/rtl.sha
+	@echo "== $(GRADE_LEVEL): patched RTL"
+	@rm -rf $(GRADE)/rtl && mkdir -p $(GRADE) && cp -r rtl $(GRADE)/rtl
+	@patch -d $(GRADE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	@patch -d $(GRADE) -p1 -s --no-backup-if-mismatch < $(GRADE_PATCH)
+	@$(PYTHON) scripts/grade_design.py --design design.json --rtl $(GRADE)/rtl --period $(GRADE_PERIOD_NS) --out $@
+
+# layout stages in the grade's build folder, each saving its database;
+# release 1.1's routed DEF gives the pins
+grade-synth: grade-rtl
+	@$(GRADE_FLOW) synth
+grade-place: grade-rtl eco
+	@$(GRADE_FLOW) place
+grade-cts: grade-rtl eco
+	@$(GRADE_FLOW) cts
+grade-route: grade-rtl eco
+	@$(GRADE_FLOW) route
+grade-finish: grade-rtl eco
+	@$(GRADE_FLOW) finish
+grade-eco: grade-rtl eco
+	@$(GRADE_FLOW) timing-eco
+grade: grade-eco
+
+# bench and mutants on the grade's RTL, as sign-off judges them
+grade-bench: views grade-rtl
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench -j 4 --out $(BUILD)/signoff/grade_bench
+grade-mutants: views grade-rtl
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/grade_mutants
+
+# constraints and taps on the grade's placement
+grade-early: grade-place views
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -D build=$(BUILD) --early $(GRADE_PNR)/3_2_place.def --out $(BUILD)/signoff/grade_early
+
+# the two linked ports on the grade's RTL at its core period
+GRADE_LINK_BENCH ?= $(GRADE)/link_bench
+grade-link-bench: grade-rtl
+	@$(MAKE) --no-print-directory link-bench RTL="$(GRADE_RTL)" LINK_BENCH=$(GRADE_LINK_BENCH) LINK_PERIOD=$(GRADE_PERIOD_NS)
+
+# The regression on the grade's RTL at its period, judged at the grade's
+# counts (no plusarg that changes what the bench judges)
+grade-regression: grade-rtl
+	@$(MAKE) --no-print-directory regression REGRESSION=$(GRADE)/regression REGRESSION_RTL="$(GRADE_RTL)" \
+	    REGRESSION_DESIGN=$(GRADE)/design.json REGRESSION_PERIODS=$(GRADE_PERIOD_NS) REGRESSION_ARGS= \
+	    REGRESSION_LINK_SEEDS=1-30 REGRESSION_NAME=regression_1_2 REGRESSION_TITLE="Regression of release 1.2 (speed grade $(GRADE_LEVEL))"
