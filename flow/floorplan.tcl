@@ -224,42 +224,46 @@ proc copy_pins {def_file} {
     }
     puts "copy_pins: $copied pins from $def_file"
 }
+# The release's pin plan, for the placer
+proc plan_pins {} {
+    global core_x0 core_x1 pin_layer_hor pin_layer_ver
+    # Give each lane the quarter of the south edge over its slice, transmit
+    # clock and reset between lanes 1 and 2.
+    set quarter [expr {($core_x1 - $core_x0) / 4}]
+    foreach lane {0 1 2 3} {
+        set west [expr {$core_x0 + $lane * $quarter + 1.0}]
+        set middle [expr {$west + $quarter / 2 - 1.0}]
+        set east [expr {$west + $quarter - 2.0}]
+        set receive [port_names [list rx_lclk$lane rst_rx${lane}_n rx${lane}_*]]
+        set transmit [port_names tx${lane}_*]
+        if {$lane == 1} {
+            set east [expr {$east - 2.0}]
+        } elseif {$lane == 2} {
+            set west [expr {$west + 2.0}]
+        }
+        set_io_pin_constraint -pin_names $receive -region bottom:$west-$middle
+        set_io_pin_constraint -pin_names $transmit -region bottom:$middle-$east
+    }
+    set centre [expr {($core_x0 + $core_x1) / 2}]
+    set_io_pin_constraint -pin_names {tx_clk rst_tx_n} -region bottom:[expr {$centre - 2.0}]-[expr {$centre + 2.0}]
+
+    # north edge: ingress links west, egress links east, port control between
+    set north_west [expr {$core_x0 + 0.44 * ($core_x1 - $core_x0)}]
+    set north_east [expr {$core_x0 + 0.56 * ($core_x1 - $core_x0)}]
+    set_io_pin_constraint -pin_names [port_names ig_*] -region top:$core_x0-$north_west
+    set_io_pin_constraint -pin_names [port_names {xb_* core_clk rst_core_n pm_* cfg_*}] -region top:$north_west-$north_east
+    set_io_pin_constraint -pin_names [port_names eg_*] -region top:$north_east-$core_x1
+
+    # scan ports on the west edge
+    set_io_pin_constraint -pin_names [port_names scan_*] -region left:*
+
+    place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+}
+
 if {[info exists ::env(PIN_DEF)]} {
     copy_pins $::env(PIN_DEF)
-    save_stage 2_1_floorplan
-    return
+} else {
+    plan_pins
 }
-
-# Give each lane the quarter of the south edge over its slice, transmit
-# clock and reset between lanes 1 and 2.
-set quarter [expr {($core_x1 - $core_x0) / 4}]
-foreach lane {0 1 2 3} {
-    set west [expr {$core_x0 + $lane * $quarter + 1.0}]
-    set middle [expr {$west + $quarter / 2 - 1.0}]
-    set east [expr {$west + $quarter - 2.0}]
-    set receive [port_names [list rx_lclk$lane rst_rx${lane}_n rx${lane}_*]]
-    set transmit [port_names tx${lane}_*]
-    if {$lane == 1} {
-        set east [expr {$east - 2.0}]
-    } elseif {$lane == 2} {
-        set west [expr {$west + 2.0}]
-    }
-    set_io_pin_constraint -pin_names $receive -region bottom:$west-$middle
-    set_io_pin_constraint -pin_names $transmit -region bottom:$middle-$east
-}
-set centre [expr {($core_x0 + $core_x1) / 2}]
-set_io_pin_constraint -pin_names {tx_clk rst_tx_n} -region bottom:[expr {$centre - 2.0}]-[expr {$centre + 2.0}]
-
-# north edge: ingress links west, egress links east, port control between
-set north_west [expr {$core_x0 + 0.44 * ($core_x1 - $core_x0)}]
-set north_east [expr {$core_x0 + 0.56 * ($core_x1 - $core_x0)}]
-set_io_pin_constraint -pin_names [port_names ig_*] -region top:$core_x0-$north_west
-set_io_pin_constraint -pin_names [port_names {xb_* core_clk rst_core_n pm_* cfg_*}] -region top:$north_west-$north_east
-set_io_pin_constraint -pin_names [port_names eg_*] -region top:$north_east-$core_x1
-
-# scan ports on the west edge
-set_io_pin_constraint -pin_names [port_names scan_*] -region left:*
-
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
 
 save_stage 2_1_floorplan

@@ -1,10 +1,10 @@
 # Design and libraries for a layout stage
 
 source [file dirname [info script]]/settings.tcl
+source $::env(LAYOUT_HOOKS)
 if {[info exists ::env(LEVEL_SETTINGS)]} {
     source $::env(LEVEL_SETTINGS)
 }
-source $::env(LAYOUT_HOOKS)
 set_thread_count 4
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)

@@ -50,7 +50,10 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-    layout.write(target)
+    # no time stamps, so that the same DEF gives the same bytes
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(target, save)
     print(f"wrote {target}")
     return 0
 
