@@ -14,7 +14,7 @@ foreach macro $macro_masters {
     read_liberty $::env(MEMORY_VIEWS)/$macro.lib
 }
 
-# read the routed netlist, its constraints after the tree, and its wires
+# read the routed netlist
 read_lef $tech_lef
 foreach flavour $flavours {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
@@ -24,9 +24,15 @@ foreach macro $macro_masters {
 }
 read_verilog $::env(NETLIST)
 link_design ll_port
+
+# Its wires, then its constraints after the
+# tree. The port budgets take their reference register from the clock
+# arrivals when the constraints are read, so the wires come first, as in
+# sign-off: read before them, the reference fell on another register 6.7 ps
+# later on release 1.1's worst path.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(SPEF)
 
 # Report the 20 worst endpoints of each path group, with the clock paths
 # expanded, so that skew and wire delay can be read off each path.
