@@ -41,7 +41,7 @@ grade-finish: grade-rtl eco
 	@$(GRADE_FLOW) finish
 grade-eco: grade-rtl eco
 	@$(GRADE_FLOW) timing-eco
-grade: grade-eco
+grade: grade-finish
 
 # bench and mutants on the grade's RTL, as sign-off judges them
 grade-bench: views grade-rtl
@@ -64,3 +64,10 @@ grade-regression: grade-rtl
 	@$(MAKE) --no-print-directory regression REGRESSION=$(GRADE)/regression REGRESSION_RTL="$(GRADE_RTL)" \
 	    REGRESSION_DESIGN=$(GRADE)/design.json REGRESSION_PERIODS=$(GRADE_PERIOD_NS) REGRESSION_ARGS= \
 	    REGRESSION_LINK_SEEDS=1-30 REGRESSION_NAME=regression_1_2 REGRESSION_TITLE="Regression of release 1.2 (speed grade $(GRADE_LEVEL))"
+
+# the project's own reports on the grade's layout, its bench at the grade's
+# period
+grade-reports:
+	$(MAKE) reports REPORTS=$(GRADE)/reports SIGNED=$(BUILD)/signoff/$(GRADE_LEVEL) FINAL_DEF=$(GRADE_PNR)/final.def \
+	    FLOORPLAN_DEF=$(GRADE_PNR)/2_1_floorplan.def CHAIN_LIST=$(GRADE_PNR)/scan_chains.txt RTL="$(GRADE_RTL)" \
+	    SDC=$(GRADE_SDC) BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)

@@ -55,22 +55,26 @@ $(MODEL_DIR)/%.log: model/%.m
 early: $(PNR)/3_2_place.odb views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PNR)/3_2_place.def --out $(BUILD)/signoff/early
 
-# Whole sign-off of release 1.0 and of ECO 1, one after the other, then the
-# project's own reports on ECO 1's layout, the current hand-off, which run
-# whatever sign-off's verdict, and the linked ports on ECO 1's RTL. The
-# target fails if any of them does. Release 1.0's configuration stays open
-# on the items that ECO 1 fixes. Its own reports are not run again: its
-# layout is unchanged, and the idle-power report needs a bench run that
-# passes, which release 1.0 no longer gives. SIGNOFF_FLAGS takes --record or
-# --release for ECO 1, RELEASE_SIGNOFF_FLAGS --record for release 1.0.
+# Whole sign-off of release 1.0, of ECO 1 and of the speed grade, one after
+# the other, then the project's own reports on ECO 1's and the grade's
+# layouts, which run whatever sign-off's verdict, and the linked ports on
+# both RTLs. The target fails if any of them does. Release 1.0's
+# configuration stays open on the items that ECO 1 fixes. Its own reports
+# are not run again: its layout is unchanged, and the idle-power report
+# needs a bench run that passes, which release 1.0 no longer gives.
+# SIGNOFF_FLAGS takes --record or --release for ECO 1 and the grade,
+# RELEASE_SIGNOFF_FLAGS --record for release 1.0.
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF_FLAGS ?=
-signoff: finish eco views
+signoff: finish eco grade views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(RELEASE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port || status=1; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port_eco1 || status=1; \
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(GRADE_LEVEL) || status=1; \
 	$(MAKE) eco-reports || status=1; \
 	$(MAKE) eco-link-bench || status=1; \
+	$(MAKE) grade-reports || status=1; \
+	$(MAKE) grade-link-bench || status=1; \
 	exit $$status
 
 # Print the supply sources of the bump map that the block requires, for
@@ -90,6 +94,7 @@ ci-function:
 	$(MAKE) -j 1 bench
 	$(MAKE) -j 1 eco-mutants
 	$(MAKE) -j 1 eco-link-bench
+	$(MAKE) -j 1 grade-bench
 
 ci-layout:
 	$(MAKE) -j 1 check-sdc place check-floorplan check-floorplan-bad check-grid-bad equiv early

@@ -42,7 +42,8 @@ gray-report:
 	$(call report,gray,NETLIST=$(FINAL_NETLIST) SPEF=$(SPEF_SLOW) SDC=$(SDC) $(STA_RUN) scripts/gray_report.tcl)
 idle-power: $(REPORTS)/cells/models.f
 	$(call report,idle_power,env PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) $(PYTHON) scripts/idle_power.py --netlist $(FINAL_NETLIST) \
-	    --spef $(SPEF_TYPICAL) --sdc $(SDC) --models $(MODELS) --bench-files $(BENCH_FILES) --work $(REPORTS)/idle_power)
+	    --spef $(SPEF_TYPICAL) --sdc $(SDC) --models $(MODELS) --bench-files $(BENCH_FILES) --work $(REPORTS)/idle_power \
+	    $(if $(BENCH_PERIOD_NS),--period-ns $(BENCH_PERIOD_NS)))
 vt-share:
 	$(call report,vt_share,$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST))
 outline-report:

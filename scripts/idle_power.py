@@ -267,6 +267,7 @@ parser.add_argument("--power-script", default="scripts/idle_power.tcl")
 parser.add_argument("--simulator", default=os.environ.get("SIMULATE", "tools/simulate.sh"))
 parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--period-ns", type=float, help="core clock period for the bench, as its +period_ns; the bench's own default if absent")
 parser.add_argument("--workload-settle-ns", type=float, default=500.0)
 parser.add_argument("--workload-ns", type=float, default=1000.0)
 parser.add_argument("--max-ratio", type=float, default=15.0, help="percent")
@@ -312,6 +313,8 @@ for phase in ("l1", "workload"):
         if os.path.exists(stale):
             os.remove(stale)
     plusargs = [f"+test={phase}", f"+window={phase}", f"+vcd={os.path.abspath(nets_vcd)}"]
+    if args.period_ns:
+        plusargs += [f"+period_ns={args.period_ns}"]
     if phase == "workload":
         plusargs += [f"+settle_ns={args.workload_settle_ns}", f"+window_ns={args.workload_ns}"]
     print(f"idle_power: simulating +test={phase} with {args.simulator}")
