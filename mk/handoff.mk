@@ -8,6 +8,7 @@ FINAL_DB ?= $(BUILD)/eco/pnr/7_eco1.odb
 FINAL_GDS ?= $(BUILD)/eco/pnr/final.gds
 HANDOFF_MEMORIES := $(HANDOFF)/memories
 HANDOFF_CHECK := $(HANDOFF)/check
+HANDOFF_CONSTRAINTS ?= constraints
 
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ll_port_$(mode)_$(corner).lib))
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ll_port_$(corner).spef)
@@ -54,18 +55,18 @@ $(HANDOFF_MEMORIES)/%.lib: scripts/macro_views.py
 # shift mode the arrivals at the clock gates' outputs become the source
 # latencies of the gated clocks.
 define handoff_constraints
-$(HANDOFF_ARRIVALS)/$(1)_$(2).txt: $(HANDOFF)/ll_port.v $(HANDOFF)/ll_port_$(2).spef constraints/$(1).sdc \
+$(HANDOFF_ARRIVALS)/$(1)_$(2).txt: $(HANDOFF)/ll_port.v $(HANDOFF)/ll_port_$(2).spef $(HANDOFF_CONSTRAINTS)/$(1).sdc \
         flow/handoff_arrivals.tcl flow/handoff_read.tcl flow/settings.tcl $(foreach macro,$(MACROS),$(HANDOFF_MEMORIES)/$(macro).lib)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "== handoff clock arrivals $(1) $(2)"
 	@env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(HANDOFF)/ll_port.v CORNER=$(2) SPEF=$(HANDOFF)/ll_port_$(2).spef \
-	    MEMORY_VIEWS=$(HANDOFF_MEMORIES) MODE_SDC=constraints/$(1).sdc ARRIVALS=$$@.part \
+	    MEMORY_VIEWS=$(HANDOFF_MEMORIES) MODE_SDC=$(HANDOFF_CONSTRAINTS)/$(1).sdc ARRIVALS=$$@.part \
 	    $(OPENROAD) -exit -no_splash flow/handoff_arrivals.tcl > $(HANDOFF_LOGS)/arrivals_$(1)_$(2).log 2>&1 \
 	    || { tail -30 $(HANDOFF_LOGS)/arrivals_$(1)_$(2).log; exit 1; }
 	@mv $$@.part $$@
 
-$(HANDOFF)/ll_port_$(1)_$(2).sdc: $(HANDOFF_ARRIVALS)/$(1)_$(2).txt constraints/$(1).sdc scripts/handoff_sdc.py
-	@$(PYTHON) scripts/handoff_sdc.py --mode-sdc constraints/$(1).sdc --mode $(1) --corner $(2) \
+$(HANDOFF)/ll_port_$(1)_$(2).sdc: $(HANDOFF_ARRIVALS)/$(1)_$(2).txt $(HANDOFF_CONSTRAINTS)/$(1).sdc scripts/handoff_sdc.py
+	@$(PYTHON) scripts/handoff_sdc.py --mode-sdc $(HANDOFF_CONSTRAINTS)/$(1).sdc --mode $(1) --corner $(2) \
 	    --arrivals $(HANDOFF_ARRIVALS)/$(1)_$(2).txt --run $(BUILD) --out $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints,$(mode),$(corner)))))

@@ -92,14 +92,22 @@ text = replace_once(r"^set outside \[at_mean_arrival core_clk\]\n",
                     text, "the mean-arrival call")
 
 
+# A budget may be a number or a value that the constraints set by name.
+named = {name: float(value) for name, value in re.findall(r"^set (\w+) ([\d.]+)\s*$", text, flags=re.M)}
+
+
 def resolve(match):
     command, side, value, target = match.groups()
+    if value.startswith("$"):
+        if value[1:] not in named:
+            stop(f"the budget {value} is not set to a number in the mode's constraints")
+        value = named[value[1:]]
     arrival = late if side == "max" else early
     shifted = float(value) + arrival if command == "set_input_delay" else float(value) - arrival
     return f"{command} -clock core_clk -{side} {shifted:.3f} {target}"
 
 
-text, count = re.subn(r"^(set_input_delay|set_output_delay) \{\*\}\$outside -(max|min) ([\d.]+) (\S+)$", resolve, text,
+text, count = re.subn(r"^(set_input_delay|set_output_delay) \{\*\}\$outside -(max|min) (\$\w+|[\d.]+) (\S+)$", resolve, text,
                       flags=re.M)
 if count != 4:
     stop(f"found {count} port delays from the mean arrival, expected 4")
