@@ -71,3 +71,47 @@ grade-reports:
 	$(MAKE) reports REPORTS=$(GRADE)/reports SIGNED=$(BUILD)/signoff/$(GRADE_LEVEL) FINAL_DEF=$(GRADE_PNR)/final.def \
 	    FLOORPLAN_DEF=$(GRADE_PNR)/2_1_floorplan.def CHAIN_LIST=$(GRADE_PNR)/scan_chains.txt RTL="$(GRADE_RTL)" \
 	    SDC=$(GRADE_SDC) BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
+
+# the settling time of every synchronizer on a signed-off layout
+SETTLE_SIGNED ?= $(BUILD)/signoff/$(GRADE_LEVEL)
+SETTLE_SDC ?= $(GRADE_SDC)
+.PHONY: sync-settle
+sync-settle: views
+	@test -f $(SETTLE_SIGNED)/layout/final.v -a -f $(SETTLE_SIGNED)/parasitics/SS.spef \
+	    || { echo "sync-settle: no signed-off layout in $(SETTLE_SIGNED)"; exit 1; }
+	@mkdir -p $(SETTLE_SIGNED)/settle
+	@env NETLIST=$(SETTLE_SIGNED)/layout/final.v SPEF=$(SETTLE_SIGNED)/parasitics/SS.spef SDC_FILE=$(SETTLE_SDC) \
+	    MEMORY_VIEWS=$(VIEWS) SETTLE=$(SETTLE_SIGNED)/settle/settle.rpt $(PLACE_AND_ROUTE) flow/sync_settle.tcl \
+	    > $(SETTLE_SIGNED)/settle/settle.log 2>&1 || { tail -20 $(SETTLE_SIGNED)/settle/settle.log; exit 1; }
+	@grep "^sync_settle:" $(SETTLE_SIGNED)/settle/settle.log
+	@sed -n '/^# least/,$$p' $(SETTLE_SIGNED)/settle/settle.rpt
+
+# hand-off views of the grade's routed block, their check against the
+# layout, and the check that the abstract's size and pins equal release
+# 1.0's
+GRADE_HANDOFF := $(GRADE)/handoff
+GRADE_FINAL_DB := $(GRADE_PNR)/6_final.odb
+GRADE_HANDOFF_VARS = HANDOFF=$(GRADE_HANDOFF) FINAL_DB=$(GRADE_FINAL_DB) FINAL_GDS=$(GRADE_PNR)/final.gds \
+    HANDOFF_CONSTRAINTS=constraints/$(GRADE_LEVEL)
+.PHONY: grade-handoff grade-handoff-check grade-lef-pins
+grade-handoff:
+	@$(MAKE) --no-print-directory handoff $(GRADE_HANDOFF_VARS)
+grade-handoff-check:
+	@$(MAKE) --no-print-directory handoff-check $(GRADE_HANDOFF_VARS)
+grade-lef-pins:
+	@$(MAKE) --no-print-directory lef-pins $(GRADE_HANDOFF_VARS)
+
+# pictures of the grade's routed layout and of its global routes' congestion
+.PHONY: grade-image
+grade-image: doc/images/grade_layout.png doc/images/grade_congestion.png
+doc/images/grade_layout.png: $(GRADE_PNR)/final.def flow/image.tcl
+	@mkdir -p $(@D) $(GRADE)/image
+	@env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(GRADE_PNR)/final.def IMAGE_FILE=$(GRADE)/image/layout.png \
+	    $(OPENROAD) -exit -no_splash flow/image.tcl > $(GRADE)/image/layout.log 2>&1 || { tail -20 $(GRADE)/image/layout.log; exit 1; }
+	@convert $(GRADE)/image/layout.png -resize 720x PNG8:$@
+doc/images/grade_congestion.png: $(GRADE_PNR)/5_1_grt.odb flow/congestion.tcl
+	@mkdir -p $(@D) $(GRADE)/image
+	@env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(GRADE_PNR)/5_1_grt.def IMAGE_FILE=$(GRADE)/image/congestion.png \
+	    IMAGE_REPORT=$(GRADE)/image/congestion.rpt \
+	    $(OPENROAD) -exit -no_splash flow/congestion.tcl > $(GRADE)/image/congestion.log 2>&1 || { tail -20 $(GRADE)/image/congestion.log; exit 1; }
+	@convert $(GRADE)/image/congestion.png -resize 720x PNG8:$@
