@@ -126,11 +126,18 @@ $(PNR)/final.gds: $(PNR)/final.def
 	    || { tail -20 $(PNR_LOGS)/merge_gds.log; exit 1; }
 
 # timing repair by ECO on the routed database
-timing-eco: $(PNR)/7_eco.odb
+# ECO_EDITS names a script of edits, in place of a timing repair.
+ECO_EDITS ?=
+timing-eco: $(PNR)/7_eco.gds
 $(PNR)/7_eco.sha: $(PNR)/final.sha FORCE
-	$(call fingerprint,$< $(LAYOUT_COMMON) flow/eco.tcl)
+	$(call fingerprint,$< $(LAYOUT_COMMON) flow/eco.tcl $(ECO_EDITS) flow/merge_gds.py)
 $(PNR)/7_eco.odb: $(PNR)/7_eco.sha $(PNR)/final.def
-	$(call layout,eco,INPUT_DB=$(PNR)/6_final.odb)
+	$(call layout,eco,INPUT_DB=$(PNR)/6_final.odb $(if $(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)))
+	@head -12 $(PNR_REPORTS)/7_eco.rpt
+$(PNR)/7_eco.gds: $(PNR)/7_eco.odb
+	@echo "== GDS after the ECO"
+	@$(PYTHON) flow/merge_gds.py $(PNR)/7_eco.def $@ > $(PNR_LOGS)/merge_gds_eco.log 2>&1 \
+	    || { rm -f $@; tail -20 $(PNR_LOGS)/merge_gds_eco.log; exit 1; }
 
 # Prove the placed netlist equal to the RTL, with scan held off. The
 # checker wants real paths and its inputs one folder below its own.

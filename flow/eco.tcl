@@ -5,7 +5,9 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/report.tcl
 set block [ord::get_db_block]
 
-# Keep every cell where it stands, so that only new and resized cells move.
+# Take the fill out, then keep every cell where it stands, so that only
+# new and resized cells move.
+remove_fillers
 set fixed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -14,8 +16,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Open the routes for changes, without the fill.
-remove_fillers
+# Open the routes for changes.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 

@@ -10,8 +10,9 @@ GRADE_SETTINGS := flow/$(GRADE_LEVEL).tcl
 GRADE_RTL = $(GRADE)/rtl/ll_pkg.sv $(filter-out $(GRADE)/rtl/ll_pkg.sv,$(patsubst rtl/%,$(GRADE)/rtl/%,$(sort $(wildcard rtl/*.sv))))
 GRADE_PNR := $(GRADE)/pnr
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_LEVEL).toml
+GRADE_ECO_EDITS := flow/$(GRADE_LEVEL)_eco.tcl
 GRADE_FLOW = $(MAKE) --no-print-directory BUILD=$(GRADE) SDC=$(GRADE_SDC) RTL="$(GRADE_RTL)" \
-    LEVEL_SETTINGS=$(GRADE_SETTINGS) PIN_DEF=$(ECO_PNR)/final.def
+    LEVEL_SETTINGS=$(GRADE_SETTINGS) PIN_DEF=$(ECO_PNR)/final.def ECO_EDITS=$(GRADE_ECO_EDITS)
 
 .PHONY: grade grade-rtl grade-synth grade-place grade-cts grade-route grade-finish grade-eco \
     grade-bench grade-mutants grade-link-bench grade-regression grade-reports grade-early
@@ -41,7 +42,7 @@ grade-finish: grade-rtl eco
 	@$(GRADE_FLOW) finish
 grade-eco: grade-rtl eco
 	@$(GRADE_FLOW) timing-eco
-grade: grade-finish
+grade: grade-eco
 
 # bench and mutants on the grade's RTL, as sign-off judges them
 grade-bench: views grade-rtl
@@ -68,7 +69,7 @@ grade-regression: grade-rtl
 # the project's own reports on the grade's layout, its bench at the grade's
 # period
 grade-reports:
-	$(MAKE) reports REPORTS=$(GRADE)/reports SIGNED=$(BUILD)/signoff/$(GRADE_LEVEL) FINAL_DEF=$(GRADE_PNR)/final.def \
+	$(MAKE) reports REPORTS=$(GRADE)/reports SIGNED=$(BUILD)/signoff/$(GRADE_LEVEL) FINAL_DEF=$(GRADE_PNR)/7_eco.def \
 	    FLOORPLAN_DEF=$(GRADE_PNR)/2_1_floorplan.def CHAIN_LIST=$(GRADE_PNR)/scan_chains.txt RTL="$(GRADE_RTL)" \
 	    SDC=$(GRADE_SDC) BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
 
@@ -90,8 +91,8 @@ sync-settle: views
 # layout, and the check that the abstract's size and pins equal release
 # 1.0's
 GRADE_HANDOFF := $(GRADE)/handoff
-GRADE_FINAL_DB := $(GRADE_PNR)/6_final.odb
-GRADE_HANDOFF_VARS = HANDOFF=$(GRADE_HANDOFF) FINAL_DB=$(GRADE_FINAL_DB) FINAL_GDS=$(GRADE_PNR)/final.gds \
+GRADE_FINAL_DB := $(GRADE_PNR)/7_eco.odb
+GRADE_HANDOFF_VARS = HANDOFF=$(GRADE_HANDOFF) FINAL_DB=$(GRADE_FINAL_DB) FINAL_GDS=$(GRADE_PNR)/7_eco.gds \
     HANDOFF_CONSTRAINTS=constraints/$(GRADE_LEVEL)
 .PHONY: grade-handoff grade-handoff-check grade-lef-pins
 grade-handoff:
@@ -104,9 +105,9 @@ grade-lef-pins:
 # pictures of the grade's routed layout and of its global routes' congestion
 .PHONY: grade-image
 grade-image: doc/images/grade_layout.png doc/images/grade_congestion.png
-doc/images/grade_layout.png: $(GRADE_PNR)/final.def flow/image.tcl
+doc/images/grade_layout.png: $(GRADE_PNR)/7_eco.def flow/image.tcl
 	@mkdir -p $(@D) $(GRADE)/image
-	@env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(GRADE_PNR)/final.def IMAGE_FILE=$(GRADE)/image/layout.png \
+	@env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(GRADE_PNR)/7_eco.def IMAGE_FILE=$(GRADE)/image/layout.png \
 	    $(OPENROAD) -exit -no_splash flow/image.tcl > $(GRADE)/image/layout.log 2>&1 || { tail -20 $(GRADE)/image/layout.log; exit 1; }
 	@convert $(GRADE)/image/layout.png -resize 720x PNG8:$@
 doc/images/grade_congestion.png: $(GRADE_PNR)/5_1_grt.odb flow/congestion.tcl
