@@ -20,13 +20,14 @@ GRADE_FLOW = $(MAKE) --no-print-directory BUILD=$(GRADE) SDC=$(GRADE_SDC) RTL="$
 # the grade's RTL: a copy of the release's with ECO 1's patch and the grade's
 grade-rtl: $(GRADE)/design.json
 $(GRADE)/rtl.sha: FORCE
-	$(call fingerprint,$(RTL) $(wildcard rtl/macros/*.sv) design.json $(ECO_PATCH) $(GRADE_PATCH) scripts/grade_design.py)
+	$(call fingerprint,$(RTL) $(wildcard rtl/macros/*.sv) design.json $(ECO_PATCH) $(GRADE_PATCH) scripts/grade_design.py $(GRADE_SDC))
 $(GRADE)/design.json: $(GRADE)/rtl.sha
 	@echo "== $(GRADE_LEVEL): patched RTL"
 	@rm -rf $(GRADE)/rtl && mkdir -p $(GRADE) && cp -r rtl $(GRADE)/rtl
 	@patch -d $(GRADE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
 	@patch -d $(GRADE) -p1 -s --no-backup-if-mismatch < $(GRADE_PATCH)
-	@$(PYTHON) scripts/grade_design.py --design design.json --rtl $(GRADE)/rtl --period $(GRADE_PERIOD_NS) --out $@
+	@$(PYTHON) scripts/grade_design.py --design design.json --rtl $(GRADE)/rtl --period $(GRADE_PERIOD_NS) \
+	    --sdc $(GRADE_SDC) --out $@
 
 # layout stages in the grade's build folder, each saving its database;
 # release 1.1's routed DEF gives the pins

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write the speed grade's design description from the release's.
 
-The sources move to the grade's patched copy of the RTL and core_clk takes
-the grade's period; everything else (the bench runs and their plusargs,
+The sources move to the grade's patched copy of the RTL, core_clk takes the
+grade's period and the flow's constraints are the grade's; everything else (the bench runs and their plusargs,
 resets, clocks of the lanes and the transmitter) stays as the release has it.
 """
 import argparse
@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--rtl", required=True, help="folder of the patched RTL")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--period", type=float, required=True, help="period of that clock in ns")
+    parser.add_argument("--sdc", action="append", default=[], help="the level's flow constraints, in place of the release's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -38,6 +39,11 @@ def main():
         sys.exit("grade_design: clock %s not found once in %s" % (args.clock, args.design))
     clocks[0]["period_ns"] = args.period
     clocks[0]["target_ns"] = args.period
+
+    if args.sdc:
+        if "flow" not in design or "sdc" not in design["flow"]:
+            sys.exit("grade_design: no flow constraints in " + args.design)
+        design["flow"]["sdc"] = args.sdc
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
