@@ -55,10 +55,10 @@ $(MODEL_DIR)/%.log: model/%.m
 early: $(PNR)/3_2_place.odb views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PNR)/3_2_place.def --out $(BUILD)/signoff/early
 
-# Whole sign-off of release 1.0, of ECO 1 and of the speed grade, one after
-# the other, then the project's own reports on ECO 1's and the grade's
-# layouts, which run whatever sign-off's verdict, and the linked ports on
-# both RTLs. The target fails if any of them does. Release 1.0's
+# Whole sign-off of the speed grade, of ECO 1 and of release 1.0, one after
+# the other, the newest first, with the project's own reports on the
+# grade's and ECO 1's layouts, which run whatever sign-off's verdict, and
+# the linked ports on both RTLs. The target fails if any of them does. Release 1.0's
 # configuration stays open on the items that ECO 1 fixes. Its own reports
 # are not run again: its layout is unchanged, and the idle-power report
 # needs a bench run that passes, which release 1.0 no longer gives.
@@ -68,13 +68,13 @@ SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF_FLAGS ?=
 signoff: finish eco grade views
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(RELEASE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port_eco1 || status=1; \
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(GRADE_LEVEL) || status=1; \
-	$(MAKE) eco-reports || status=1; \
-	$(MAKE) eco-link-bench || status=1; \
 	$(MAKE) grade-reports || status=1; \
 	$(MAKE) grade-link-bench || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port_eco1 || status=1; \
+	$(MAKE) eco-reports || status=1; \
+	$(MAKE) eco-link-bench || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(RELEASE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port || status=1; \
 	exit $$status
 
 # Print the supply sources of the bump map that the block requires, for
