@@ -416,8 +416,15 @@ to S3 within this section.
      - minor
      - Stated in the integration notes as an assumption for the switch to
        confirm; the block is held to the scaled budgets.
-     - the speed grade's integration notes, not yet written
+     - the integration notes, Changes in release 1.2
 
-Synchronizer resolution time falls by about 110 ps at 0.8333 ns, and no
-MTBF figure is given yet. The speed grade's integration notes are to give
-one for its synchronizers at both core periods.
+Synchronizer resolution time falls by about 110 ps at 0.8333 ns. The
+integration notes (Changes in release 1.2, Synchronizers at 1.2 GHz) give
+the settling time of every synchronizer on both releases' layouts; an MTBF
+needs metastability constants that the kit does not give, so none is
+stated.
+
+S1 and S2 were met by the speed grade: its RTL patch raises both counts to
+1,153 cycles and the quiet-limit case passes at seeds 1 to 50 (record of
+causes behind the RTL patch of release 1.2), and its synthesis started at
+52.3% utilization (Layout of the speed grade ll_port_1200).

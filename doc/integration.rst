@@ -8,9 +8,184 @@ you how to place, connect, time, power and test each copy without reading
 the RTL. The ports themselves are tabled in the Longitude-LL port interface.
 
 Figures below name the run that they come from. Release 1.1 is the
-current hand-off: run 10, which is ECO 1 on the routed database of run 9
+1.06 GHz hand-off: run 10, which is ECO 1 on the routed database of run 9
 (release 1.0). Where ECO 1 leaves a figure as it was, the figure of run 9
-stands.
+stands. Release 1.2 is the speed grade ``ll_port_1200`` for a switch whose
+core clock runs at 1.2 GHz; what differs for it is in the next section, and
+the rest of these notes holds for both.
+
+Changes in release 1.2 (speed grade ``ll_port_1200``)
+-----------------------------------------------------
+
+The speed grade is release 1.1's function laid out again from synthesis
+with ``core_clk`` at 833.3 ps. Place it with the same abstract: the outline
+(227.232 x 151.470 um), every pin with its layer, shape and position, the
+M8 and M9 grid and the bump map (Bump map) are release 1.1's, which
+sign-off's frozen check holds against release 1.1's routed layout and
+``make grade-lef-pins`` against release 1.0's abstract. Placement and clock
+trees are new, so the clock arrivals and the views differ
+(Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - ``core_clk`` period, setup uncertainty
+     - 943.3 ps, 28.3 ps
+     - 833.3 ps, 25.0 ps
+   * - ``rx_lclk0`` to ``rx_lclk3``, ``tx_clk``
+     - 999.7 ps, 1000 ps
+     - unchanged
+   * - crossbar and port control inputs (``ig_ready``, ``ig_credit``,
+       ``eg_*``, ``pm_l1_req``, ``cfg_port_id``)
+     - 510 ps
+     - 451 ps
+   * - crossbar and port control outputs (``ig_*``, ``eg_gnt``,
+       ``xb_port_ready``, ``pm_l1_ack``)
+     - 470 ps
+     - 416 ps
+   * - quiet time after a core reset, replay timer's reset value
+     - 1,024 cycles (965.9 ns)
+     - 1,153 cycles (960.8 ns)
+   * - SerDes and scan budgets, hold uncertainty
+     - as release 1.0
+     - unchanged
+
+The crossbar budgets keep the crossbar's share of its cycle (54.1% and
+49.8%), rounded to the tighter picosecond, in both modes. They assume that
+the crossbar's own paths get about 59 ps (inputs) and 54 ps (outputs)
+faster with its clock, over top-level wires of the same length as at
+1.06 GHz (design review, Speed grade ll_port_1200, S3). Confirm that for
+your floorplan; the block itself is held to the scaled budgets.
+
+The quiet time keeps 909 ns for the partner and the channel at the faster
+clock (Quiet time after a core reset): 1,153 cycles, of which 60 are the
+block's own allowance. The replay timer's reset value follows it, so a
+lone flit's Ack has the same round trip. Software that writes
+``REPLAY_TIMEOUT`` should scale its value with the core period in the same
+way.
+
+One function changes beside the counts. When a lane's elastic buffer loses
+a word (an overflow), it now discards every word that it stored before the
+lost one, ordered-set markers included, so that deskew never aligns that
+lane on a marker of the previous set (specification, Realignment). Release
+1.1 kept such a marker and could align one set apart; the linked ports at
+0.8333 ns found it (seed 1), and release 1.2 passes them at seeds 1 to 200.
+
+Synchronizers at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each synchronizer's first flip-flop may go metastable on a crossing, and
+has until its second flip-flop's setup to settle. The table gives that time
+for the worst bit of each synchronizer (``u_ebN`` and ``u_rst_rxN`` are
+the worst of the four lanes): the slack of the path from the first
+flip-flop to the second at SS with 5% on-chip variation, after the setup
+uncertainty, from the routed layouts' netlists and slow extraction (``make
+sync-settle``: release 1.1 on run 12's layout at 943.3 ps, release 1.2 on
+run 13's at 833.3 ps). The synchronizers clocked by ``core_clk`` lose
+the 110 ps of the shorter cycle and more where hold repair put a buffer
+between the two flip-flops (the worst bits of ``u_eb0.u_wr_gray_sync`` and
+``u_eb1.u_wr_reset_sync``, 640 to 641 ps); those clocked by the lane and
+transmit clocks keep release 1.1's times within the placement's spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - clock of its flip-flops
+     - release 1.1, settling time
+     - release 1.2, settling time
+   * - ``u_ebN.u_overflow_sync``
+     - ``core_clk``
+     - 800.4 ps
+     - 709.4 ps
+   * - ``u_ebN.u_wr_gray_sync``
+     - ``core_clk``
+     - 799.8 ps
+     - 639.8 ps
+   * - ``u_ebN.u_wr_reset_sync``
+     - ``core_clk``
+     - 809.1 ps
+     - 641.0 ps
+   * - ``u_rst_core``
+     - ``core_clk``
+     - 828.7 ps
+     - 720.3 ps
+   * - ``u_txfifo.u_elecidle_ack_sync``
+     - ``core_clk``
+     - 827.5 ps
+     - 666.7 ps
+   * - ``u_txfifo.u_rd_flush_sync``
+     - ``core_clk``
+     - 807.5 ps
+     - 683.1 ps
+   * - ``u_txfifo.u_rd_gray_sync``
+     - ``core_clk``
+     - 793.5 ps
+     - 720.8 ps
+   * - ``u_txfifo.u_rd_reset_sync``
+     - ``core_clk``
+     - 823.5 ps
+     - 721.0 ps
+   * - ``u_ebN.u_rd_flush_sync``
+     - ``rx_lclkN``
+     - 816.2 ps
+     - 829.1 ps
+   * - ``u_ebN.u_rd_gray_sync``
+     - ``rx_lclkN``
+     - 825.6 ps
+     - 842.7 ps
+   * - ``u_ebN.u_rd_reset_sync``
+     - ``rx_lclkN``
+     - 861.9 ps
+     - 787.6 ps
+   * - ``u_rst_rxN``
+     - ``rx_lclkN``
+     - 825.1 ps
+     - 837.7 ps
+   * - ``u_rst_tx``
+     - ``tx_clk``
+     - 819.6 ps
+     - 828.2 ps
+   * - ``u_txfifo.u_elecidle_sync``
+     - ``tx_clk``
+     - 824.2 ps
+     - 842.8 ps
+   * - ``u_txfifo.u_wr_gray_sync``
+     - ``tx_clk``
+     - 847.6 ps
+     - 880.9 ps
+   * - ``u_txfifo.u_wr_reset_sync``
+     - ``tx_clk``
+     - 849.5 ps
+     - 870.9 ps
+
+A mean time between failures needs the metastability constants of the
+flip-flops (the resolution time constant and the window), which the kit's
+libraries do not give, so none is stated here. The settling times above
+are what such a figure would start from.
+
+Open item of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two linked ports of release 1.1 at 0.9433 ns failed 14 of 200 seeds
+(31, 42, 63, 126, 128, 131, 160, 162, 169, 184, 191, 192, 194 and 195). In
+each, the overflow probe behind lanes held back 3 words, one word past the
+skew tolerance, left the far port's ingress 14.2 to 44.5 ns after the
+specification's bound (Realignment): the held lanes catch up, deskew
+drops the other lanes' backlog at the first set after the skew, and a
+waiting lane's buffer then overflows about 2 ns after alignment and cuts
+the probe, which arrives a set later by replay. No buffer held a stale
+marker in these runs, and a copy of release 1.1 with release 1.2's elastic
+buffer fails the same 14 seeds, so release 1.2's change is no candidate ECO
+for it. Whether the port or the bench's bound for this probe is at fault is
+not decided. The flit is not lost: the far end Naks it and it is replayed.
+Release 1.2 passed the linked ports at seeds 1 to 200 at its own period of
+0.8333 ns. Runs and traces: the record of causes behind the RTL patch of
+release 1.2.
+
 
 Changes in release 1.1
 ----------------------

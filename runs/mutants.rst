@@ -158,3 +158,30 @@ no port shows the mutant, and only the idle clock power rises. The bench
 cannot catch it. Sign-off sets aside a mutant that shows only when a clock
 gate's test pin rises; this one holds the test pin high in function, so it
 stays in the draw.
+
+Release 1.2 (speed grade ll_port_1200)
+--------------------------------------
+
+On the grade's RTL (release 1.1's with ``grade/ll_1200.patch``) and the
+locked bench at 0.8333 ns, the whole sign-off of run 13 caught 28 of 30
+mutants over all modules and 18 of 20 in control logic (90 and 101 set
+aside by rule), with coverage at 99.8% of lines and 99.5% of branches. The
+survivors over all modules are 18 and 19, as on release 1.1. Two control
+mutants that release 1.1's runs caught survive:
+
+- 91 inverts ``reader_reset_seen`` in ``u_eb0``'s joint-reset term. Its
+  check has always depended on where the write pointer's jump falls against
+  the read pointer, which the traffic decides (above); at the faster core
+  clock the seed-1 runs no longer put it where the check sees it (by the
+  same reasoning; not traced).
+- 97 holds ``u_eb1``'s overflow toggle at 1 after its first change, so the
+  writer's later overflows are not reported through the toggle. Its only
+  check was a drain time-out. Read from the RTL, and not traced: the
+  reader's own report of a full memory still flags most overflows, and the
+  grade's buffer changes what is left in the memory after one, so the
+  seed-1 runs drain before the time-out.
+
+The bench is locked for the grade, so neither gets a better test in this
+release: both stay listed as weaknesses of the bench (a reset of both sides
+of a buffer whose joint term is wrong, and a writer's overflow that only the
+toggle reports), for the bench's next revision.

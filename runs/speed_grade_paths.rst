@@ -32,7 +32,12 @@ At 0.9433 ns this timing reads 45.7 ps on the worst path (``ig_ready`` to
 ``clockgate$_134``), where sign-off reads 52.4 ps on the same path. The clock
 paths agree to the picosecond and the data arrival differs by 6.8 ps. The
 cause was not traced, so the listing below is 6.7 ps pessimistic against
-sign-off there.
+sign-off there. It was traced later (Layout of the speed grade,
+Timing correlation): the port budgets take their reference register from
+the clock arrivals when the constraints are read, and this timing read them
+before the wires, so that the reference fell on a register 6.7 ps later.
+``flow/grade_paths.tcl`` now reads the wires first; the listing below was
+made before that change.
 
 Each path is classed by the first of these rules that it meets: a port at
 either end (port budget), a memory in the path (macro access), more than
