@@ -180,11 +180,22 @@ waiting lane's buffer then overflows about 2 ns after alignment and cuts
 the probe, which arrives a set later by replay. No buffer held a stale
 marker in these runs, and a copy of release 1.1 with release 1.2's elastic
 buffer fails the same 14 seeds, so release 1.2's change is no candidate ECO
-for it. Whether the port or the bench's bound for this probe is at fault is
-not decided. The flit is not lost: the far end Naks it and it is replayed.
+for it. Traced at three seeds, the port keeps every rule of Realignment
+that it can meet: the lanes that did not overflow still hold the skew as a
+backlog when the first set after the skew arrives, the earliest lane waits
+for the others and overflows within a few cycles of alignment, as the
+specification allows, and the port aligns again at the next set. The
+bench holds the probe to the first set after the skew ends at the pins,
+which the specification's sentence "normal reception resumes at the first
+set after the skew is back within the limit" gives, and which its other
+sentences on the backlog and on an overflow near alignment contradict.
+Until the specification settles it, expect the first flit after such a
+skew to arrive one set later, by replay; none is lost. A scratch bench that
+probes behind the second set passed those 14 seeds and seeds 1 to 4.
 Release 1.2 passed the linked ports at seeds 1 to 200 at its own period of
 0.8333 ns. Runs and traces: the record of causes behind the RTL patch of
-release 1.2.
+release 1.2, and the record of the linked ports of release 1.1 at
+0.9433 ns.
 
 
 Changes in release 1.1
