@@ -15,6 +15,22 @@ ll_port,setup_slack_ns,0.053197
 ll_port,synth_cells,71426
 ll_port,timed_endpoints,71264
 ll_port,wire_length_um,681512
+ll_port_1200,bench_cycles_per_flit,8
+ll_port_1200,bench_l1_end_ns,4526
+ll_port_1200,bench_l1_start_ns,2326
+ll_port_1200,cell_area_um2,13471.7
+ll_port_1200,core_area_um2,31221.5
+ll_port_1200,die_area_um2,34418.8
+ll_port_1200,excepted_endpoints,2508
+ll_port_1200,exceptions,18
+ll_port_1200,hold_slack_ns,0.009786
+ll_port_1200,max_delays_ns,2.3333
+ll_port_1200,period_ns,0.8333
+ll_port_1200,power_mw,60.0741
+ll_port_1200,setup_slack_ns,0.039164
+ll_port_1200,synth_cells,72523
+ll_port_1200,timed_endpoints,71366
+ll_port_1200,wire_length_um,687910
 ll_port_eco1,bench_cycles_per_flit,8
 ll_port_eco1,bench_l1_end_ns,4548
 ll_port_eco1,bench_l1_start_ns,2348
