@@ -12,8 +12,8 @@ flit built only after L1 exit (commit 73b1294, for the bench run
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each configuration; it is written by ``signoff run ... --record``
-(release 1.0: run 9; ECO 1: run 10) and compared by sign-off's ``record``
-check. ECO 1 changes release 1.0's RTL only by the patch in ``eco/``.
+(release 1.0: run 9; ECO 1: run 10; the speed grade: run 14) and compared
+by sign-off's ``record`` check. ECO 1 changes release 1.0's RTL only by the patch in ``eco/``.
 
 Each row is a run that decided something. The record named in the last
 column gives the paths or report lines, the diagnosis and the fix. Timing is
@@ -315,3 +315,57 @@ markers, area as standard-cell area in um2.
      - 0
      - 13,339
      - ``release_1_1.rst``
+   * - linked ports and ``test=init`` on the speed grade's RTL patch, and
+       release 1.1's linked ports at 0.9433 ns
+     - 24d26db with the patch of 3c20d1a
+     - RTL simulation: ``test=init`` 50 of 50 at 0.8333 ns (release 1.1: 0
+       of 50); the grade's linked ports 200 of 200 at 0.8333 ns; release
+       1.1's linked ports 186 of 200 at 0.9433 ns (probe one word past the
+       skew tolerance, open)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``regression_1_2_causes.rst``
+   * - regression of the speed grade's RTL at 0.8333 ns
+     - 8278bae (patch of 3c20d1a)
+     - RTL simulation: 1,230 of 1,230 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``regression_1_2_0_8333.rst``
+   * - run13, the speed grade laid out in a working build, judged by
+       sign-off before its ECO stage
+     - 3c20d1a, flow of 8043cfb to f1cefb1
+     - GDS; ``ll_port_1200`` SIGNOFF FAIL on ``rst_rx2_n`` without a port
+       buffer (mended by the ECO stage) and no record row; own reports,
+       hand-off views and their checks pass after the ECO stage
+     - 87,072 routed
+     - +39.2 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 13,472
+     - ``grade_layout.rst``
+   * - run14, releases 1.0 and 1.1 and the speed grade rebuilt from a fresh
+       clone, the grade judged first with ``--record``
+     - d9ac6c7
+     - ``ll_port_1200`` SIGNOFF PASS (29 passed, record written); own
+       reports and linked ports pass; stopped as ECO 1's sign-off began
+       (releases 1.0 and 1.1 rebuilt byte for byte, not judged again)
+     - 72,523 synthesized, 87,072 routed
+     - +39.2 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 0
+     - 0
+     - 13,472
+     - ``release_1_2.rst``
