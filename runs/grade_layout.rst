@@ -69,6 +69,34 @@ y = 144.3 of 151.5 um), and those of the flit check, with the CRC and FEC
 cones, lie between deskew (y = 34.8 um) and the ingress buffer
 (y = 111.5 um) at y = 59.2 um (register positions in the routed DEF).
 
+Constraints
+-----------
+
+``constraints/ll_port_1200/func.sdc`` and ``shift.sdc`` are the release's
+with the core period (833.3 ps), its setup uncertainty (25.0 ps) and the
+crossbar budgets (451 ps in, 416 ps out) set by name at the top. Each
+exception of the release was carried over after checking that its reason
+does not rest on the core period:
+
+- the resets' 500 ps bound from pin to synchronizer, with no hold check:
+  release is resynchronized in every domain, whatever its period;
+- 500 ps into every synchronizer's first stage, with no hold check: it
+  keeps each Gray bus inside one capture cycle, and 500 ps is below the
+  shortest capture period, now ``core_clk``'s 833.3 ps;
+- one reader period on an elastic buffer's word, now 833.3 ps: the word is
+  read only after its write pointer has passed both reader stages, two
+  reader cycles after it reached the first, so the bound follows the
+  reader's clock, which is the core clock;
+- one ``tx_clk`` period (1000 ps) on a transmit FIFO word, for the same
+  reason with the transmit clock as reader, unchanged.
+
+The project's own budgets in the configuration (``cfg_*``, ``pm_*``, and
+the crossbar ports in shift) are scaled as the crossbar's, to 451 and
+416 ps. The idle-power ratio was measured once, on the final layout (10.8%
+against 10.3% for release 1.1): the grade has one threshold assignment,
+made by repair during placement, the clock trees and routing, and no
+separate threshold step.
+
 Sign-off of that layout
 -----------------------
 
