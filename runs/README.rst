@@ -360,7 +360,9 @@ markers, area as standard-cell area in um2.
      - d9ac6c7
      - ``ll_port_1200`` SIGNOFF PASS (29 passed, record written); own
        reports and linked ports pass; stopped as ECO 1's sign-off began
-       (releases 1.0 and 1.1 rebuilt byte for byte, not judged again)
+       (releases 1.0 and 1.1 rebuilt byte for byte, not judged again);
+       then ``--release`` at 10929fd: SIGNOFF PASS, 30 passed, record 18
+       of 18
      - 72,523 synthesized, 87,072 routed
      - +39.2 (sign-off)
      - 0

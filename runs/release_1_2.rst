@@ -40,7 +40,7 @@ rebuilt release 1.0, ECO 1 and the grade, and judged the grade first.
    * - ``signoff run signoff/ll_port_1200.toml --release``, in run 14's
        clone and build
      - 10929fd (the record committed)
-     - not ended when this record was written
+     - SIGNOFF PASS, 30 passed, record 18 of 18
 
 Layouts rebuilt byte for byte
 -----------------------------
