@@ -30,8 +30,13 @@ rebuilt release 1.0, ECO 1 and the grade, and judged the grade first.
      - every report PASS; linked ports BENCH PASS
    * - run 14: ``ll_port_eco1`` and ``ll_port`` (in ``make signoff``)
      - d9ac6c7
-     - not judged: the run was stopped as ECO 1's sign-off began, so that
-       the release run fitted in the session
+     - not judged in it: the run was stopped as ECO 1's sign-off began, so
+       that the release run fitted in the session
+   * - ``signoff run signoff/ll_port_eco1.toml --record``, alone, in run
+       14's clone and build after the release run
+     - 141cc91
+     - SIGNOFF PASS, 29 passed; ``runs/signoff.csv`` rewritten byte for
+       byte
    * - ``make grade-handoff``, ``make grade-handoff-check``, ``make
        grade-lef-pins`` (working build)
      - f1cefb1
