@@ -167,37 +167,6 @@ flip-flops (the resolution time constant and the window), which the kit's
 libraries do not give, so none is stated here. The settling times above
 are what such a figure would start from.
 
-Open item of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Two linked ports of release 1.1 at 0.9433 ns failed 14 of 200 seeds
-(31, 42, 63, 126, 128, 131, 160, 162, 169, 184, 191, 192, 194 and 195). In
-each, the overflow probe behind lanes held back 3 words, one word past the
-skew tolerance, left the far port's ingress 14.2 to 44.5 ns after the
-specification's bound (Realignment): the held lanes catch up, deskew
-drops the other lanes' backlog at the first set after the skew, and a
-waiting lane's buffer then overflows about 2 ns after alignment and cuts
-the probe, which arrives a set later by replay. No buffer held a stale
-marker in these runs, and a copy of release 1.1 with release 1.2's elastic
-buffer fails the same 14 seeds, so release 1.2's change is no candidate ECO
-for it. Traced at three seeds, the port keeps every rule of Realignment
-that it can meet: the lanes that did not overflow still hold the skew as a
-backlog when the first set after the skew arrives, the earliest lane waits
-for the others and overflows within a few cycles of alignment, as the
-specification allows, and the port aligns again at the next set. The
-bench holds the probe to the first set after the skew ends at the pins,
-which the specification's sentence "normal reception resumes at the first
-set after the skew is back within the limit" gives, and which its other
-sentences on the backlog and on an overflow near alignment contradict.
-Until the specification settles it, expect the first flit after such a
-skew to arrive one set later, by replay; none is lost. A scratch bench that
-probes behind the second set passed those 14 seeds and seeds 1 to 4.
-Release 1.2 passed the linked ports at seeds 1 to 200 at its own period of
-0.8333 ns. Runs and traces: the record of causes behind the RTL patch of
-release 1.2, and the record of the linked ports of release 1.1 at
-0.9433 ns.
-
-
 Changes in release 1.1
 ----------------------
 
@@ -372,7 +341,9 @@ are synchronous. No phase relation between the lane clocks, ``tx_clk`` and
    * - ``rx_lclk0`` to ``rx_lclk3``
      - 999.7 ps at the fastest (1.0 GHz + 300 ppm)
      - SerDes, recovered
-     - in L1, once ``pm_l1_ack`` is high
+     - in L1, once ``pm_l1_ack`` is high. At power-up each must run for
+       16 of its cycles while ``rst_core_n`` and its ``rst_rxN_n`` are both
+       low (see Resets).
    * - ``tx_clk``
      - 1000 ps
      - SerDes transmit PLL
@@ -495,9 +466,16 @@ length. The block synchronizes every reset itself.
        The transmit FIFO is flushed, and flits lost are replayed on a Nak or
        by the replay timer.
 
-A lane reset may be applied while its lane clock is stopped. The core reset
-alone clears the configuration registers and the route table (every entry
-then reads as invalid).
+At power-up every lane clock must run for at least 16 of its cycles while
+``rst_core_n`` and that lane's ``rst_rxN_n`` are both low. Each elastic
+buffer's write pointer is set only in such a joint reset with its lane clock
+running. Without it the pointer keeps its power-up value, so the first write
+can step the Gray pointer by several bits, or leave the buffer full until
+the next joint reset. A lane whose clock starts later must get its lane
+reset and the core reset together, 16 cycles of each clock, once the clock
+runs. After power-up a lane reset may be applied while its lane clock is
+stopped. The core reset alone clears the configuration registers and the
+route table (every entry then reads as invalid).
 
 Core reset and ``xb_port_ready``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -119,7 +119,8 @@ Crossbar, north edge
    * - ``ig_data``
      - out
      - 256
-     - beat of the flit, corrected, bytes as received
+     - beat of the flit in received byte order: bytes 0 to 249 corrected,
+       the FEC check bytes 250 to 255 as received
    * - ``ig_first``, ``ig_last``
      - out
      - 1, 1
@@ -163,7 +164,8 @@ Crossbar, north edge
    * - ``eg_abort``
      - in
      - 1
-     - the granted flit's source was reset: its remaining beats never come
+     - the granted flit's source was reset: its remaining beats never come.
+       Comes with ``eg_valid`` low, in place of a beat
    * - ``pm_l1_req``
      - in
      - 1
@@ -261,14 +263,17 @@ cycle n+3 at the earliest. The time from a flit's arrival to ``ig_valid``
 is given in the specification (Pipeline and latency).
 
 A request on ``eg_req`` is held until ``eg_gnt`` grants it, and
-``eg_req_vc`` of that source holds with it. The grant comes with ``eg_gnt``
+``eg_req_vc`` of that source holds with it. A source may raise its next
+request from the cycle after its grant. Grants are at least eight cycles
+apart, so the port never takes that request for the one already granted. The grant comes with ``eg_gnt``
 two cycles after ``eg_req`` rises at the earliest. The specification
 (Egress arbiter) gives when it comes, and how it follows the link state and
 ``pm_l1_req``.
 
 After a grant the crossbar streams the flit's eight beats on consecutive cycles with
 ``eg_valid`` high, the first between 2 and 6 cycles after the grant. It may
-end the flit early with ``eg_abort`` in place of a beat. The abort takes the
+end the flit early with ``eg_abort`` in place of a beat, with ``eg_valid``
+low in that cycle. The abort takes the
 place of every remaining beat: ``eg_*`` carries nothing else until the cycle
 in which the aborted flit's eighth beat would have come, so the next flit's
 first beat comes at the earliest in the cycle after that. The port fills the
@@ -452,7 +457,8 @@ are at least eight cycles apart.
    * - ``ig_*`` output
      - flits waiting in several output VCs
      - one flit at a time, whole, round robin over the VCs that have a flit
-       and a crossbar credit, in arrival order within a VC
+       and a crossbar credit, from the VC after the last one started,
+       counting upward and wrapping, in arrival order within a VC
    * - crossbar credit of one VC
      - ``ig_first`` spends one and ``ig_credit`` returns one in the same
        cycle

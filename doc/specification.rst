@@ -219,8 +219,11 @@ Entering ACK clears the link state. A port in ACK sends init flits with
 init_done 1 only once its ingress buffer holds no flit, because the partner
 takes the full credit set as soon as it sees init_done 1. Until then it sends
 init flits with init_done 0. Once it has sent init_done 1 it keeps sending
-it, through a further clear in ACK and in ACTIVE, because an init flit with
-init_done 0 clears a partner that has gone ACTIVE. Granted flits that are
+it through a further clear in ACK, because an init flit with init_done 0
+clears a partner that has gone ACTIVE. A clear in ACTIVE takes the port back
+to ACK, where it sends init_done 0 again until its ingress buffer is empty,
+so that a partner that was reset never takes the full credit set for fewer
+free slots. Granted flits that are
 still in flight when the link state is cleared are numbered in the new
 numbering, sent with an inverted CRC and replayed as null flits, so no good
 numbered flit leaves outside ACTIVE. Naks are sent only in ACTIVE.
@@ -315,7 +318,8 @@ The crossbar asserts ``eg_abort`` when the source of the flit that it is
 streaming was reset. The transmitter then completes the flit with zero
 beats and an inverted CRC, so the partner drops it and sends a Nak, and it
 marks the flit's replay slot as null. When that slot is replayed it is sent
-as a null flit (type 3) with the same ``seq`` and ``vc`` and a zero body. A
+as a null flit (type 3) with the same ``seq`` and ``vc`` and bytes 8 to 241
+zero. A
 receiver accepts a good null flit like a payload flit, frees its slot at
 once and returns the credit. An abort before the first beat cancels the
 grant.
@@ -459,8 +463,11 @@ counted and acknowledged as at any skew, and a bad one is answered with a
 Nak. The link can therefore reach ACTIVE, send Naks and deliver some flits,
 or deliver none. The port never delivers a flit that failed its check, and
 has no status bit, register or output for excess skew. Flits that are lost
-are replayed by the partner, and normal reception resumes at the first set
-after the skew is back within the limit.
+are replayed by the partner, and normal reception resumes at the first or
+the second set after the skew is back within the limit. The lanes that did
+not overflow still hold the skew as a backlog when the first set arrives,
+and the earliest lane can overflow within a few cycles of alignment there,
+so the port may align again only at the next set.
 
 Realignment
 ~~~~~~~~~~~
@@ -577,7 +584,8 @@ accepted payload flit with a valid route entry is committed: the slot is
 bound to the flit's link VC and queued on its output VC, the remapped one.
 Each output VC's queue keeps arrival order. A flit's FEC corrections (up to
 three byte positions and values) are kept with its slot and applied to each
-beat as it is read out.
+beat as it is read out. Bytes 0 to 249 leave corrected and the FEC check
+bytes 250 to 255 as received.
 
 Route unit
 ~~~~~~~~~~
@@ -722,6 +730,11 @@ entered until then.
 Credits returned in a received header reach the grant decision late: the
 freed counts of a good header are applied at stage 8 of that flit, and a
 grant that needs them comes with ``eg_gnt`` at stage 11 at the earliest.
+The credit of a grant that an abort cancels before the first beat is free
+again as late: the port registers ``eg_abort``, drops the grant a cycle
+later and then registers the outstanding count and the credit flag, so with
+``eg_abort`` in cycle n the credit can serve a grant with ``eg_gnt`` in
+cycle n+5 at the earliest.
 
 Transmitter
 ~~~~~~~~~~~
@@ -832,6 +845,11 @@ bad flit, with a Nak in ACTIVE. A pad is sent only where a flit was expected
 and is lost: while the FIFO is flushing after a core reset, or after a flit
 whose last beats a writer reset left unwritten. The Nak then only adds to
 the replay that the flush causes.
+
+The flit that a core reset cuts is finished with any words. Within about
+8 ns after ``rst_core_n`` falls, the lanes can send a flit whose last beats
+repeat an earlier beat, or eight all-zero words. Such a flit fails the far
+end's check like a pad flit.
 
 After a flush of the FIFO from either side the lanes skip to the next
 flagged beat, so the far end's marker always lands on beat 0. A transmit
@@ -947,7 +965,9 @@ step at a time, so no Gray bus ever changes more than one bit in a step.
      - ``xb_port_ready`` falls first, then the core is cleared: ingress
        buffer, credits, link state (the link initializes again), replay
        store, FIFOs' core sides. Every elastic buffer and the transmit FIFO
-       are flushed.
+       are flushed. ``pm_l1_ack`` falls with the core reset. While
+       ``pm_l1_req`` stays high, the port enters L1 again and raises
+       ``pm_l1_ack`` 14 to 15 core cycles after ``xb_port_ready`` rises.
    * - ``rst_tx_n``
      - the transmit lanes drive ``txN_elecidle`` high and zero data; the
        transmit FIFO is flushed and its reader restarts at a flagged beat.
@@ -965,7 +985,11 @@ with it.
    * - reset
      - minimum low time
    * - ``rst_rxN_n``
-     - 16 ``core_clk`` cycles, and 16 cycles of ``rx_lclkN`` if it runs
+     - 16 ``core_clk`` cycles, and 16 cycles of ``rx_lclkN`` if it runs.
+       At power-up ``rx_lclkN`` must run for 16 of its cycles while
+       ``rst_rxN_n`` and ``rst_core_n`` are both low, and a lane whose clock
+       starts later gets both resets together, 16 cycles of each clock, once
+       it runs.
    * - ``rst_core_n``
      - 16 ``core_clk`` cycles
    * - ``rst_tx_n``

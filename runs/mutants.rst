@@ -187,8 +187,9 @@ of a buffer whose joint term is wrong, and a writer's overflow that only the
 toggle reports), for the bench's next revision.
 
 The linked ports' overflow probe behind lanes held one word past the skew
-tolerance is judged at the first set after the skew ends at the pins,
-which the specification's other sentences on Realignment do not support;
-release 1.1 fails it at 14 of 200 seeds at 0.9433 ns while keeping those
-rules (Linked ports of release 1.1 at 0.9433 ns). This too waits for the
-bench's next revision, with the specification's sentence.
+tolerance is judged at the first set after the skew ends at the pins. The
+specification gives the first or the second set (Lane receive and deskew),
+so the probe is stricter than the specification: release 1.1 fails it at
+14 of 200 seeds at 0.9433 ns, each aligned at the second set (Linked ports
+of release 1.1 at 0.9433 ns). The probe waits for the bench's next
+revision.
