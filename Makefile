@@ -33,11 +33,12 @@ comma := ,
 all: finish
 
 # Write a fingerprint of a stage's inputs and tools. The file is rewritten
-# only when its content changes, so a fresh checkout rebuilds nothing.
+# only when its content changes, so a fresh checkout rebuilds nothing. Each
+# run writes its own scratch copy, so that two runs side by side never race.
 define fingerprint
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(TOOL_VERSIONS) $(2)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo "$(TOOL_VERSIONS) $(2)"; } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # Run one layout stage script, with its log. A stage that fails leaves no
@@ -208,4 +209,5 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/regression.mk
 include mk/speed_grade.mk
+include mk/eco2.mk
 include mk/grade.mk

@@ -869,8 +869,10 @@ then stop the lane clocks. ``core_clk`` and ``tx_clk`` keep running. When
 to three cycles after the cycle in which ``pm_l1_req`` is first high, and
 none later until ``pm_l1_req`` has fallen and ``pm_l1_ack`` is low again.
 While L1 is requested and every numbered flit is acknowledged, the
-transmitter starts no idle or init flit, except one idle flit to carry the
-Ack of a numbered flit received after the last header it sent. Once the
+transmitter starts no idle or init flit, except one idle flit for each
+request, to carry the Ack of a numbered flit received after the last header
+it sent. A partner that keeps sending owes no further idle flit: the Acks of
+flits received after it go in the first header after L1 exit. Once the
 lanes have been set to electrical idle, that flit is built only after L1
 exit, when ``pm_l1_ack`` has fallen, so that it carries the current counts.
 The transmitter reports itself drained only in a cycle in which it starts

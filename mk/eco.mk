@@ -1,4 +1,9 @@
-# ECO 1 on the routed database of release 1.0
+# ECO 1 on the routed database of release 1.0 (release 1.1)
+#
+# Release 1.1.1 is laid out again from its RTL (mk/eco2.mk), so make
+# signoff and CI no longer build this layout. Its targets stay to rebuild
+# release 1.1 as delivered; its sign-off configuration, bench and report
+# targets are those of commit 57e3bc4.
 
 ECO := $(BUILD)/eco
 ECO_PATCH := eco/ll_eco1.patch
@@ -6,11 +11,10 @@ ECO_REGISTERS := eco/ll_eco1.registers
 ECO_HOOKS := tools/eco_hooks.tcl
 ECO_RTL = $(ECO)/rtl/ll_pkg.sv $(filter-out $(ECO)/rtl/ll_pkg.sv,$(patsubst rtl/%,$(ECO)/rtl/%,$(sort $(wildcard rtl/*.sv))))
 ECO_PNR := $(ECO)/pnr
-ECO_SIGNOFF_CONFIG := signoff/ll_port_eco1.toml
 CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-.PHONY: eco eco-rtl eco-synth eco-equiv eco-bench eco-mutants eco-reports
+.PHONY: eco eco-rtl eco-synth eco-equiv
 
 # the changed RTL: a copy of the release's with the patch applied
 eco-rtl: $(ECO)/design.json
@@ -68,17 +72,6 @@ $(ECO_PNR)/final.gds: $(ECO_PNR)/final.def
 	@echo "== ECO 1: GDS"
 	@$(PYTHON) flow/merge_gds.py $(ECO_PNR)/final.def $@ > $(ECO_PNR)/logs/merge_gds.log 2>&1 \
 	    || { tail -20 $(ECO_PNR)/logs/merge_gds.log; exit 1; }
-
-# bench and mutants on the changed RTL, as sign-off judges them
-eco-bench: views $(ECO)/design.json
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco1_bench
-eco-mutants: views $(ECO)/design.json
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/eco1_mutants
-
-# the project's own reports on the ECO layout
-eco-reports:
-	$(MAKE) reports REPORTS=$(ECO)/reports SIGNED=$(BUILD)/signoff/ll_port_eco1 FINAL_DEF=$(ECO_PNR)/final.def \
-	    CHAIN_LIST=$(ECO)/scan_chains.txt RTL="$(ECO_RTL)"
 
 # Release 1.0's abstract, which integration holds, and the check that the
 # ECO's abstract keeps its size and every pin

@@ -1,5 +1,5 @@
-# Speed grade ll_port_1200: release 1.1's function laid out again with
-# core_clk at 0.8333 ns, in release 1.1's outline and pins (release 1.2)
+# Speed grade ll_port_1200: release 1.1.1's function laid out again with
+# core_clk at 0.8333 ns, in release 1.0's outline and pins (release 1.2.1)
 
 GRADE := $(BUILD)/grade
 GRADE_LEVEL := ll_port_1200
@@ -7,41 +7,42 @@ GRADE_PATCH := grade/ll_1200.patch
 GRADE_PERIOD_NS := 0.8333
 GRADE_SDC := constraints/$(GRADE_LEVEL)/func.sdc
 GRADE_SETTINGS := flow/$(GRADE_LEVEL).tcl
-GRADE_RTL = $(GRADE)/rtl/ll_pkg.sv $(filter-out $(GRADE)/rtl/ll_pkg.sv,$(patsubst rtl/%,$(GRADE)/rtl/%,$(sort $(wildcard rtl/*.sv))))
+GRADE_SOURCE := $(GRADE)/src
+GRADE_RTL = $(GRADE_SOURCE)/rtl/ll_pkg.sv $(filter-out $(GRADE_SOURCE)/rtl/ll_pkg.sv,$(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv))))
 GRADE_PNR := $(GRADE)/pnr
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_LEVEL).toml
-GRADE_ECO_EDITS := flow/$(GRADE_LEVEL)_eco.tcl
+GRADE_ECO_EDITS := flow/port_buffers.tcl
 GRADE_FLOW = $(MAKE) --no-print-directory BUILD=$(GRADE) SDC=$(GRADE_SDC) RTL="$(GRADE_RTL)" \
-    LEVEL_SETTINGS=$(GRADE_SETTINGS) PIN_DEF=$(ECO_PNR)/final.def ECO_EDITS=$(GRADE_ECO_EDITS)
+    LEVEL_SETTINGS=$(GRADE_SETTINGS) PIN_DEF=$(PNR)/final.def ECO_EDITS=$(GRADE_ECO_EDITS)
 
 .PHONY: grade grade-rtl grade-synth grade-place grade-cts grade-route grade-finish grade-eco \
-    grade-bench grade-mutants grade-link-bench grade-regression grade-reports grade-early
+    grade-bench grade-mutants grade-link-bench grade-pointer-bench grade-regression grade-reports grade-early
 
-# the grade's RTL: a copy of the release's with ECO 1's patch and the grade's
+# the grade's RTL and bench: a copy of the release's with ECO 1's patch,
+# ECO 2's and the grade's
 grade-rtl: $(GRADE)/design.json
 $(GRADE)/rtl.sha: FORCE
-	$(call fingerprint,$(RTL) $(wildcard rtl/macros/*.sv) design.json $(ECO_PATCH) $(GRADE_PATCH) scripts/grade_design.py $(GRADE_SDC))
+	$(call fingerprint,$(RTL) $(wildcard rtl/macros/*.sv) $(wildcard tb/*.sv) $(wildcard tests/cases/*.sv) tests/models/*.sv \
+	    design.json $(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH) scripts/level_design.py $(GRADE_SDC))
 $(GRADE)/design.json: $(GRADE)/rtl.sha
-	@echo "== $(GRADE_LEVEL): patched RTL"
-	@rm -rf $(GRADE)/rtl && mkdir -p $(GRADE) && cp -r rtl $(GRADE)/rtl
-	@patch -d $(GRADE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
-	@patch -d $(GRADE) -p1 -s --no-backup-if-mismatch < $(GRADE_PATCH)
-	@$(PYTHON) scripts/grade_design.py --design design.json --rtl $(GRADE)/rtl --period $(GRADE_PERIOD_NS) \
-	    --sdc $(GRADE_SDC) --out $@
+	@echo "== $(GRADE_LEVEL): patched RTL and bench"
+	$(call level_sources,$(GRADE_SOURCE),$(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH))
+	@$(PYTHON) scripts/level_design.py --design $(GRADE_SOURCE)/design.json --rtl $(GRADE_SOURCE)/rtl \
+	    --bench-root $(GRADE_SOURCE) --period $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC) --out $@
 
 # layout stages in the grade's build folder, each saving its database;
-# release 1.1's routed DEF gives the pins
+# release 1.0's routed DEF gives the pins
 grade-synth: grade-rtl
 	@$(GRADE_FLOW) synth
-grade-place: grade-rtl eco
+grade-place: grade-rtl finish
 	@$(GRADE_FLOW) place
-grade-cts: grade-rtl eco
+grade-cts: grade-rtl finish
 	@$(GRADE_FLOW) cts
-grade-route: grade-rtl eco
+grade-route: grade-rtl finish
 	@$(GRADE_FLOW) route
-grade-finish: grade-rtl eco
+grade-finish: grade-rtl finish
 	@$(GRADE_FLOW) finish
-grade-eco: grade-rtl eco
+grade-eco: grade-rtl finish
 	@$(GRADE_FLOW) timing-eco
 grade: grade-eco
 
@@ -58,13 +59,23 @@ grade-early: grade-place views
 # the two linked ports on the grade's RTL at its core period
 GRADE_LINK_BENCH ?= $(GRADE)/link_bench
 grade-link-bench: grade-rtl
-	@$(MAKE) --no-print-directory link-bench RTL="$(GRADE_RTL)" LINK_BENCH=$(GRADE_LINK_BENCH) LINK_PERIOD=$(GRADE_PERIOD_NS)
+	@$(MAKE) --no-print-directory link-bench RTL="$(GRADE_RTL)" LINK_ROOT=$(GRADE_SOURCE) LINK_BENCH=$(GRADE_LINK_BENCH) \
+	    LINK_PERIOD=$(GRADE_PERIOD_NS)
+
+# ECO 2's new tests on release 1.2's RTL, where each must fail
+.PHONY: grade-before
+grade-before: grade-rtl
+	$(call tests_before,$(GRADE)/before,$(ECO_PATCH) $(GRADE_PATCH),$(GRADE_SOURCE),+period_ns=$(GRADE_PERIOD_NS))
+
+# the pointer flip-flops at an asynchronous reset, on the grade's RTL
+grade-pointer-bench: grade-rtl
+	$(call pointer_bench,$(GRADE_RTL),$(GRADE)/pointer_bench,$(GRADE_SOURCE),+period_ns=$(GRADE_PERIOD_NS))
 
 # The regression on the grade's RTL at its period, judged at the grade's
 # counts (no plusarg that changes what the bench judges)
 grade-regression: grade-rtl
 	@$(MAKE) --no-print-directory regression REGRESSION=$(GRADE)/regression REGRESSION_RTL="$(GRADE_RTL)" \
-	    REGRESSION_DESIGN=$(GRADE)/design.json REGRESSION_PERIODS=$(GRADE_PERIOD_NS) REGRESSION_ARGS= \
+	    REGRESSION_DESIGN=$(GRADE)/design.json REGRESSION_BENCH=$(GRADE_SOURCE) REGRESSION_PERIODS=$(GRADE_PERIOD_NS) REGRESSION_ARGS= \
 	    REGRESSION_LINK_SEEDS=1-30 REGRESSION_NAME=regression_1_2 REGRESSION_TITLE="Regression of release 1.2 (speed grade $(GRADE_LEVEL))"
 
 # the project's own reports on the grade's layout, its bench at the grade's
@@ -72,7 +83,7 @@ grade-regression: grade-rtl
 grade-reports:
 	$(MAKE) reports REPORTS=$(GRADE)/reports SIGNED=$(BUILD)/signoff/$(GRADE_LEVEL) FINAL_DEF=$(GRADE_PNR)/7_eco.def \
 	    FLOORPLAN_DEF=$(GRADE_PNR)/2_1_floorplan.def CHAIN_LIST=$(GRADE_PNR)/scan_chains.txt RTL="$(GRADE_RTL)" \
-	    SDC=$(GRADE_SDC) BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
+	    SDC=$(GRADE_SDC) BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) BENCH_ROOT=$(GRADE_SOURCE)
 
 # the settling time of every synchronizer on a signed-off layout
 SETTLE_SIGNED ?= $(BUILD)/signoff/$(GRADE_LEVEL)

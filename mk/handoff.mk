@@ -4,8 +4,8 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
-FINAL_DB ?= $(BUILD)/eco/pnr/7_eco1.odb
-FINAL_GDS ?= $(BUILD)/eco/pnr/final.gds
+FINAL_DB ?= $(BUILD)/eco2/pnr/7_eco.odb
+FINAL_GDS ?= $(BUILD)/eco2/pnr/7_eco.gds
 HANDOFF_MEMORIES := $(HANDOFF)/memories
 HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_CONSTRAINTS ?= constraints
@@ -21,18 +21,18 @@ HANDOFF_FILES := $(HANDOFF)/ll_port.gds $(HANDOFF)/ll_port.lef $(HANDOFF)/ll_por
 handoff: $(HANDOFF_FILES)
 	@echo "hand-off views in $(HANDOFF)"
 
-# The hand-off starts from the finished database of ECO 1 and never
+# The hand-off starts from the finished database of release 1.1.1 and never
 # rebuilds it, so that views can be written for an older run's folder. No
 # rule here may name a file of the layout flow that has a rule of its own,
-# or make would run the flow again. Run make eco first. Release 1.0's views
+# or make would run the flow again. Run make eco2 first. Release 1.0's views
 # come with FINAL_DB=$(PNR)/6_final.odb FINAL_GDS=$(PNR)/final.gds.
 $(FINAL_DB):
-	@echo "handoff: no $@, run make eco first"; exit 1
+	@echo "handoff: no $@, run make eco2 first"; exit 1
 
 # GDS, merged with the cells and the memories by the flow
 $(HANDOFF)/ll_port.gds: $(FINAL_DB)
 	@mkdir -p $(@D)
-	@test -f $(FINAL_GDS) || { echo "handoff: no $(FINAL_GDS), run make eco first"; exit 1; }
+	@test -f $(FINAL_GDS) || { echo "handoff: no $(FINAL_GDS), run make eco2 first"; exit 1; }
 	@cp $(FINAL_GDS) $@
 
 # abstract, DEF, netlists and extracted wires, in one session

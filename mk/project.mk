@@ -22,8 +22,9 @@ bench: views
 # the design once, as dut, so this run stands outside it. RTL takes another
 # copy of the sources (make link-bench RTL="...").
 LINK_BENCH ?= $(BUILD)/link_bench
-LINK_FILES := tests/cases/ll_flit_vectors.sv tb/ll_ref_pkg.sv tb/ll_score_pkg.sv tb/ll_lanes_pkg.sv \
-    tb/ll_crossbar_pkg.sv tb/ll_link_tb.sv
+LINK_ROOT ?= .
+LINK_FILES = $(addprefix $(LINK_ROOT)/,tests/cases/ll_flit_vectors.sv tb/ll_ref_pkg.sv tb/ll_score_pkg.sv tb/ll_lanes_pkg.sv \
+    tb/ll_crossbar_pkg.sv tb/ll_link_tb.sv)
 LINK_SEED ?= 1
 LINK_PERIOD ?= 0.9433
 link-bench:
@@ -55,25 +56,27 @@ $(MODEL_DIR)/%.log: model/%.m
 early: $(PNR)/3_2_place.odb views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PNR)/3_2_place.def --out $(BUILD)/signoff/early
 
-# Whole sign-off of the speed grade, of ECO 1 and of release 1.0, one after
-# the other, the newest first, with the project's own reports on the
-# grade's and ECO 1's layouts, which run whatever sign-off's verdict, and
-# the linked ports on both RTLs. The target fails if any of them does. Release 1.0's
-# configuration stays open on the items that ECO 1 fixes. Its own reports
-# are not run again: its layout is unchanged, and the idle-power report
-# needs a bench run that passes, which release 1.0 no longer gives.
-# SIGNOFF_FLAGS takes --record or --release for ECO 1 and the grade,
-# RELEASE_SIGNOFF_FLAGS --record for release 1.0.
+# Whole sign-off of release 1.2.1 (the speed grade), release 1.1.1 and
+# release 1.0, one after the other, the newest first. The project's own
+# reports on the two new layouts, the linked ports and the pointer bench on
+# both RTLs run whatever sign-off's verdict, and the target fails if any of
+# them does. Release 1.0's configuration stays open on the items that ECO 1
+# fixes. Its own reports are not run again: its layout is unchanged, and the
+# idle-power report needs a bench run that passes, which release 1.0 no
+# longer gives. SIGNOFF_FLAGS takes --record or --release for releases
+# 1.1.1 and 1.2.1, RELEASE_SIGNOFF_FLAGS --record for release 1.0.
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF_FLAGS ?=
-signoff: finish eco grade views
+signoff: finish eco2 grade views
 	@status=0; \
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(GRADE_LEVEL) || status=1; \
 	$(MAKE) grade-reports || status=1; \
 	$(MAKE) grade-link-bench || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port_eco1 || status=1; \
-	$(MAKE) eco-reports || status=1; \
-	$(MAKE) eco-link-bench || status=1; \
+	$(MAKE) grade-pointer-bench || status=1; \
+	$(SIGNOFF) run $(ECO2_SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO2_LEVEL) || status=1; \
+	$(MAKE) eco2-reports || status=1; \
+	$(MAKE) eco2-link-bench || status=1; \
+	$(MAKE) eco2-pointer-bench || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j 8 $(RELEASE_SIGNOFF_FLAGS) --out $(BUILD)/signoff/ll_port || status=1; \
 	exit $$status
 
@@ -84,17 +87,20 @@ bump-map: $(PNR)/final.def
 	@$(PYTHON) scripts/bump_map.py --def $(PNR)/final.def $(BUMP_MAP) --format toml
 
 # The landing test: release 1.0's bench, which stays open on the rows
-# that ECO 1 fixes, then ECO 1's bench, coverage and mutants, and beside
-# them release 1.0's flow through placement with its checks
+# that ECO 1 fixes, then release 1.1.1's bench, coverage and mutants, the
+# linked ports, the pointer bench on both RTLs and the speed grade's bench,
+# and beside them release 1.0's flow through placement with its checks
 .PHONY: ci-function ci-layout
 ci: views
 	$(MAKE) -j 2 --output-sync=line ci-function ci-layout
 
 ci-function:
 	$(MAKE) -j 1 bench
-	$(MAKE) -j 1 eco-mutants
-	$(MAKE) -j 1 eco-link-bench
+	$(MAKE) -j 1 eco2-mutants
+	$(MAKE) -j 1 eco2-link-bench
+	$(MAKE) -j 1 eco2-pointer-bench
 	$(MAKE) -j 1 grade-bench
+	$(MAKE) -j 1 grade-pointer-bench
 
 ci-layout:
 	$(MAKE) -j 1 check-sdc place check-floorplan check-floorplan-bad check-grid-bad equiv early

@@ -1,15 +1,16 @@
 # Regression of the bench over many seeds, outside CI
 
 REGRESSION := $(BUILD)/regression
-REGRESSION_RTL ?= $(ECO_RTL)
-REGRESSION_DESIGN ?= $(ECO)/design.json
+REGRESSION_RTL ?= $(ECO2_RTL)
+REGRESSION_DESIGN ?= $(ECO2)/design.json
+REGRESSION_BENCH ?= $(ECO2_SOURCE)
 REGRESSION_TESTS := abort config fec init l1 one_vc replay reset_min resets skew slip workload
 REGRESSION_SEEDS ?= 1-50
 REGRESSION_LINK_SEEDS ?= 1-10
 REGRESSION_JOBS ?= 12
 REGRESSION_PERIODS ?= 0.9433 0.8333
-REGRESSION_NAME ?= regression_1_1
-REGRESSION_TITLE ?= Regression of release 1.1
+REGRESSION_NAME ?= regression_1_1_1
+REGRESSION_TITLE ?= Regression of release 1.1.1
 
 # The speed grade's quiet time and replay timeout exceed release 1.1's
 # counts, so at 0.8333 ns release 1.1 is judged at its own counts and the
@@ -24,6 +25,7 @@ VERILATOR_BENCH_OPTIONS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
     --x-initial unique --x-assign unique --cc --main --exe --prefix Vbench -o bench
 
 .PHONY: regression regression-benches
+regression regression-benches: BENCH_ROOT = $(REGRESSION_BENCH)
 regression-benches: $(REGRESSION_DESIGN)
 	@echo "== regression: bench builds"
 	@rm -rf $(REGRESSION)/verilator && mkdir -p $(REGRESSION)/verilator

@@ -9,7 +9,10 @@ SPEF_TYPICAL ?= $(call spef,TT)
 FLOORPLAN_DEF ?= $(PNR)/2_1_floorplan.def
 FINAL_DEF ?= $(PNR)/final.def
 CHAIN_LIST ?= $(PNR)/scan_chains.txt
-BENCH_FILES := tests/cases/ll_flit_vectors.sv tb/ll_ref_pkg.sv tb/ll_score_pkg.sv tb/ll_lanes_pkg.sv tb/ll_partner_pkg.sv tb/ll_crossbar_pkg.sv tb/ll_port_tb.sv
+# BENCH_ROOT takes a level's patched copy of the bench
+BENCH_ROOT ?= .
+BENCH_FILES = $(addprefix $(BENCH_ROOT)/,tests/cases/ll_flit_vectors.sv tb/ll_ref_pkg.sv tb/ll_score_pkg.sv tb/ll_lanes_pkg.sv \
+    tb/ll_partner_pkg.sv tb/ll_crossbar_pkg.sv tb/ll_port_tb.sv)
 MODELS = $$(cat $(REPORTS)/cells/models.f) $(wildcard rtl/macros/*.sv)
 STA_RUN = env PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_splash -threads 4
 

@@ -1,4 +1,4 @@
-# Edits of the speed grade's ECO stage on its routed database
+# Edits of a level's ECO stage on its routed database
 #
 # Repair after the clock trees took away the buffer that placement had put
 # at rst_rx2_n, so that the port met the reset synchronizer's flip-flops
