@@ -7,12 +7,43 @@ on its south edge and joins the crossbar on its north edge. These notes tell
 you how to place, connect, time, power and test each copy without reading
 the RTL. The ports themselves are tabled in the Longitude-LL port interface.
 
-Figures below name the run that they come from. Release 1.1 is the
-1.06 GHz hand-off: run 10, which is ECO 1 on the routed database of run 9
-(release 1.0). Where ECO 1 leaves a figure as it was, the figure of run 9
-stands. Release 1.2 is the speed grade ``ll_port_1200`` for a switch whose
-core clock runs at 1.2 GHz; what differs for it is in the next section, and
-the rest of these notes holds for both.
+Figures below name the run that they come from. Release 1.1.1 is the
+1.06 GHz hand-off and release 1.2.1 the speed grade ``ll_port_1200`` for a
+switch whose core clock runs at 1.2 GHz. Both carry ECO 2 and were laid out
+again from synthesis in run 15 (next section). Release 1.1 was run 10, ECO
+1 on the routed database of run 9 (release 1.0), and release 1.2 was run
+14. Where a figure below names an earlier run, it describes the function or
+the abstract, which ECO 2 leaves as they were. What differs for the speed
+grade is in Changes in release 1.2, and the rest of these notes holds for
+both.
+
+Changes in releases 1.1.1 and 1.2.1
+-----------------------------------
+
+ECO 2 mends three faults of releases 1.1 and 1.2, and changes nothing that
+you place or connect:
+
+- L1 entry completes while the partner keeps sending payloads. After every
+  numbered flit is acknowledged the port sends at most one idle flit for
+  the L1 request, then drains and raises ``pm_l1_ack``. The Acks of flits
+  received after that go in the first header after L1 exit. Before, a
+  partner that kept sending held ``pm_l1_ack`` low for as long as it sent.
+- ``pm_l1_ack`` stays high through a transmit reset in L1, since the reset
+  holds the lanes in electrical idle. After ``pm_l1_req`` falls, it falls
+  only once the lanes have left electrical idle, also when a transmit reset
+  comes in between. Before, it fell about 3.5 ns after ``rst_tx_n`` fell.
+- Each elastic buffer's write pointer and the transmit FIFO's read pointer
+  stay whole when their asynchronous reset lands on a step, so every Gray
+  bus still changes one bit in a step and no word from before a lane reset
+  reaches deskew.
+
+Both releases were synthesized and laid out again (run 15), in release
+1.0's outline, pins and grid, which sign-off's frozen check holds against
+release 1.0's routed layout and ``make lef-pins`` and ``make
+grade-lef-pins`` against its abstract. The bump map is unchanged. Placement
+and clock trees are new, so take the new timing views and constraints
+(Hand-off views); those of releases 1.1 and 1.2 do not describe these
+layouts.
 
 Changes in release 1.2 (speed grade ``ll_port_1200``)
 -----------------------------------------------------
@@ -83,84 +114,83 @@ for the worst bit of each synchronizer (``u_ebN`` and ``u_rst_rxN`` are
 the worst of the four lanes): the slack of the path from the first
 flip-flop to the second at SS with 5% on-chip variation, after the setup
 uncertainty, from the routed layouts' netlists and slow extraction (``make
-sync-settle``: release 1.1 on run 12's layout at 943.3 ps, release 1.2 on
-run 13's at 833.3 ps). The synchronizers clocked by ``core_clk`` lose
-the 110 ps of the shorter cycle and more where hold repair put a buffer
-between the two flip-flops (the worst bits of ``u_eb0.u_wr_gray_sync`` and
-``u_eb1.u_wr_reset_sync``, 640 to 641 ps); those clocked by the lane and
-transmit clocks keep release 1.1's times within the placement's spread.
+sync-settle`` on run 15's signed-off layouts: release 1.1.1 at 943.3 ps,
+release 1.2.1 at 833.3 ps). The synchronizers clocked by ``core_clk`` lose
+the 110 ps of the shorter cycle, and the least settling time at 1.2 GHz is
+713.8 ps (``u_ebN.u_wr_reset_sync``). Those clocked by the lane and
+transmit clocks keep release 1.1.1's times within the placement's spread.
 
 .. list-table::
    :header-rows: 1
 
    * - synchronizer
      - clock of its flip-flops
-     - release 1.1, settling time
-     - release 1.2, settling time
+     - release 1.1.1, settling time
+     - release 1.2.1, settling time
    * - ``u_ebN.u_overflow_sync``
      - ``core_clk``
-     - 800.4 ps
-     - 709.4 ps
+     - 823.9 ps
+     - 717.8 ps
    * - ``u_ebN.u_wr_gray_sync``
      - ``core_clk``
-     - 799.8 ps
-     - 639.8 ps
+     - 826.1 ps
+     - 719.2 ps
    * - ``u_ebN.u_wr_reset_sync``
      - ``core_clk``
-     - 809.1 ps
-     - 641.0 ps
+     - 779.8 ps
+     - 713.8 ps
    * - ``u_rst_core``
      - ``core_clk``
-     - 828.7 ps
-     - 720.3 ps
+     - 815.9 ps
+     - 714.7 ps
    * - ``u_txfifo.u_elecidle_ack_sync``
      - ``core_clk``
-     - 827.5 ps
-     - 666.7 ps
+     - 830.2 ps
+     - 719.4 ps
    * - ``u_txfifo.u_rd_flush_sync``
      - ``core_clk``
-     - 807.5 ps
-     - 683.1 ps
+     - 821.5 ps
+     - 717.7 ps
    * - ``u_txfifo.u_rd_gray_sync``
      - ``core_clk``
-     - 793.5 ps
-     - 720.8 ps
+     - 820.5 ps
+     - 720.9 ps
    * - ``u_txfifo.u_rd_reset_sync``
      - ``core_clk``
-     - 823.5 ps
-     - 721.0 ps
+     - 753.4 ps
+     - 718.5 ps
    * - ``u_ebN.u_rd_flush_sync``
      - ``rx_lclkN``
-     - 816.2 ps
-     - 829.1 ps
+     - 833.8 ps
+     - 866.0 ps
    * - ``u_ebN.u_rd_gray_sync``
      - ``rx_lclkN``
-     - 825.6 ps
-     - 842.7 ps
+     - 823.3 ps
+     - 873.5 ps
    * - ``u_ebN.u_rd_reset_sync``
      - ``rx_lclkN``
-     - 861.9 ps
-     - 787.6 ps
+     - 767.1 ps
+     - 761.4 ps
    * - ``u_rst_rxN``
      - ``rx_lclkN``
-     - 825.1 ps
-     - 837.7 ps
+     - 825.9 ps
+     - 862.3 ps
    * - ``u_rst_tx``
      - ``tx_clk``
-     - 819.6 ps
-     - 828.2 ps
+     - 850.6 ps
+     - 849.4 ps
    * - ``u_txfifo.u_elecidle_sync``
      - ``tx_clk``
-     - 824.2 ps
-     - 842.8 ps
+     - 830.3 ps
+     - 864.7 ps
    * - ``u_txfifo.u_wr_gray_sync``
      - ``tx_clk``
-     - 847.6 ps
-     - 880.9 ps
+     - 839.9 ps
+     - 876.8 ps
    * - ``u_txfifo.u_wr_reset_sync``
      - ``tx_clk``
-     - 849.5 ps
-     - 870.9 ps
+     - 884.2 ps
+     - 884.1 ps
 
 A mean time between failures needs the metastability constants of the
 flip-flops (the resolution time constant and the window), which the kit's
@@ -379,7 +409,10 @@ its figures for run 9 are later:
 
 The mean is from sign-off's clock check of run 9, which also gives a port
 skew of 18.1 ps at the registers of the ``core_clk`` ports and a clock skew
-of 36.0 ps. The last column is from the clock report of run 9
+of 36.0 ps. The layouts of run 15 have trees of their own: release 1.1.1's
+mean is 260.9 ps at SS, 194.9 ps at TT and 158.3 ps at FF, with a port skew
+of 19.3 ps and a clock skew of 34.4 ps, and release 1.2.1's is 260.1 ps, 193.6 ps and 157.0 ps, with a port skew of 24.1 ps and a clock skew of 37.4 ps.
+Take the figures of your release from its hand-off SDC. The last column is from the clock report of run 9
 (``make clock-report``), with the 5% on-chip variation of the constraints on
 the late side.
 
@@ -714,7 +747,8 @@ Current
 
 Sign-off's power of run 9 gives 58.18 mW at TT (0.70 V) over the testbench's
 workload run, both directions at line rate; run 10 (release 1.1) gives
-57.26 mW, within 2% of it, so the table keeps run 9's split. The memories' part is their
+57.26 mW and run 15 57.12 mW (release 1.1.1) and 59.73 mW (release
+1.2.1), within 3% of it, so the table keeps run 9's split. The memories' part is their
 power estimate, so the totals are estimates.
 
 .. list-table::
@@ -750,8 +784,9 @@ drop your total allowance less 3% on each rail, carrying the current of all
 sixteen copies.
 
 Run 9 measured 1.16% (8.1 mV) on ``VDD`` and 0.79% (5.6 mV) on ``VSS``
-with the required bump array, and run 10 (release 1.1) 1.15% (8.07 mV) and
-0.79% (5.53 mV). The worst ``VDD`` node is in the south-west
+with the required bump array, run 10 (release 1.1) 1.15% (8.07 mV) and
+0.79% (5.53 mV), and run 15 1.22% (8.53 mV) and 0.78% (5.47 mV) on release
+1.1.1 and 1.23% (8.61 mV) and 0.84% (5.90 mV) on release 1.2.1. The worst ``VDD`` node is in the south-west
 corner of the lane strip, west of the first column of bumps.
 
 Hand-off views

@@ -12,8 +12,11 @@ flit built only after L1 exit (commit 73b1294, for the bench run
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each configuration; it is written by ``signoff run ... --record``
-(release 1.0: run 9; ECO 1: run 10; the speed grade: run 14) and compared
-by sign-off's ``record`` check. ECO 1 changes release 1.0's RTL only by the patch in ``eco/``.
+(release 1.0: run 9; ``ll_port_eco1``, release 1.1.1: run 15;
+``ll_port_1200``, release 1.2.1: run 15) and compared by sign-off's
+``record`` check. Later releases change release 1.0's RTL only by the
+patches in ``eco/`` and ``grade/``. ECO 2 (``eco/ll_eco2.patch``) answers
+the tests of ``runs/eco2.rst``, which fail on releases 1.1 and 1.2.
 
 Each row is a run that decided something. The record named in the last
 column gives the paths or report lines, the diagnosis and the fix. Timing is
@@ -371,3 +374,27 @@ markers, area as standard-cell area in um2.
      - 0
      - 13,472
      - ``release_1_2.rst``
+   * - run15, releases 1.1.1 and 1.2.1 (ECO 2) laid out again and signed
+       off in a working build from an empty build folder
+     - d15fcd1
+     - ``ll_port_eco1`` SIGNOFF PASS (29 passed, record written); own
+       reports, linked ports, pointer bench and hand-off views pass
+     - 71,681 synthesized, 85,707 placed
+     - +76.0 (sign-off)
+     - 0
+     - +11.3 (sign-off)
+     - not read
+     - 0
+     - 13,302
+     - ``release_1_1_1.rst``, ``eco2.rst``
+   * - run15, the speed grade in the same build
+     - d15fcd1
+     - ``ll_port_1200`` SIGNOFF PASS (29 passed, record written); own reports, linked ports, pointer bench and hand-off views pass
+     - 71,909 synthesized, 84,394 placed
+     - +35.7 ps (sign-off)
+     - 0
+     - +9.4 ps (sign-off)
+     - not read
+     - 0
+     - 13,331
+     - ``release_1_2_1.rst``, ``eco2.rst``
