@@ -378,7 +378,8 @@ markers, area as standard-cell area in um2.
        off in a working build from an empty build folder
      - d15fcd1
      - ``ll_port_eco1`` SIGNOFF PASS (29 passed, record written); own
-       reports, linked ports, pointer bench and hand-off views pass
+       reports, linked ports, pointer bench and hand-off views pass; then
+       ``--release`` at 1a6d714: SIGNOFF PASS, 30 passed, record 18 of 18
      - 71,681 synthesized, 85,707 placed
      - +76.0 (sign-off)
      - 0
@@ -389,7 +390,9 @@ markers, area as standard-cell area in um2.
      - ``release_1_1_1.rst``, ``eco2.rst``
    * - run15, the speed grade in the same build
      - d15fcd1
-     - ``ll_port_1200`` SIGNOFF PASS (29 passed, record written); own reports, linked ports, pointer bench and hand-off views pass
+     - ``ll_port_1200`` SIGNOFF PASS (29 passed, record written); own
+       reports, linked ports, pointer bench and hand-off views pass; then
+       ``--release`` at 26fe2dc: SIGNOFF PASS, 30 passed, record 18 of 18
      - 71,909 synthesized, 84,394 placed
      - +35.7 ps (sign-off)
      - 0

@@ -119,7 +119,8 @@ and pass only if each of them fails there.
 
 The failing columns are ``make eco2-before`` and ``make grade-before`` at
 commit d15fcd1 (seed 1). The passing ones are simulator runs of seeds 1 to
-3 on the patched copies, ``make eco2-pointer-bench`` and ``make
+3 on the patched copies (seeds 4 to 8 of both L1 tests passed on both
+releases as well), ``make eco2-pointer-bench`` and ``make
 grade-pointer-bench`` (seeds 1 to 3), and sign-off's ``l1`` run at seed 1
 in run 15 (Release 1.1.1, Release 1.2.1), which carries both L1 tests.
 

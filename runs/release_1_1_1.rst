@@ -40,6 +40,10 @@ fresh clone.
      - d15fcd1
      - PASS, 7 views, largest listed port-slack difference 0.97 ps; size
        and all 1,184 pins equal to release 1.0's
+   * - ``signoff run signoff/ll_port_eco1.toml --release``, same build
+     - 1a6d714 (the record committed; the documents of 26fe2dc were not
+       yet committed)
+     - SIGNOFF PASS, 30 passed, record 18 of 18
 
 Sign-off, run 15::
 
@@ -113,6 +117,6 @@ the M8, M9 and V8 layers against release 1.0's routed DEF. Synchronizer
 settling times on this layout (``make sync-settle``) are at least 753.4 ps
 (``u_txfifo.u_rd_reset_sync``); the integration notes table them.
 
-Not done in run 15: a fresh-clone ``make signoff`` and a ``--release`` run
-of this configuration. Release 1.0's configuration was not judged again;
-its layout is the same build's, from unchanged RTL and flow.
+Not done in run 15: a fresh-clone ``make signoff``. Release 1.0's
+configuration was not judged again; its layout is the same build's, from
+unchanged RTL and flow.

@@ -43,6 +43,9 @@ It is part of run 15, in the same working build as release 1.1.1
      - d15fcd1
      - PASS, 7 views, largest listed port-slack difference 0.98 ps; size
        and all 1,184 pins equal to release 1.0's
+   * - ``signoff run signoff/ll_port_1200.toml --release``, same build
+     - 26fe2dc
+     - SIGNOFF PASS, 30 passed, record 18 of 18
 
 Sign-off, run 15::
 
@@ -122,4 +125,6 @@ its synchronizer (bit 0 at 186.6 ps), against 13.6 ps on release 1.2 and
 code from its own value, so each bit also feeds the reader's decode; why
 bit 0 arrives last on this layout was not traced. Synchronizer settling times on this layout (``make sync-settle``) are at least 713.8 ps (``u_ebN.u_wr_reset_sync``); the integration notes table them.
 
-Not done in run 15: a fresh-clone ``make signoff``{G_RELNOTE}.
+Not done in run 15: a fresh-clone ``make signoff``. CI (``.ci/run`` on a
+fresh clone of 26fe2dc, with an empty home) passed in 15 minutes 35
+seconds, with the grade's bench and pointer bench in it.
