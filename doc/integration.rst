@@ -526,6 +526,8 @@ Core reset and ``xb_port_ready``
   ``core_clk`` edge. The port's crossbar credits start at 0, and the
   crossbar returns its whole free space for each VC as pulses on
   ``ig_credit`` once it sees ``xb_port_ready`` high.
+- ``pm_l1_ack`` falls with the core reset. A core reset in L1 with
+  ``pm_l1_req`` held high is followed by a new L1 entry (L1 below).
 
 ``cfg_port_id`` must be steady while ``rst_core_n`` is high.
 
@@ -629,11 +631,19 @@ returns to normal operation without entering L1. The testbench restarts the
 lane clocks 30 ns before it lowers ``pm_l1_req``, and that order is the one
 verified.
 
+A core reset in L1 lowers ``pm_l1_ack`` and takes the block out of L1. If
+``pm_l1_req`` stays high, the lanes leave electrical idle and send SKP words
+from within the reset or just after it, and the block enters L1 again:
+``pm_l1_ack`` rises 14 to 16 ``core_clk`` cycles after ``xb_port_ready``
+rises at 0.9433 ns, and 15 to 17 at 0.8333 ns, with the lanes in electrical
+idle again before it (specification, L1 after a core reset).
+
 While ``pm_l1_req`` or ``pm_l1_ack`` is high, the crossbar must keep
 ``core_clk`` running and keep its ``eg_req`` lines held, since no grant comes
 until L1 ends. It must go on taking ``ig_*`` beats and returning
 ``ig_credit``, because the port still delivers the flits that it received
-before L1. ``xb_port_ready`` stays high throughout.
+before L1. ``xb_port_ready`` stays high throughout, unless the core is
+reset.
 
 Scan
 ----

@@ -288,8 +288,9 @@ streaming into the port.
 
 ``pm_l1_req`` is a level. The port raises ``pm_l1_ack`` once the transmit
 lanes are in electrical idle, and lowers it after ``pm_l1_req`` falls and the
-lanes have left electrical idle. ``pm_l1_ack`` can still rise in the
-second cycle after ``pm_l1_req`` falls, and then falls as on any L1 exit.
+lanes have left electrical idle, or with a core reset. ``pm_l1_ack`` can
+still rise in the second cycle after ``pm_l1_req`` falls, and then falls as
+on any L1 exit.
 Keep the lane clocks running until ``pm_l1_ack`` is high, and restart them
 before you lower ``pm_l1_req``. The specification (L1) gives the rules in
 each link state.

@@ -871,10 +871,11 @@ none later until ``pm_l1_req`` has fallen and ``pm_l1_ack`` is low again.
 While L1 is requested and every numbered flit is acknowledged, the
 transmitter starts no idle or init flit, except one idle flit for each
 request, to carry the Ack of a numbered flit received after the last header
-it sent. A partner that keeps sending owes no further idle flit: the Acks of
-flits received after it go in the first header after L1 exit. Once the
-lanes have been set to electrical idle, that flit is built only after L1
-exit, when ``pm_l1_ack`` has fallen, so that it carries the current counts.
+it sent. The port owes a partner that keeps sending no further idle flit:
+the Acks of flits received after that idle flit go in the first header
+after L1 exit. Once the lanes have been set to electrical idle, that flit
+is built only after L1 exit, when ``pm_l1_ack`` has fallen, so that it
+carries the current counts.
 The transmitter reports itself drained only in a cycle in which it starts
 no flit, and from the cycle in which it reports itself drained while L1 is
 requested it starts no idle flit either, since the link control requests
@@ -896,6 +897,80 @@ cleared, see Egress arbiter), the port keeps sending init flits and raises
 
 The freed counts that change while L1 is requested are sent in the first
 header after L1 exit, so the partner's credits are complete again only then.
+
+L1 after a core reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset in L1 clears the power state with the rest of the core:
+``pm_l1_ack`` falls, and the link control withdraws its request for
+electrical idle. The lanes then leave electrical idle and send SKP words,
+from within the reset or from the end of the transmit FIFO's flush after
+it, whichever the phase of the two clocks gives. If ``pm_l1_req`` stays
+high, the port enters L1 again as soon as the FIFO's flush has ended: the
+reset left no numbered flit and no Ack owed, the quiet time drops every
+flit received, and no init flit starts while the FIFO reports no free
+room. The way back into L1 crosses from ``core_clk`` to ``tx_clk`` and
+back twice, each time through a two-flop synchronizer:
+
+.. list-table:: The way back into L1 after a core reset
+   :header-rows: 1
+
+   * - step
+     - registers and their clock edges
+   * - the core leaves reset
+     - ``core_reset`` falls at ``core_clk`` edge -1, and ``xb_port_ready``
+       rises at edge 0
+   * - the transmit FIFO's reader ends its flush
+     - the reset's synchronizer takes the change at ``tx_clk`` edge A;
+       its second stage changes at A+1, the writer-ready flag at A+2, and
+       the flush flag falls at A+3
+   * - the transmitter reports itself drained and the link control
+       requests electrical idle
+     - the flush flag's synchronizer takes the change at ``core_clk``
+       edge B; ``free_beats`` reads 32 at B+2, the transmitter reports
+       itself drained at B+3, and ``elecidle_req`` rises at B+4
+   * - the lanes go to electrical idle
+     - the request's synchronizer takes it at ``tx_clk`` edge C; the lane
+       controls go idle at C+2, and ``txN_elecidle`` and the FIFO's idle
+       level rise at C+3
+   * - the port raises ``pm_l1_ack``
+     - the idle level's synchronizer takes it at ``core_clk`` edge D;
+       ``pm_l1_ack`` rises at D+3
+
+Each first stage takes a change at the first edge of its clock after the
+change has reached it, or at the next edge if it goes metastable. Edge B is
+therefore the first ``core_clk`` edge after three ``tx_clk`` cycles plus
+the wait for edge A and the delays of both crossings, counted from edge -1,
+and edge D the first after the same span counted from B+4. Each span
+covers 4 or 5 ``core_clk`` cycles, or one more with the longer crossing
+delays, so the count from edge 0 to D+3 is 6 plus the two spans. The
+waits for edges A and C follow the phase between the clocks, which holds
+over the few nanoseconds of the way back, so not every pair of spans
+occurs. With every crossing's delays from the signed-off layouts at each
+corner, every phase, and 50 ps of jitter between the crossings, the counts
+are:
+
+.. list-table:: Core cycles from ``xb_port_ready`` rising to ``pm_l1_ack``
+   rising after a core reset in L1, with ``pm_l1_req`` held high
+   :header-rows: 1
+
+   * - level
+     - core period
+     - count
+   * - ``ll_port_eco1`` (release 1.1.1)
+     - 0.9433 ns
+     - 14 to 16
+   * - ``ll_port_1200`` (release 1.2.1)
+     - 0.8333 ns
+     - 15 to 17
+
+The run record Return to L1 after a core reset gives each crossing's delays
+and the count at each corner, from run 15's layouts. The count grows as the
+core clock gets faster, since the two round trips to ``tx_clk`` take the
+same time at every core period. With no delay on the crossings, as in an
+RTL simulation with every clock at its nominal period, the count is 14 or
+15 at 0.9433 ns and 15 or 16 at 0.8333 ns. ``txN_elecidle`` is high again
+before ``pm_l1_ack`` rises.
 
 Throughput
 ----------
@@ -969,7 +1044,8 @@ step at a time, so no Gray bus ever changes more than one bit in a step.
        store, FIFOs' core sides. Every elastic buffer and the transmit FIFO
        are flushed. ``pm_l1_ack`` falls with the core reset. While
        ``pm_l1_req`` stays high, the port enters L1 again and raises
-       ``pm_l1_ack`` 14 to 15 core cycles after ``xb_port_ready`` rises.
+       ``pm_l1_ack`` 14 to 16 core cycles after ``xb_port_ready`` rises at
+       0.9433 ns, and 15 to 17 at 0.8333 ns (L1 after a core reset).
    * - ``rst_tx_n``
      - the transmit lanes drive ``txN_elecidle`` high and zero data; the
        transmit FIFO is flushed and its reader restarts at a flagged beat.

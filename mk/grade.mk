@@ -99,6 +99,33 @@ sync-settle: views
 	@grep "^sync_settle:" $(SETTLE_SIGNED)/settle/settle.log
 	@sed -n '/^# least/,$$p' $(SETTLE_SIGNED)/settle/settle.rpt
 
+# core cycles from xb_port_ready rising to pm_l1_ack rising after a core
+# reset in L1, from the flip-flops on the way back and the crossing delays of
+# both releases' signed-off layouts at each corner (runs/l1_return.rst)
+L1_RETURN := $(BUILD)/l1_return
+L1_RETURN_RUN ?= run 15
+L1_RETURN_CORNERS := slow typical fast
+l1_return_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+
+define l1_return_windows
+$(L1_RETURN)/$(1)_$(2).txt: flow/l1_return.tcl flow/handoff_read.tcl flow/settings.tcl FORCE | views
+	@test -f $(BUILD)/signoff/$(1)/layout/final.v -a -f $(BUILD)/signoff/$(1)/parasitics/$(call l1_return_tag,$(2)).spef \
+	    || { echo "l1-return: no signed-off layout of $(1) in $(BUILD)/signoff/$(1)"; exit 1; }
+	@mkdir -p $(L1_RETURN)
+	@env PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(BUILD)/signoff/$(1)/layout/final.v CORNER=$(2) \
+	    SPEF=$(BUILD)/signoff/$(1)/parasitics/$(call l1_return_tag,$(2)).spef MEMORY_VIEWS=$(VIEWS) WINDOWS=$$@.new \
+	    $(PLACE_AND_ROUTE) flow/l1_return.tcl > $(L1_RETURN)/$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(L1_RETURN)/$(1)_$(2).log; rm -f $$@.new; exit 1; }
+	@grep "^l1_return:" $(L1_RETURN)/$(1)_$(2).log
+	@mv $$@.new $$@
+endef
+$(foreach level,$(ECO2_LEVEL) $(GRADE_LEVEL),$(foreach corner,$(L1_RETURN_CORNERS),$(eval $(call l1_return_windows,$(level),$(corner)))))
+
+.PHONY: l1-return
+l1-return: $(foreach level,$(ECO2_LEVEL) $(GRADE_LEVEL),$(foreach corner,$(L1_RETURN_CORNERS),$(L1_RETURN)/$(level)_$(corner).txt)) scripts/l1_return.py
+	@$(PYTHON) scripts/l1_return.py --run "$(L1_RETURN_RUN)" --out runs/l1_return.rst --windows $(L1_RETURN) \
+	    --level $(ECO2_LEVEL):943.3 --level $(GRADE_LEVEL):833.3
+
 # hand-off views of the grade's routed block, their check against the
 # layout, and the check that the abstract's size and pins equal release
 # 1.0's

@@ -18,6 +18,12 @@ run of each configuration; it is written by ``signoff run ... --record``
 patches in ``eco/`` and ``grade/``. ECO 2 (``eco/ll_eco2.patch``) answers
 the tests of ``runs/eco2.rst``, which fail on releases 1.1 and 1.2.
 
+``l1_return.rst`` (written by ``make l1-return``) derives the ``core_clk``
+cycles from ``xb_port_ready`` rising to ``pm_l1_ack`` rising after a core
+reset in L1 from the registers on that way and the crossing delays of run
+15's layouts; it decided the counts of the specification (L1 after a core
+reset).
+
 Each row is a run that decided something. The record named in the last
 column gives the paths or report lines, the diagnosis and the fix. Timing is
 the flow's own report at the slow corner with scan flip-flops, clock gates,
