@@ -207,7 +207,8 @@ include mk/project.mk
 include mk/reports.mk
 include mk/handoff.mk
 include mk/eco.mk
-include mk/regression.mk
 include mk/speed_grade.mk
 include mk/eco2.mk
 include mk/grade.mk
+# after the releases' files, since its rule names their design descriptions
+include mk/regression.mk

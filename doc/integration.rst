@@ -28,6 +28,8 @@ you place or connect:
   the L1 request, then drains and raises ``pm_l1_ack``. The Acks of flits
   received after that go in the first header after L1 exit. Before, a
   partner that kept sending held ``pm_l1_ack`` low for as long as it sent.
+  The same rule can hold a partner that requests L1 just after this block
+  in its L1 entry until this block leaves L1 (L1 below).
 - ``pm_l1_ack`` stays high through a transmit reset in L1, since the reset
   holds the lanes in electrical idle. After ``pm_l1_req`` falls, it falls
   only once the lanes have left electrical idle, also when a transmit reset
@@ -630,6 +632,22 @@ You may lower ``pm_l1_req`` before ``pm_l1_ack`` has risen. The block then
 returns to normal operation without entering L1. The testbench restarts the
 lane clocks 30 ns before it lowers ``pm_l1_req``, and that order is the one
 verified.
+
+Two blocks on one link enter L1 each on its own request. If both ends
+request L1 close together while flits still flow, the last flit that the
+later end sends, granted as it raised its request, can reach the earlier
+end after that end's one idle flit for its request (specification, L1).
+The earlier end then enters L1 without acknowledging it, and the later end
+stays in its L1 entry, granting nothing, until the earlier end leaves L1.
+The linked ports' bench meets this at 1 of 10 seeds with release 1.1.1 at
+0.9433 ns and at 6 of 30 with release 1.2.1 at 0.8333 ns (run record
+Causes of the regression failures of releases 1.1.1 and 1.2.1); releases
+1.1 and 1.2 passed the same seeds. Until a release mends it, a power
+manager that requests L1 at both ends can lower ``pm_l1_req`` at both ends
+when one end's ``pm_l1_ack`` has not risen within a time-out of its own,
+and request again: the earlier end then leaves L1 and its first header
+carries the Ack. That remedy follows from the rule and was not run in the
+bench.
 
 A core reset in L1 lowers ``pm_l1_ack`` and takes the block out of L1. If
 ``pm_l1_req`` stays high, the lanes leave electrical idle and send SKP words

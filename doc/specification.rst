@@ -873,9 +873,12 @@ transmitter starts no idle or init flit, except one idle flit for each
 request, to carry the Ack of a numbered flit received after the last header
 it sent. The port owes a partner that keeps sending no further idle flit:
 the Acks of flits received after that idle flit go in the first header
-after L1 exit. Once the lanes have been set to electrical idle, that flit
-is built only after L1 exit, when ``pm_l1_ack`` has fallen, so that it
-carries the current counts.
+after L1 exit. A partner that is itself entering L1, and whose last
+numbered flit arrives after that idle flit, therefore completes its own
+entry only after this port has left L1, and grants nothing until then.
+Once the lanes have been set to electrical idle, that flit is built only
+after L1 exit, when ``pm_l1_ack`` has fallen, so that it carries the
+current counts.
 The transmitter reports itself drained only in a cycle in which it starts
 no flit, and from the cycle in which it reports itself drained while L1 is
 requested it starts no idle flit either, since the link control requests

@@ -76,7 +76,7 @@ grade-pointer-bench: grade-rtl
 grade-regression: grade-rtl
 	@$(MAKE) --no-print-directory regression REGRESSION=$(GRADE)/regression REGRESSION_RTL="$(GRADE_RTL)" \
 	    REGRESSION_DESIGN=$(GRADE)/design.json REGRESSION_BENCH=$(GRADE_SOURCE) REGRESSION_PERIODS=$(GRADE_PERIOD_NS) REGRESSION_ARGS= \
-	    REGRESSION_LINK_SEEDS=1-30 REGRESSION_NAME=regression_1_2 REGRESSION_TITLE="Regression of release 1.2 (speed grade $(GRADE_LEVEL))"
+	    REGRESSION_LINK_SEEDS=1-30 REGRESSION_NAME=regression_1_2_1 REGRESSION_TITLE="Regression of release 1.2.1 (speed grade $(GRADE_LEVEL))"
 
 # the project's own reports on the grade's layout, its bench at the grade's
 # period

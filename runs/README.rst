@@ -407,3 +407,19 @@ markers, area as standard-cell area in um2.
      - 0
      - 13,331
      - ``release_1_2_1.rst``, ``eco2.rst``
+   * - seed regression of releases 1.1.1 and 1.2.1 (``make regression``,
+       ``make grade-regression``) in run 15's working build
+     - d73b6f8
+     - RTL simulation: release 1.1.1 1,208 of 1,210 at 0.9433 ns and
+       1,209 of 1,210 at 0.8333 ns, release 1.2.1 1,224 of 1,230 at
+       0.8333 ns; the linked ports' L1 entry fails on ECO 2's one idle
+       flit for each request (1 and 6 seeds), not mended
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``regression_1_1_1_0_9433.rst``, ``regression_1_1_1_0_8333.rst``,
+       ``regression_1_2_1_0_8333.rst``, ``regression_1_1_1_causes.rst``
