@@ -210,5 +210,6 @@ include mk/eco.mk
 include mk/speed_grade.mk
 include mk/eco2.mk
 include mk/grade.mk
+include mk/eco3.mk
 # after the releases' files, since its rule names their design descriptions
 include mk/regression.mk

@@ -7,15 +7,34 @@ on its south edge and joins the crossbar on its north edge. These notes tell
 you how to place, connect, time, power and test each copy without reading
 the RTL. The ports themselves are tabled in the Longitude-LL port interface.
 
-Figures below name the run that they come from. Release 1.1.1 is the
-1.06 GHz hand-off and release 1.2.1 the speed grade ``ll_port_1200`` for a
-switch whose core clock runs at 1.2 GHz. Both carry ECO 2 and were laid out
-again from synthesis in run 15 (next section). Release 1.1 was run 10, ECO
-1 on the routed database of run 9 (release 1.0), and release 1.2 was run
-14. Where a figure below names an earlier run, it describes the function or
-the abstract, which ECO 2 leaves as they were. What differs for the speed
+Figures below name the run that they come from. Release 1.1.2 is the
+1.06 GHz hand-off and release 1.2.2 the speed grade ``ll_port_1200`` for a
+switch whose core clock runs at 1.2 GHz. Both carry ECO 2 and ECO 3 and
+were laid out again from synthesis in run 16 (next section). Releases 1.1.1
+and 1.2.1 (ECO 2) were run 15, release 1.1 was run 10, ECO 1 on the routed
+database of run 9 (release 1.0), and release 1.2 was run 14. Where a figure
+below names an earlier run, it describes the function or the abstract,
+which ECO 2 and ECO 3 leave as they were. What differs for the speed
 grade is in Changes in release 1.2, and the rest of these notes holds for
 both.
+
+Changes in releases 1.1.2 and 1.2.2
+-----------------------------------
+
+ECO 3 mends one fault of releases 1.1.1 and 1.2.1, and changes nothing that
+you place or connect. When both ends of a link requested L1 close together
+with flits in flight, the later end's last flit could reach the earlier end
+after that end's one idle flit for its request. The earlier end entered L1
+owing the Ack, and the later end stayed in its L1 entry, granting nothing,
+for as long as the earlier end stayed in L1. Now a port whose flits are
+still unacknowledged when its replay timer expires during an L1 request
+enters L1 with them held for replay, and the Ack or the replay comes after
+exit (L1 below). ``pm_l1_ack`` may therefore rise while flits are
+unacknowledged.
+
+Both releases were synthesized and laid out again (run 16), in release
+1.0's outline, pins and grid, as for ECO 2 below. Take the new timing views
+and constraints (Hand-off views).
 
 Changes in releases 1.1.1 and 1.2.1
 -----------------------------------
@@ -28,8 +47,6 @@ you place or connect:
   the L1 request, then drains and raises ``pm_l1_ack``. The Acks of flits
   received after that go in the first header after L1 exit. Before, a
   partner that kept sending held ``pm_l1_ack`` low for as long as it sent.
-  The same rule can hold a partner that requests L1 just after this block
-  in its L1 entry until this block leaves L1 (L1 below).
 - ``pm_l1_ack`` stays high through a transmit reset in L1, since the reset
   holds the lanes in electrical idle. After ``pm_l1_req`` falls, it falls
   only once the lanes have left electrical idle, also when a transmit reset
@@ -614,8 +631,9 @@ The chip's power management enters and leaves L1 through ``pm_l1_req`` and
    * - 1
      - raise ``pm_l1_req``
      - stops granting on ``eg_gnt``, sends the flits already granted and
-       waits until the partner has acknowledged every numbered flit and the
-       transmit FIFO is empty
+       waits until the partner has acknowledged every numbered flit, or
+       until one replay timeout has passed and its replay has been sent,
+       and until the transmit FIFO is empty
    * - 2
      -
      - drives ``txN_elecidle`` high on all four lanes, then raises
@@ -633,21 +651,15 @@ returns to normal operation without entering L1. The testbench restarts the
 lane clocks 30 ns before it lowers ``pm_l1_req``, and that order is the one
 verified.
 
-Two blocks on one link enter L1 each on its own request. If both ends
-request L1 close together while flits still flow, the last flit that the
-later end sends, granted as it raised its request, can reach the earlier
-end after that end's one idle flit for its request (specification, L1).
-The earlier end then enters L1 without acknowledging it, and the later end
-stays in its L1 entry, granting nothing, until the earlier end leaves L1.
-The linked ports' bench meets this at 1 of 10 seeds with release 1.1.1 at
-0.9433 ns and at 6 of 30 with release 1.2.1 at 0.8333 ns (run record
-Causes of the regression failures of releases 1.1.1 and 1.2.1); releases
-1.1 and 1.2 passed the same seeds. Until a release mends it, a power
-manager that requests L1 at both ends can lower ``pm_l1_req`` at both ends
-when one end's ``pm_l1_ack`` has not risen within a time-out of its own,
-and request again: the earlier end then leaves L1 and its first header
-carries the Ack. That remedy follows from the rule and was not run in the
-bench.
+Two blocks on one link enter L1 each on its own request, in either order.
+When the later end's last flits reach the earlier end after that end's idle
+flit for its request, the earlier end acknowledges them only after its L1
+exit. The later end then enters L1 after one replay timeout with those flits
+held for replay, so ``pm_l1_ack`` can take up to ``REPLAY_TIMEOUT`` + 45
+core cycles + 66 ``tx_clk`` cycles for one flit (1,139 core cycles at
+0.9433 ns, 1,278 at 0.8333 ns, with ``REPLAY_TIMEOUT`` at its reset value;
+specification, L1). After both ends have left L1, the earlier end's first
+header acknowledges the held flits, or the later end replays them.
 
 A core reset in L1 lowers ``pm_l1_ack`` and takes the block out of L1. If
 ``pm_l1_req`` stays high, the lanes leave electrical idle and send SKP words

@@ -173,7 +173,8 @@ Crossbar, north edge
    * - ``pm_l1_ack``
      - out
      - 1
-     - the transmit lanes are idle and every flit is acknowledged
+     - the transmit lanes are idle. Every flit is acknowledged, or held for
+       replay after a replay timeout in the L1 request (specification, L1)
    * - ``cfg_port_id``
      - in
      - 12

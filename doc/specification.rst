@@ -300,6 +300,9 @@ acknowledged restarts the timer in the cycle in which it enters the
 transmit path, so without a later restart its timer replay enters that path
 the timeout plus 5 cycles after the flit first did, or later if it is held
 (see Transmitter).
+From the cycle in which the transmitter reports itself drained for L1
+until the port is back in normal operation, the timer keeps its count and
+no replay starts (see L1).
 
 Replay store
 ~~~~~~~~~~~~
@@ -724,8 +727,8 @@ A flit granted in cycle c or c+1 is numbered in the new numbering, sent with
 an inverted CRC and kept in the replay store as a null flit, like every
 granted flit that is still in flight at the clear. Its payload is lost. It
 is unacknowledged, so it holds its partner credit and replay slot until the
-replay timer resends it as a null flit in ACTIVE, and it keeps L1 from being
-entered until then.
+replay timer resends it as a null flit in ACTIVE. An L1 request meanwhile
+holds it for replay (see L1).
 
 Credits returned in a received header reach the grant decision late: the
 freed counts of a good header are applied at stage 8 of that flit, and a
@@ -858,34 +861,75 @@ reset sets the lanes to electrical idle at once.
 L1
 --
 
-When ``pm_l1_req`` rises, the port stops granting, waits until every
-numbered flit is acknowledged and the transmit FIFO is empty, drives
-``txN_elecidle`` high on all lanes and raises ``pm_l1_ack``. The SerDes may
-then stop the lane clocks. ``core_clk`` and ``tx_clk`` keep running. When
-``pm_l1_req`` falls, the lanes leave electrical idle with a SKP ordered set,
-``pm_l1_ack`` falls, and deskew searches for the marker again.
+When ``pm_l1_req`` rises, the port stops granting and waits until every
+numbered flit is acknowledged, or until the replay timer has expired and
+its replay has been sent (see below), and until the transmit FIFO is empty.
+It then drives ``txN_elecidle`` high on all lanes and raises ``pm_l1_ack``.
+The SerDes may then stop the lane clocks. ``core_clk`` and ``tx_clk`` keep
+running. When ``pm_l1_req`` falls, the lanes leave electrical idle with a
+SKP ordered set, ``pm_l1_ack`` falls, and deskew searches for the marker
+again.
 
 ``pm_l1_req`` is registered once. A grant can still come with ``eg_gnt`` up
 to three cycles after the cycle in which ``pm_l1_req`` is first high, and
 none later until ``pm_l1_req`` has fallen and ``pm_l1_ack`` is low again.
-While L1 is requested and every numbered flit is acknowledged, the
-transmitter starts no idle or init flit, except one idle flit for each
-request, to carry the Ack of a numbered flit received after the last header
-it sent. The port owes a partner that keeps sending no further idle flit:
-the Acks of flits received after that idle flit go in the first header
-after L1 exit. A partner that is itself entering L1, and whose last
-numbered flit arrives after that idle flit, therefore completes its own
-entry only after this port has left L1, and grants nothing until then.
-Once the lanes have been set to electrical idle, that flit is built only
-after L1 exit, when ``pm_l1_ack`` has fallen, so that it carries the
-current counts.
-The transmitter reports itself drained only in a cycle in which it starts
-no flit, and from the cycle in which it reports itself drained while L1 is
+While L1 is requested and every numbered flit is acknowledged, or the
+replay timer has expired as described below, the transmitter starts no idle
+or init flit, except one idle flit for each request, to carry the Ack of a
+numbered flit received after the last header it sent. The port owes a
+partner that keeps sending no further idle flit: the Acks of flits received
+after that idle flit go in the first header after L1 exit. Once the lanes
+have been set to electrical idle, that flit is built only after L1 exit,
+when ``pm_l1_ack`` has fallen, so that it carries the current counts. The
+transmitter reports itself drained only in a cycle in which it starts no
+flit, and from the cycle in which it reports itself drained while L1 is
 requested it starts no idle flit either, since the link control requests
-electrical idle in the next cycle. An Ack owed from then on also goes in the
-first header after exit. If ``pm_l1_req`` falls while the port is still draining, it returns to normal
-operation at once. If it falls after the lanes were set to electrical idle,
-the port leaves L1 as above, whether or not ``pm_l1_ack`` had risen.
+electrical idle in the next cycle. An Ack owed from then on also goes in
+the first header after exit. If ``pm_l1_req`` falls while the port is still
+draining, it returns to normal operation at once. If it falls after the
+lanes were set to electrical idle, the port leaves L1 as above, whether or
+not ``pm_l1_ack`` had risen.
+
+A partner that entered L1 first can owe the Acks of this port's last flits
+until its own exit, because its one idle flit left before they arrived. The
+port therefore waits for Acks no longer than the replay timer. Once the
+timer has expired while L1 is requested, and the replay that it started has
+been sent, the transmitter counts as drained for the rest of the request
+whatever is still unacknowledged, and the port enters L1 with those flits
+held for replay. From the cycle in which the transmitter reports itself
+drained until the port is back in normal operation, the timer keeps its
+count and no replay starts, also for a Nak received in that time. After
+exit the partner's first header acknowledges the held flits, or the timer
+runs on from its count and replays them. The partner drops a replayed flit
+that it had already accepted, so each flit is delivered once.
+
+While the partner sends nothing, ``pm_l1_ack`` therefore rises at most
+``REPLAY_TIMEOUT`` + 45 core cycles + (8n + 58) ``tx_clk`` cycles after the
+later of the cycle in which ``pm_l1_req`` is first high and the last word
+of the partner's last header at ``rxN_data``, where n is the number of
+unacknowledged flits (at most 32). With one flit and ``REPLAY_TIMEOUT`` at
+its reset value, this is 1,139 core cycles at 0.9433 ns and 1,278 at
+0.8333 ns.
+
+.. list-table:: Bound on ``pm_l1_ack`` with flits held for replay
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - the last grant (3 cycles after the request), its first beat and its
+       entry into the transmit path; or the partner's Ack through stage 8
+       (3 lane and 12 core cycles). Either restarts the timer
+     - 10 core, or 12 core and 3 lane
+   * - the timeout, and the replay entering the transmit path, behind an
+       idle flit under way at worst
+     - ``REPLAY_TIMEOUT`` + 13 core
+   * - the replay's first word on ``txN_data`` (as for a granted flit)
+     - 6 core and 35 ``tx_clk``
+   * - the words of n flits and up to two copies
+     - 8n + 16 ``tx_clk``
+   * - the read pointer back, the drained flag and the electrical idle
+       request, the lanes' idle level and ``pm_l1_ack``
+     - 13 core and 4 ``tx_clk``
 
 An L1 request is honoured in every link state. Before ACTIVE (RESET, the
 quiet time included, or ACK) the port finishes the init flit it is sending,
@@ -895,8 +939,9 @@ while the lane clocks run, so the link state can still change, even to
 ACTIVE, and the quiet time keeps counting. When ``pm_l1_req`` falls, the
 port sends init or idle flits again as its link state requires. If numbered
 flits are unacknowledged before ACTIVE (flits granted as the link state was
-cleared, see Egress arbiter), the port keeps sending init flits and raises
-``pm_l1_ack`` only once the link is ACTIVE and those flits are acknowledged.
+cleared, see Egress arbiter), the port enters L1 with them held, since no
+Ack can come before ACTIVE, and the replay timer resends them as null flits
+once the link is ACTIVE after exit.
 
 The freed counts that change while L1 is requested are sent in the first
 header after L1 exit, so the partner's credits are complete again only then.

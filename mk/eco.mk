@@ -1,6 +1,6 @@
 # ECO 1 on the routed database of release 1.0 (release 1.1)
 #
-# Release 1.1.1 is laid out again from its RTL (mk/eco2.mk), so make
+# Later releases are laid out again from their RTL (mk/eco2.mk), so make
 # signoff and CI no longer build this layout. Its targets stay to rebuild
 # release 1.1 as delivered; its sign-off configuration, bench and report
 # targets are those of commit 57e3bc4.

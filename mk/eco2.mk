@@ -1,8 +1,10 @@
-# Release 1.1.1: release 1.1's RTL with ECO 2's patch, laid out again at
-# 1.06 GHz in release 1.0's outline and pins (configuration ll_port_eco1)
+# Release 1.1.2: release 1.1's RTL with the patches of ECO 2 and ECO 3,
+# laid out again at 1.06 GHz in release 1.0's outline and pins
+# (configuration ll_port_eco1)
 
 ECO2 := $(BUILD)/eco2
 ECO2_PATCH := eco/ll_eco2.patch
+ECO3_PATCH := eco/ll_eco3.patch
 ECO2_LEVEL := ll_port_eco1
 ECO2_SOURCE := $(ECO2)/src
 ECO2_RTL = $(ECO2_SOURCE)/rtl/ll_pkg.sv $(filter-out $(ECO2_SOURCE)/rtl/ll_pkg.sv,$(patsubst rtl/%,$(ECO2_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv))))
@@ -28,10 +30,10 @@ endef
 eco2-rtl: $(ECO2)/design.json
 $(ECO2)/rtl.sha: FORCE
 	$(call fingerprint,$(RTL) $(wildcard rtl/macros/*.sv) $(wildcard tb/*.sv) $(wildcard tests/cases/*.sv) tests/models/*.sv \
-	    design.json $(ECO_PATCH) $(ECO2_PATCH) scripts/level_design.py)
+	    design.json $(ECO_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) scripts/level_design.py)
 $(ECO2)/design.json: $(ECO2)/rtl.sha
-	@echo "== release 1.1.1: patched RTL and bench"
-	$(call level_sources,$(ECO2_SOURCE),$(ECO_PATCH) $(ECO2_PATCH))
+	@echo "== release 1.1.2: patched RTL and bench"
+	$(call level_sources,$(ECO2_SOURCE),$(ECO_PATCH) $(ECO2_PATCH) $(ECO3_PATCH))
 	@$(PYTHON) scripts/level_design.py --design $(ECO2_SOURCE)/design.json --rtl $(ECO2_SOURCE)/rtl \
 	    --bench-root $(ECO2_SOURCE) --period 0.9433 --out $@
 
@@ -99,6 +101,8 @@ doc/images/release_1_1_1_layout.png: $(ECO2_PNR)/7_eco.def flow/image.tcl
 
 # ECO 2's new tests on the RTL that they were written against: each must
 # fail there. The present RTL takes the new bench from the patched copy.
+# Outside CI and sign-off; eco2-before and grade-before last ran at commit
+# 5f1f7ea, with ECO 2's bench.
 BEFORE_TESTS := l1_traffic l1_tx_reset
 BEFORE_BENCH := tests/cases/ll_flit_vectors.sv tb/ll_ref_pkg.sv tb/ll_score_pkg.sv tb/ll_lanes_pkg.sv \
     tb/ll_partner_pkg.sv tb/ll_crossbar_pkg.sv tb/ll_port_tb.sv

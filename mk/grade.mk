@@ -1,5 +1,5 @@
-# Speed grade ll_port_1200: release 1.1.1's function laid out again with
-# core_clk at 0.8333 ns, in release 1.0's outline and pins (release 1.2.1)
+# Speed grade ll_port_1200: release 1.1.2's function laid out again with
+# core_clk at 0.8333 ns, in release 1.0's outline and pins (release 1.2.2)
 
 GRADE := $(BUILD)/grade
 GRADE_LEVEL := ll_port_1200
@@ -18,15 +18,15 @@ GRADE_FLOW = $(MAKE) --no-print-directory BUILD=$(GRADE) SDC=$(GRADE_SDC) RTL="$
 .PHONY: grade grade-rtl grade-synth grade-place grade-cts grade-route grade-finish grade-eco \
     grade-bench grade-mutants grade-link-bench grade-pointer-bench grade-regression grade-reports grade-early
 
-# the grade's RTL and bench: a copy of the release's with ECO 1's patch,
-# ECO 2's and the grade's
+# the grade's RTL and bench: a copy of the release's with the patches of
+# ECO 1, ECO 2, ECO 3 and the grade
 grade-rtl: $(GRADE)/design.json
 $(GRADE)/rtl.sha: FORCE
 	$(call fingerprint,$(RTL) $(wildcard rtl/macros/*.sv) $(wildcard tb/*.sv) $(wildcard tests/cases/*.sv) tests/models/*.sv \
-	    design.json $(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH) scripts/level_design.py $(GRADE_SDC))
+	    design.json $(ECO_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(GRADE_PATCH) scripts/level_design.py $(GRADE_SDC))
 $(GRADE)/design.json: $(GRADE)/rtl.sha
 	@echo "== $(GRADE_LEVEL): patched RTL and bench"
-	$(call level_sources,$(GRADE_SOURCE),$(ECO_PATCH) $(ECO2_PATCH) $(GRADE_PATCH))
+	$(call level_sources,$(GRADE_SOURCE),$(ECO_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(GRADE_PATCH))
 	@$(PYTHON) scripts/level_design.py --design $(GRADE_SOURCE)/design.json --rtl $(GRADE_SOURCE)/rtl \
 	    --bench-root $(GRADE_SOURCE) --period $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC) --out $@
 
@@ -76,7 +76,7 @@ grade-pointer-bench: grade-rtl
 grade-regression: grade-rtl
 	@$(MAKE) --no-print-directory regression REGRESSION=$(GRADE)/regression REGRESSION_RTL="$(GRADE_RTL)" \
 	    REGRESSION_DESIGN=$(GRADE)/design.json REGRESSION_BENCH=$(GRADE_SOURCE) REGRESSION_PERIODS=$(GRADE_PERIOD_NS) REGRESSION_ARGS= \
-	    REGRESSION_LINK_SEEDS=1-30 REGRESSION_NAME=regression_1_2_1 REGRESSION_TITLE="Regression of release 1.2.1 (speed grade $(GRADE_LEVEL))"
+	    REGRESSION_LINK_SEEDS=1-30 REGRESSION_NAME=regression_1_2_2 REGRESSION_TITLE="Regression of release 1.2.2 (speed grade $(GRADE_LEVEL))"
 
 # the project's own reports on the grade's layout, its bench at the grade's
 # period
@@ -103,7 +103,7 @@ sync-settle: views
 # reset in L1, from the flip-flops on the way back and the crossing delays of
 # both releases' signed-off layouts at each corner (runs/l1_return.rst)
 L1_RETURN := $(BUILD)/l1_return
-L1_RETURN_RUN ?= run 15
+L1_RETURN_RUN ?= run 16
 L1_RETURN_CORNERS := slow typical fast
 l1_return_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 

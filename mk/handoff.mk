@@ -21,7 +21,7 @@ HANDOFF_FILES := $(HANDOFF)/ll_port.gds $(HANDOFF)/ll_port.lef $(HANDOFF)/ll_por
 handoff: $(HANDOFF_FILES)
 	@echo "hand-off views in $(HANDOFF)"
 
-# The hand-off starts from the finished database of release 1.1.1 and never
+# The hand-off starts from the finished database of release 1.1.2 and never
 # rebuilds it, so that views can be written for an older run's folder. No
 # rule here may name a file of the layout flow that has a rule of its own,
 # or make would run the flow again. Run make eco2 first. Release 1.0's views

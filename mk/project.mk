@@ -56,7 +56,7 @@ $(MODEL_DIR)/%.log: model/%.m
 early: $(PNR)/3_2_place.odb views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PNR)/3_2_place.def --out $(BUILD)/signoff/early
 
-# Whole sign-off of release 1.2.1 (the speed grade), release 1.1.1 and
+# Whole sign-off of release 1.2.2 (the speed grade), release 1.1.2 and
 # release 1.0, one after the other, the newest first. The project's own
 # reports on the two new layouts, the linked ports and the pointer bench on
 # both RTLs run whatever sign-off's verdict, and the target fails if any of
@@ -64,7 +64,7 @@ early: $(PNR)/3_2_place.odb views
 # fixes. Its own reports are not run again: its layout is unchanged, and the
 # idle-power report needs a bench run that passes, which release 1.0 no
 # longer gives. SIGNOFF_FLAGS takes --record or --release for releases
-# 1.1.1 and 1.2.1, RELEASE_SIGNOFF_FLAGS --record for release 1.0.
+# 1.1.2 and 1.2.2, RELEASE_SIGNOFF_FLAGS --record for release 1.0.
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF_FLAGS ?=
 signoff: finish eco2 grade views
@@ -87,7 +87,7 @@ bump-map: $(PNR)/final.def
 	@$(PYTHON) scripts/bump_map.py --def $(PNR)/final.def $(BUMP_MAP) --format toml
 
 # The landing test: release 1.0's bench, which stays open on the rows
-# that ECO 1 fixes, then release 1.1.1's bench, coverage and mutants, the
+# that ECO 1 fixes, then release 1.1.2's bench, coverage and mutants, the
 # linked ports, the pointer bench on both RTLs and the speed grade's bench,
 # and beside them release 1.0's flow through placement with its checks
 .PHONY: ci-function ci-layout

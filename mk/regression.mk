@@ -9,8 +9,8 @@ REGRESSION_SEEDS ?= 1-50
 REGRESSION_LINK_SEEDS ?= 1-10
 REGRESSION_JOBS ?= 12
 REGRESSION_PERIODS ?= 0.9433 0.8333
-REGRESSION_NAME ?= regression_1_1_1
-REGRESSION_TITLE ?= Regression of release 1.1.1
+REGRESSION_NAME ?= regression_1_1_2
+REGRESSION_TITLE ?= Regression of release 1.1.2
 
 # The speed grade's quiet time and replay timeout exceed release 1.1's
 # counts, so at 0.8333 ns release 1.1 is judged at its own counts and the

@@ -3,7 +3,7 @@
 reset in L1 with pm_l1_req held high.
 
 The way back into L1 crosses from core_clk to tx_clk and back twice. The
-flip-flops on it, from the RTL of releases 1.1.1 and 1.2.1 (ECO 2), with the
+flip-flops on it, from the RTL of releases 1.1.2 and 1.2.2 (ECO 2 and ECO 3), with the
 FIFO empty and nothing granted, as in L1:
 
   core edge -1   core_reset falls (the edge before xb_port_ready rises,
