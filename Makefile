@@ -204,6 +204,7 @@ FORCE:
 
 # bench, models, sign-off, CI and the own reports
 include mk/project.mk
+include mk/model.mk
 include mk/reports.mk
 include mk/handoff.mk
 include mk/eco.mk
