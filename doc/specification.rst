@@ -292,17 +292,19 @@ Replay timer
 While unacknowledged flits exist, a timer counts core cycles. It restarts
 whenever ``base`` moves and when a replay starts. When it reaches the
 replay timeout (register ``REPLAY_TIMEOUT``) the transmitter replays from
-``base`` as for a Nak. A timeout of 0 stops the timer. After a core reset
-the timeout is the quiet time's count for the core period (Initialization),
-because the Ack of a lone flit takes the same round trip and must arrive
-before the timer expires. A flit granted while every earlier flit is
-acknowledged restarts the timer in the cycle in which it enters the
-transmit path, so without a later restart its timer replay enters that path
-the timeout plus 5 cycles after the flit first did, or later if it is held
-(see Transmitter).
-From the cycle in which the transmitter reports itself drained for L1
-until the port is back in normal operation, the timer keeps its count and
-no replay starts (see L1).
+``base`` as for a Nak. A timeout of 0 stops the timer. A lost flit is then
+recovered only by a Nak, and since the receiver sends one Nak for each
+expected number, a flit whose Nak replay is lost as well is not recovered.
+After a core reset the timeout is the quiet time's count for the core
+period (Initialization), because the Ack of a lone flit takes the same
+round trip and must arrive before the timer expires. A flit granted while
+every earlier flit is acknowledged restarts the timer in the cycle in which
+it enters the transmit path, so without a later restart its timer replay
+enters that path the timeout plus 5 cycles after the flit first did, or
+later if it is held (see Transmitter). From the cycle in which the
+transmitter reports itself drained for L1, or from the timer's first expiry
+in an L1 request, until the port is back in normal operation, the timer
+stops (see L1).
 
 Replay store
 ~~~~~~~~~~~~
@@ -874,21 +876,21 @@ again.
 to three cycles after the cycle in which ``pm_l1_req`` is first high, and
 none later until ``pm_l1_req`` has fallen and ``pm_l1_ack`` is low again.
 While L1 is requested and every numbered flit is acknowledged, or the
-replay timer has expired as described below, the transmitter starts no idle
-or init flit, except one idle flit for each request, to carry the Ack of a
-numbered flit received after the last header it sent. The port owes a
-partner that keeps sending no further idle flit: the Acks of flits received
-after that idle flit go in the first header after L1 exit. Once the lanes
-have been set to electrical idle, that flit is built only after L1 exit,
-when ``pm_l1_ack`` has fallen, so that it carries the current counts. The
-transmitter reports itself drained only in a cycle in which it starts no
-flit, and from the cycle in which it reports itself drained while L1 is
-requested it starts no idle flit either, since the link control requests
-electrical idle in the next cycle. An Ack owed from then on also goes in
-the first header after exit. If ``pm_l1_req`` falls while the port is still
-draining, it returns to normal operation at once. If it falls after the
-lanes were set to electrical idle, the port leaves L1 as above, whether or
-not ``pm_l1_ack`` had risen.
+replay timer has expired or is stopped as described below, the transmitter
+starts no idle or init flit, except one idle flit for each request, to
+carry the Ack of a numbered flit received after the last header it sent.
+The port owes a partner that keeps sending no further idle flit: the Acks
+of flits received after that idle flit go in the first header after L1
+exit. Once the lanes have been set to electrical idle, that flit is built
+only after L1 exit, when ``pm_l1_ack`` has fallen, so that it carries the
+current counts. The transmitter reports itself drained only in a cycle in
+which it starts no flit, and from the cycle in which it reports itself
+drained while L1 is requested it starts no idle flit either, since the link
+control requests electrical idle in the next cycle. An Ack owed from then
+on also goes in the first header after exit. If ``pm_l1_req`` falls while
+the port is still draining, it returns to normal operation at once. If it
+falls after the lanes were set to electrical idle, the port leaves L1 as
+above, whether or not ``pm_l1_ack`` had risen.
 
 A partner that entered L1 first can owe the Acks of this port's last flits
 until its own exit, because its one idle flit left before they arrived. The
@@ -896,12 +898,19 @@ port therefore waits for Acks no longer than the replay timer. Once the
 timer has expired while L1 is requested, and the replay that it started has
 been sent, the transmitter counts as drained for the rest of the request
 whatever is still unacknowledged, and the port enters L1 with those flits
-held for replay. From the cycle in which the transmitter reports itself
-drained until the port is back in normal operation, the timer keeps its
-count and no replay starts, also for a Nak received in that time. After
-exit the partner's first header acknowledges the held flits, or the timer
-runs on from its count and replays them. The partner drops a replayed flit
-that it had already accepted, so each flit is delivered once.
+held for replay. The timer stops at that first expiry, so that a short
+timeout cannot start a new replay before the last one has left. From the
+cycle in which the transmitter reports itself drained, no replay starts
+either: a Nak received then starts its replay after exit. The timer runs
+again, from zero, once the port is back in normal operation, when
+``pm_l1_ack`` falls. After exit the partner's first header acknowledges the
+held flits, or the timer replays them a full timeout later. The partner
+drops a replayed flit that it had already accepted, so each flit is
+delivered once. With the timer stopped (``REPLAY_TIMEOUT`` 0) nothing would
+end the wait, so the transmitter counts as drained without waiting for
+Acks, and the port enters L1 once the transmit FIFO is empty, with any
+unacknowledged flits held. After exit the partner's first header
+acknowledges them, or a Nak replays them.
 
 While the partner sends nothing, ``pm_l1_ack`` therefore rises at most
 ``REPLAY_TIMEOUT`` + 45 core cycles + (8n + 58) ``tx_clk`` cycles after the
@@ -909,7 +918,11 @@ later of the cycle in which ``pm_l1_req`` is first high and the last word
 of the partner's last header at ``rxN_data``, where n is the number of
 unacknowledged flits (at most 32). With one flit and ``REPLAY_TIMEOUT`` at
 its reset value, this is 1,139 core cycles at 0.9433 ns and 1,278 at
-0.8333 ns.
+0.8333 ns. With the timer stopped the bound holds with ``REPLAY_TIMEOUT``
+taken as 0. The table's steps add up to ``REPLAY_TIMEOUT`` + 44 core
+cycles, 3 lane cycles and 8n + 55 ``tx_clk`` cycles; the bound counts a
+lane cycle as a ``tx_clk`` cycle and adds one core cycle for the phase of
+the request.
 
 .. list-table:: Bound on ``pm_l1_ack`` with flits held for replay
    :header-rows: 1

@@ -1,24 +1,28 @@
 diff -ruN a/rtl/ll_tx.sv b/rtl/ll_tx.sv
 --- a/rtl/ll_tx.sv
 +++ b/rtl/ll_tx.sv
-@@ -126,6 +126,9 @@
+@@ -126,6 +126,10 @@
    logic            idle_allowed;
    logic            header_owed;
    logic            l1_idle_sent;
 +  logic            l1_timed_out;
 +  logic            l1_settled;
 +  logic            l1_quiet;
++  logic            timer_hold;
  
    // scheduler decisions
    logic [1:0]      sched_next;
-@@ -271,27 +274,47 @@
+@@ -271,27 +275,51 @@
    end
  
    // run the replay timer while flits are unacknowledged
 +  // From the cycle in which the transmitter reports itself drained for L1
-+  // until L1 exit the timer holds its count and no replay starts, so flits
-+  // held for replay in L1 are resent only after exit.
++  // until L1 exit no replay starts, so flits held for replay in L1 are
++  // resent only after exit. The timer stops from then on, and from its
++  // first expiry in the request, so that a short timeout cannot start a
++  // new replay before the last one has drained.
 +  assign l1_quiet = l1_hold & (tx_drained | l1_lanes_idle);
++  assign timer_hold = l1_quiet | (l1_hold & l1_timed_out);
    assign timer_expire = link_up & (replay_timeout != 16'd0) & (timer >= replay_timeout);
    assign timer_restart = ~link_up | (base == next_seq) | (ack_apply & (partner_ack != base)) | replay_start | timer_expire;
  
@@ -26,7 +30,7 @@ diff -ruN a/rtl/ll_tx.sv b/rtl/ll_tx.sv
      if (reset || link_clear || timer_restart) begin
        timer <= '0;
 -    end else begin
-+    end else if (!l1_quiet) begin
++    end else if (!timer_hold) begin
        timer <= timer + 16'd1;
      end
    end
@@ -36,8 +40,9 @@ diff -ruN a/rtl/ll_tx.sv b/rtl/ll_tx.sv
 +  // A partner that entered L1 first may owe the Acks of the last flits until
 +  // its exit, so once the replay timer has expired while L1 is requested,
 +  // and its replay has gone, the transmitter counts as settled with those
-+  // flits still held. Before ACTIVE no Ack can come, and flits held then
-+  // are replayed as null flits once the link is ACTIVE again.
++  // flits still held. With the timer stopped it counts as settled at once.
++  // Before ACTIVE no Ack can come, and flits held then are replayed as null
++  // flits once the link is ACTIVE again.
 +  always_ff @(posedge clk) begin
 +    if (reset || link_clear || !l1_hold) begin
 +      l1_timed_out <= 1'b0;
@@ -46,7 +51,7 @@ diff -ruN a/rtl/ll_tx.sv b/rtl/ll_tx.sv
 +    end
 +  end
 +
-+  assign l1_settled = (base == next_seq) | l1_timed_out | ~link_up;
++  assign l1_settled = (base == next_seq) | l1_timed_out | ~link_up | (replay_timeout == 16'd0);
 +
 +  // stop idle flits once L1 is requested and the transmitter is settled
    // A numbered flit received after the last header sent still owes the
@@ -69,7 +74,7 @@ diff -ruN a/rtl/ll_tx.sv b/rtl/ll_tx.sv
    always_ff @(posedge clk) begin
      if (reset || link_clear) begin
        header_owed <= 1'b0;
-@@ -303,12 +326,12 @@
+@@ -303,12 +331,12 @@
    always_ff @(posedge clk) begin
      if (reset || link_clear || !l1_hold) begin
        l1_idle_sent <= 1'b0;
@@ -84,7 +89,7 @@ diff -ruN a/rtl/ll_tx.sv b/rtl/ll_tx.sv
                          | (header_owed & ~l1_idle_sent & ~l1_lanes_idle & ~tx_drained);
  
    // choose the next replayed, idle or init flit
-@@ -323,7 +346,7 @@
+@@ -323,7 +351,7 @@
      case (sched)
        SCHED_FREE: begin
          if (grant_count == 2'd0 && !grant_valid) begin
@@ -93,7 +98,7 @@ diff -ruN a/rtl/ll_tx.sv b/rtl/ll_tx.sv
              sched_next = SCHED_HOLD;
              sched_replay_next = 1'b1;
            end else if (idle_allowed && room_idle) begin
-@@ -498,7 +521,7 @@
+@@ -498,7 +526,7 @@
      if (reset) begin
        tx_drained <= 1'b0;
      end else begin
@@ -105,15 +110,30 @@ diff -ruN a/rtl/ll_tx.sv b/rtl/ll_tx.sv
 diff -ruN a/tb/ll_partner_pkg.sv b/tb/ll_partner_pkg.sv
 --- a/tb/ll_partner_pkg.sv
 +++ b/tb/ll_partner_pkg.sv
-@@ -224,6 +224,7 @@
+@@ -224,6 +224,11 @@
      real caught_up_since = -1.0;
      bit rx_disturbed;
      real realign_after;
 +    real hold_until = -1.0;
++
++    // First header built once the watch is set
++    bit first_header_watch;
++    header_t first_header;
  
      // Port transmit reference
      bit [9:0] port_next;
-@@ -934,6 +935,48 @@
+@@ -613,6 +618,10 @@
+         h.seq = r.seq;
+         h.vc = r.vc;
+       end
++      if (first_header_watch) begin
++        first_header = h;
++        first_header_watch = 0;
++      end
+       f = (r != null) ? r.body : '0;
+       f[63:0] = h[63:0];
+       f = encode(f);
+@@ -934,6 +943,48 @@
        force_set = force_now;
      endfunction
  
@@ -162,7 +182,7 @@ diff -ruN a/tb/ll_partner_pkg.sv b/tb/ll_partner_pkg.sv
      // Partner flits still on their way to the port's pins
      function int init_done_in_flight();
        int n;
-@@ -993,7 +1036,7 @@
+@@ -993,7 +1044,7 @@
          push_group(lane, 32'($urandom), 0, 0, 0, 0);
          half_word = 0;
        end
@@ -191,7 +211,7 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
      // Partner drives one lane
      always @(posedge rx_lclk[lane]) begin
        lane_out_t word;
-@@ -2316,6 +2319,280 @@
+@@ -2316,6 +2319,319 @@
      keep_busy(40);
    endtask
  
@@ -201,17 +221,19 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +  // accepts the granted flit without answering it until L1 exit. The port
 +  // must then enter L1 with the flit held for replay, once its replay timer
 +  // has expired during the request and the replay has gone, and never grant
-+  // while L1 is requested.
++  // while L1 is requested. With the timer stopped it enters L1 as soon as
++  // the flit has left, without a replay.
++  // The figures are kept apart for the timer running (index 0) and stopped (1).
 +  localparam int PARTNER_IDLE_ATTEMPTS = 40;
 +  bit l1_grant_watch;
 +  real held_ack_rise = -1.0;
-+  real held_ack_low = 1.0e12;
-+  real held_ack_high;
-+  int held_idle_low = 100;
-+  int held_idle_high = -100;
-+  int held_rounds;
-+  int held_retries;
-+  int held_replays;
++  real held_ack_low [2] = '{1.0e12, 1.0e12};
++  real held_ack_high [2];
++  int held_idle_low [2] = '{100, 100};
++  int held_idle_high [2] = '{-100, -100};
++  int held_rounds [2];
++  int held_retries [2];
++  int held_replays [2];
 +
 +  always @(posedge pm_l1_ack) held_ack_rise = $realtime;
 +
@@ -223,7 +245,7 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +  // Latest pm_l1_ack with n flits held for replay
 +  // Counted from the later of the cycle in which pm_l1_req is first high and
 +  // the partner's last word at rxN_data: the replay timeout, 45 core cycles
-+  // and 8n + 58 tx_clk cycles.
++  // and 8n + 58 tx_clk cycles. A stopped timer counts as a timeout of 0.
 +  function automatic real held_l1_bound(int held);
 +    return real'(shadow.replay_timeout + 45) * core_period + real'(8 * held + 58) * tx_period;
 +  endfunction
@@ -276,6 +298,7 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +  // comes back by the replay timer.
 +  task automatic l1_after_partner(int idle, int request, bit lost, output bit met);
 +    wire_flit last_flit;
++    bit stopped;
 +    grant_rec granted;
 +    real grant_edge;
 +    real release_at;
@@ -293,7 +316,10 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +    string what;
 +    string from;
 +    string line;
++    stopped = shadow.replay_timeout == 0;
++    if (stopped && lost) fail("a port flit lost with the replay timer stopped would never come back");
 +    what = $sformatf("partner idle %0d cycles after eg_gnt, pm_l1_req %0d after", idle, request);
++    if (stopped) what = {what, ", replay timer stopped"};
 +    if (lost) what = {what, ", port flit lost"};
 +    drain(6000.0, {"before L1 after the partner's, ", what});
 +
@@ -382,6 +408,9 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +    if (link.port_payloads - payloads != 1)
 +      fail($sformatf("L1 after the partner's, %s: the port sent %0d new flits before L1, one was granted", what,
 +                     link.port_payloads - payloads));
++    if (stopped && link.port_replays != replays)
++      fail($sformatf("L1 after the partner's, %s: the port replayed its flit %0d times before L1 with its replay timer stopped",
++                     what, link.port_replays - replays));
 +    if (link.port_replays - replays > 1)
 +      fail($sformatf("L1 after the partner's, %s: the port replayed its flit %0d times before L1, once is allowed",
 +                     what, link.port_replays - replays));
@@ -389,12 +418,12 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +      fail($sformatf("L1 after the partner's, %s: the partner accepted the port flit that it was to lose", what));
 +    if (!granted.delivered && !lost)
 +      fail($sformatf("L1 after the partner's, %s: the partner did not accept the port flit in L1", what));
-+    if (waited < held_ack_low) held_ack_low = waited;
-+    if (waited > held_ack_high) held_ack_high = waited;
-+    if (offset < held_idle_low) held_idle_low = offset;
-+    if (offset > held_idle_high) held_idle_high = offset;
-+    held_replays += link.port_replays - replays;
-+    held_rounds++;
++    if (waited < held_ack_low[stopped]) held_ack_low[stopped] = waited;
++    if (waited > held_ack_high[stopped]) held_ack_high[stopped] = waited;
++    if (offset < held_idle_low[stopped]) held_idle_low[stopped] = offset;
++    if (offset > held_idle_high[stopped]) held_idle_high[stopped] = offset;
++    held_replays[stopped] += link.port_replays - replays;
++    held_rounds[stopped]++;
 +
 +    // Stay in L1 with the partner, then leave together
 +    // The stay is kept short because the partner's check of the replay timer
@@ -404,6 +433,7 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +    link.disturb($realtime);
 +    link.hold_until = -1.0;
 +    if (lost) link.rx_block_until = $realtime;
++    link.first_header_watch = 1;
 +    link.stream_on = 1;
 +    pm_l1_req = 0;
 +    l1_exit_time = $realtime;
@@ -413,6 +443,16 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +    wait_for_ack(0, 500.0);
 +    l1_grant_watch = 0;
 +
++    // Check the Ack in the partner's first header after exit
++    while (link.first_header_watch) begin
++      cycles(1);
++      if ($realtime - exit_time > 200.0)
++        fail($sformatf("L1 after the partner's, %s: partner built no flit in the 200 ns after exit", what));
++    end
++    if (!lost && (!granted.numbered || link.first_header.ack != granted.seq + 10'd1))
++      fail($sformatf("L1 after the partner's, %s: the partner's first header after exit, %s, does not acknowledge port flit seq %0d",
++                     what, header_text(link.first_header), granted.seq));
++
 +    // Deliver the flit once, by a replay when it was lost
 +    drain(8000.0, {"after L1 after the partner's, ", what});
 +    if (!granted.delivered) fail($sformatf("L1 after the partner's, %s: the port flit never reached the partner", what));
@@ -421,6 +461,7 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +    line = $sformatf("L1 after the partner's, %s: last word in cycle g+%0d, pm_l1_ack %0.1f core cycles after %s (bound %0.1f), %0d replay before L1",
 +                     what, offset, waited, from, bound / core_period, exit_replays - replays);
 +    if (lost) line = {line, $sformatf(", replayed %0.1f ns after exit", link.port_replay_start - exit_time)};
++    else line = {line, $sformatf(", ack %0d in the partner's first header after exit", link.first_header.ack)};
 +    trace(line);
 +
 +    // Request L1 again: with the flit acknowledged nothing is left to wait for
@@ -452,10 +493,14 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +    if (!met)
 +      fail($sformatf("partner's last word never fell in cycle g+%0d in %0d attempts (pm_l1_req %0d cycles after eg_gnt)",
 +                     idle, attempts, request));
-+    held_retries += attempts - 1;
++    held_retries[shadow.replay_timeout == 0] += attempts - 1;
 +  endtask
 +
 +  task automatic test_l1_partner_idle(bit link_up);
++    int stopped_idle [3] = '{0, 4, 8};
++    real bound;
++    real stopped_bound;
++    int timeout;
 +    if (!link_up) bring_up(16);
 +    if (shadow.replay_timeout == 0) fail("replay timer stopped, so an L1 entry with a flit held has no bound");
 +    say("L1 requested after the partner entered L1 owing the Ack of a lone port flit: partner idle 0 to 8 cycles after eg_gnt, pm_l1_req 0 to 2 cycles after it");
@@ -463,16 +508,30 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +      for (int request = 0; request <= 2; request++) l1_after_partner_met(idle, request, 0);
 +    say("port flit lost by the partner in L1, so the replay timer brings it after exit");
 +    l1_after_partner_met(4, 1, 1);
-+    say($sformatf("%0d L1 entries after the partner's (%0d further attempts to meet their cycle, 1 with the flit lost): partner's last word %0d to %0d cycles after eg_gnt, pm_l1_req 0 to 2; pm_l1_ack %0.1f to %0.1f core cycles after the later of the two, bound %0.1f (REPLAY_TIMEOUT %0d, 45 core and 66 tx_clk cycles); %0d replays before L1",
-+                  held_rounds, held_retries, held_idle_low, held_idle_high, held_ack_low, held_ack_high,
-+                  held_l1_bound(1) / core_period, shadow.replay_timeout, held_replays));
++    bound = held_l1_bound(1) / core_period;
++    timeout = shadow.replay_timeout;
++
++    // Stop the replay timer, then restore its reset value
++    say("replay timer stopped: L1 entered without waiting for the Ack, the partner's first header after exit acknowledges the flit");
++    link.queue_config(CFG_REPLAY_TIMEOUT, 0, 1);
++    drain(3000.0, "replay timer stopped");
++    foreach (stopped_idle[i])
++      for (int request = 0; request <= 2; request++) l1_after_partner_met(stopped_idle[i], request, 0);
++    stopped_bound = held_l1_bound(1) / core_period;
++    link.queue_config(CFG_REPLAY_TIMEOUT, 32'(reset_timeout), 2);
++    drain(3000.0, "replay timeout back at its reset value");
++
++    say($sformatf("%0d L1 entries after the partner's (%0d further attempts to meet their cycle, 1 with the flit lost): partner's last word %0d to %0d cycles after eg_gnt, pm_l1_req 0 to 2; pm_l1_ack %0.1f to %0.1f core cycles after the later of the two, bound %0.1f (REPLAY_TIMEOUT %0d, 45 core and 66 tx_clk cycles); %0d replays before L1; with the timer stopped %0d entries (%0d further attempts), last word %0d to %0d cycles after eg_gnt, pm_l1_ack %0.1f to %0.1f core cycles, bound %0.1f (REPLAY_TIMEOUT 0), %0d replays before L1, Ack in the partner's first header after exit",
++                  held_rounds[0], held_retries[0], held_idle_low[0], held_idle_high[0], held_ack_low[0], held_ack_high[0],
++                  bound, timeout, held_replays[0], held_rounds[1], held_retries[1], held_idle_low[1],
++                  held_idle_high[1], held_ack_low[1], held_ack_high[1], stopped_bound, held_replays[1]));
 +    keep_busy(40);
 +  endtask
 +
    // Lanes and the transmit clock at opposite ends of the SerDes tolerance
    task automatic test_clock_offsets();
      say("lanes at +300 ppm, transmit clock at -300 ppm");
-@@ -2401,6 +2678,7 @@
+@@ -2401,6 +2717,7 @@
          test_l1();
          test_l1_traffic(1);
          test_l1_tx_reset(1);
@@ -480,7 +539,7 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
        end
        "slip": begin
          watchdog_ns = 60000.0;
-@@ -2416,6 +2694,10 @@
+@@ -2416,6 +2733,10 @@
          watchdog_ns = 80000.0;
          test_l1_tx_reset(0);
        end
