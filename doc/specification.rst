@@ -902,14 +902,16 @@ held for replay. The timer stops at that first expiry, so that a short
 timeout cannot start a new replay before the last one has left. From the
 cycle in which the transmitter reports itself drained, no replay starts
 either: a Nak received then starts its replay after exit. The timer runs
-again, from zero, once the port is back in normal operation, when
-``pm_l1_ack`` falls. After exit the partner's first header acknowledges the
-held flits, or the timer replays them a full timeout later. The partner
-drops a replayed flit that it had already accepted, so each flit is
-delivered once. With the timer stopped (``REPLAY_TIMEOUT`` 0) nothing would
-end the wait, so the transmitter counts as drained without waiting for
-Acks, and the port enters L1 once the transmit FIFO is empty, with any
-unacknowledged flits held. After exit the partner's first header
+again, from zero, once the port is back in normal operation: it is zero in
+the cycle in which ``pm_l1_ack`` falls, so a held flit's timer replay
+enters the transmit path ``REPLAY_TIMEOUT`` + 4 cycles after that cycle,
+unless it is held (see Transmitter). After exit the partner's first header
+acknowledges the held flits, or the timer replays them a full timeout
+later. The partner drops a replayed flit that it had already accepted, so
+each flit is delivered once. With the timer stopped (``REPLAY_TIMEOUT`` 0)
+nothing would end the wait, so the transmitter counts as drained without
+waiting for Acks, and the port enters L1 once the transmit FIFO is empty,
+with any unacknowledged flits held. After exit the partner's first header
 acknowledges them, or a Nak replays them.
 
 While the partner sends nothing, ``pm_l1_ack`` therefore rises at most

@@ -122,7 +122,20 @@ diff -ruN a/tb/ll_partner_pkg.sv b/tb/ll_partner_pkg.sv
  
      // Port transmit reference
      bit [9:0] port_next;
-@@ -613,6 +618,10 @@
+@@ -320,6 +325,12 @@
+     real timer_margin_min = 1.0e12;
+     real timer_margin_max = -1.0e12;
+     int timer_margin_count;
++    real l1_request_time = -1.0e12;
++    real timer_resume_time = -1.0e12;
++    bit timer_resume_entered;
++    int resume_replays;
++    real exit_replay_time = -1.0;
++    real resume_margin_min = 1.0e12;
+ 
+     // Transmit line cycles per payload flit; SKP words beyond one per 31 flits count as lost
+     function real tx_figure();
+@@ -613,6 +624,10 @@
          h.seq = r.seq;
          h.vc = r.vc;
        end
@@ -133,7 +146,7 @@ diff -ruN a/tb/ll_partner_pkg.sv b/tb/ll_partner_pkg.sv
        f = (r != null) ? r.body : '0;
        f[63:0] = h[63:0];
        f = encode(f);
-@@ -934,6 +943,48 @@
+@@ -934,6 +949,48 @@
        force_set = force_now;
      endfunction
  
@@ -182,7 +195,7 @@ diff -ruN a/tb/ll_partner_pkg.sv b/tb/ll_partner_pkg.sv
      // Partner flits still on their way to the port's pins
      function int init_done_in_flight();
        int n;
-@@ -993,7 +1044,7 @@
+@@ -993,7 +1050,7 @@
          push_group(lane, 32'($urandom), 0, 0, 0, 0);
          half_word = 0;
        end
@@ -191,6 +204,103 @@ diff -ruN a/tb/ll_partner_pkg.sv b/tb/ll_partner_pkg.sv
          if (gap[lane] > 0) begin
            gap[lane]--;
            delay[lane]++;
+@@ -1467,6 +1524,7 @@
+       bit [9:0] s;
+       real restart;
+       real margin;
++      bit resumed;
+       string timer_early;
+       s = h.seq;
+       latest = partner_view(t, view) ? view.ack : 10'd0;
+@@ -1475,6 +1533,10 @@
+         restart = base_since(s);
+         if (port_replay_lb > restart) restart = port_replay_lb;
+ 
++        // Count a flit held through L1 from the exit
++        resumed = timer_resume_entered && resume_restart() > restart;
++        if (resumed) restart = resume_restart();
++
+         // Take the earlier restart when the timer may have started this replay instead of the Nak
+         foreach (triggers[i]) begin
+           if (!ok && triggers[i].t < t && seq_diff(s, triggers[i].ack) <= seq_diff(latest, triggers[i].ack)) begin
+@@ -1492,6 +1554,14 @@
+           ok = 1;
+         end else if (shadow.replay_timeout > 0) begin
+           oldest = partner_view(t - 40.0, view, 1) ? view.ack : 10'd0;
++
++          // Take the exit as the restart when the base was held through L1
++          // The replay that the held flit's timer starts can go from a later
++          // base, as the partner's first Ack after exit arrives meanwhile.
++          if (timer_resume_entered && resume_restart() < restart && base_since(oldest) < resume_restart()) begin
++            restart = resume_restart() > port_replay_lb ? resume_restart() : port_replay_lb;
++            resumed = 1;
++          end
+           if (seq_diff(s, oldest) <= seq_diff(latest, oldest)) begin
+             margin = (t - tx_period) - timer_replay_earliest(restart);
+             if (margin >= -TX_ROUNDING) begin
+@@ -1500,9 +1570,11 @@
+               timer_margin_count++;
+               if (margin < timer_margin_min) timer_margin_min = margin;
+               if (margin > timer_margin_max) timer_margin_max = margin;
++              if (resumed) resume_replays++;
++              if (resumed && margin < resume_margin_min) resume_margin_min = margin;
+               port_replay_lb = restart + (shadow.replay_timeout + 1) * core_period;
+             end else begin
+-              timer_early = $sformatf(", %0.3f ns before the timer allows", -margin);
++              timer_early = $sformatf(", %0.3f ns before the timer allows, restarted by %0.3f ns", -margin, restart);
+             end
+           end
+         end
+@@ -1513,6 +1585,7 @@
+         port_replaying = 1;
+         port_replay_start = t;
+         port_replays++;
++        if (exit_replay_time < 0.0) exit_replay_time = t;
+         trace($sformatf("port replay from seq %0d to %0d", s, port_next - 10'd1));
+       end
+       p = port_store[s];
+@@ -1586,6 +1659,28 @@
+       return first;
+     endfunction
+ 
++    // Port's replay timer around L1
++    // The timer stops at its first expiry in an L1 request, or once the port
++    // is drained for L1, and counts from zero when the port is back in normal
++    // operation (pm_l1_ack falling, or pm_l1_req falling before it rose).
++    function void l1_requested(real t);
++      l1_request_time = t;
++    endfunction
++
++    function void l1_left(real t, bit entered);
++      timer_resume_time = t;
++      timer_resume_entered = entered;
++      exit_replay_time = -1.0;
++      trace($sformatf("port back in normal operation%s: its replay timer may count from zero", entered ? " after L1" : ""));
++    endfunction
++
++    // Exit from L1 as a restart of the port's timer
++    // The timer is zero in the cycle in which pm_l1_ack falls, where after a
++    // restart in cycle c it is zero from cycle c + 1.
++    function real resume_restart();
++      return timer_resume_time - core_period;
++    endfunction
++
+     // Earliest launch of a timer replay's first word on txN_data after a timer restart
+     // The timer expires T + 1 cycles after its restart, and the replay enters
+     // the transmit path four cycles later, where a granted flit enters it in
+@@ -1622,6 +1717,12 @@
+       if (shadow.replay_timeout == 0) return;
+       since = base_since(view.ack, 1);
+       if (port_replay_start > since) since = port_replay_start;
++
++      // Count from the end of an L1 request in which the timer stopped
++      // A request made after the timeout ran out excuses nothing.
++      if (timer_resume_time > since && l1_request_time < since + shadow.replay_timeout * core_period + 400.0 &&
++          (timer_resume_entered || since + (shadow.replay_timeout + 1) * core_period <= timer_resume_time))
++        since = timer_resume_time;
+       if (t > since + shadow.replay_timeout * core_period + 400.0)
+         fail($sformatf("port left seq %0d unacknowledged for %0.1f ns without a replay", view.ack, t - since));
+     endfunction
 diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 --- a/tb/ll_port_tb.sv
 +++ b/tb/ll_port_tb.sv
@@ -211,7 +321,7 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
      // Partner drives one lane
      always @(posedge rx_lclk[lane]) begin
        lane_out_t word;
-@@ -2316,6 +2319,319 @@
+@@ -2316,6 +2319,376 @@
      keep_busy(40);
    endtask
  
@@ -223,19 +333,38 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +  // has expired during the request and the replay has gone, and never grant
 +  // while L1 is requested. With the timer stopped it enters L1 as soon as
 +  // the flit has left, without a replay.
-+  // The figures are kept apart for the timer running (index 0) and stopped (1).
++  // The figures are kept apart for the timeout at its reset value (index 0),
++  // stopped (1) and each short timeout (2 on).
 +  localparam int PARTNER_IDLE_ATTEMPTS = 40;
++  int short_timeouts [2] = '{20, 40};
 +  bit l1_grant_watch;
 +  real held_ack_rise = -1.0;
-+  real held_ack_low [2] = '{1.0e12, 1.0e12};
-+  real held_ack_high [2];
-+  int held_idle_low [2] = '{100, 100};
-+  int held_idle_high [2] = '{-100, -100};
-+  int held_rounds [2];
-+  int held_retries [2];
-+  int held_replays [2];
++  real held_ack_fall = -1.0;
++  real held_ack_low [4] = '{4{1.0e12}};
++  real held_ack_high [4];
++  int held_idle_low [4] = '{4{100}};
++  int held_idle_high [4] = '{4{-100}};
++  int held_rounds [4];
++  int held_retries [4];
++  int held_replays [4];
++  real held_bound [4];
++  real exit_replay_low [4] = '{4{1.0e12}};
++  real exit_replay_high [4] = '{4{-1.0e12}};
 +
 +  always @(posedge pm_l1_ack) held_ack_rise = $realtime;
++  always @(negedge pm_l1_ack) held_ack_fall = $realtime;
++
++  // Tell the partner when the port's replay timer may stop and run again
++  always @(posedge pm_l1_req) link.l1_requested($realtime);
++  always @(negedge pm_l1_req) if (!pm_l1_ack) link.l1_left($realtime, 0);
++  always @(negedge pm_l1_ack) link.l1_left($realtime, 1);
++
++  // Index of the figures for the replay timeout in force
++  function automatic int held_class();
++    if (shadow.replay_timeout == 0) return 1;
++    foreach (short_timeouts[i]) if (shadow.replay_timeout == short_timeouts[i]) return 2 + i;
++    return 0;
++  endfunction
 +
 +  always @(posedge core_clk)
 +    if (l1_grant_watch && eg_gnt != 0 && (pm_l1_req || pm_l1_ack))
@@ -299,6 +428,8 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +  task automatic l1_after_partner(int idle, int request, bit lost, output bit met);
 +    wire_flit last_flit;
 +    bit stopped;
++    int figures;
++    real stay;
 +    grant_rec granted;
 +    real grant_edge;
 +    real release_at;
@@ -317,6 +448,7 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +    string from;
 +    string line;
 +    stopped = shadow.replay_timeout == 0;
++    figures = held_class();
 +    if (stopped && lost) fail("a port flit lost with the replay timer stopped would never come back");
 +    what = $sformatf("partner idle %0d cycles after eg_gnt, pm_l1_req %0d after", idle, request);
 +    if (stopped) what = {what, ", replay timer stopped"};
@@ -414,21 +546,26 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +    if (link.port_replays - replays > 1)
 +      fail($sformatf("L1 after the partner's, %s: the port replayed its flit %0d times before L1, once is allowed",
 +                     what, link.port_replays - replays));
++    if (!stopped && link.port_replays == replays)
++      fail($sformatf("L1 after the partner's, %s: the port entered L1 with its flit unacknowledged and no timer replay",
++                     what));
 +    if (granted.delivered && lost)
 +      fail($sformatf("L1 after the partner's, %s: the partner accepted the port flit that it was to lose", what));
 +    if (!granted.delivered && !lost)
 +      fail($sformatf("L1 after the partner's, %s: the partner did not accept the port flit in L1", what));
-+    if (waited < held_ack_low[stopped]) held_ack_low[stopped] = waited;
-+    if (waited > held_ack_high[stopped]) held_ack_high[stopped] = waited;
-+    if (offset < held_idle_low[stopped]) held_idle_low[stopped] = offset;
-+    if (offset > held_idle_high[stopped]) held_idle_high[stopped] = offset;
-+    held_replays[stopped] += link.port_replays - replays;
-+    held_rounds[stopped]++;
++    if (waited < held_ack_low[figures]) held_ack_low[figures] = waited;
++    if (waited > held_ack_high[figures]) held_ack_high[figures] = waited;
++    if (offset < held_idle_low[figures]) held_idle_low[figures] = offset;
++    if (offset > held_idle_high[figures]) held_idle_high[figures] = offset;
++    held_replays[figures] += link.port_replays - replays;
++    held_bound[figures] = bound / core_period;
++    held_rounds[figures]++;
 +
 +    // Stay in L1 with the partner, then leave together
-+    // The stay is kept short because the partner's check of the replay timer
-+    // counts the time in L1, in which the port's timer holds its count.
-+    wait_ns(100.0);
++    // Stay for many timeouts when the timeout is short. A timer left running
++    // in L1 would then replay at once after exit, which the partner flags.
++    stay = figures >= 2 ? 500.0 : 100.0;
++    wait_ns(stay);
 +    if (!pm_l1_ack) fail($sformatf("L1 after the partner's, %s: pm_l1_ack fell with pm_l1_req high", what));
 +    link.disturb($realtime);
 +    link.hold_until = -1.0;
@@ -460,6 +597,13 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +      fail($sformatf("L1 after the partner's, %s: the lost flit came back without a replay", what));
 +    line = $sformatf("L1 after the partner's, %s: last word in cycle g+%0d, pm_l1_ack %0.1f core cycles after %s (bound %0.1f), %0d replay before L1",
 +                     what, offset, waited, from, bound / core_period, exit_replays - replays);
++    if (link.port_replays != exit_replays) begin
++      waited = (link.exit_replay_time - held_ack_fall) / core_period;
++      if (waited < exit_replay_low[figures]) exit_replay_low[figures] = waited;
++      if (waited > exit_replay_high[figures]) exit_replay_high[figures] = waited;
++      line = {line, $sformatf(", %0d replays after exit, the first %0.1f core cycles after pm_l1_ack fell",
++                              link.port_replays - exit_replays, waited)};
++    end
 +    if (lost) line = {line, $sformatf(", replayed %0.1f ns after exit", link.port_replay_start - exit_time)};
 +    else line = {line, $sformatf(", ack %0d in the partner's first header after exit", link.first_header.ack)};
 +    trace(line);
@@ -493,14 +637,14 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +    if (!met)
 +      fail($sformatf("partner's last word never fell in cycle g+%0d in %0d attempts (pm_l1_req %0d cycles after eg_gnt)",
 +                     idle, attempts, request));
-+    held_retries[shadow.replay_timeout == 0] += attempts - 1;
++    held_retries[held_class()] += attempts - 1;
 +  endtask
 +
 +  task automatic test_l1_partner_idle(bit link_up);
 +    int stopped_idle [3] = '{0, 4, 8};
-+    real bound;
-+    real stopped_bound;
++    int short_idle [3] = '{0, 4, 8};
 +    int timeout;
++    string line;
 +    if (!link_up) bring_up(16);
 +    if (shadow.replay_timeout == 0) fail("replay timer stopped, so an L1 entry with a flit held has no bound");
 +    say("L1 requested after the partner entered L1 owing the Ack of a lone port flit: partner idle 0 to 8 cycles after eg_gnt, pm_l1_req 0 to 2 cycles after it");
@@ -508,30 +652,53 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
 +      for (int request = 0; request <= 2; request++) l1_after_partner_met(idle, request, 0);
 +    say("port flit lost by the partner in L1, so the replay timer brings it after exit");
 +    l1_after_partner_met(4, 1, 1);
-+    bound = held_l1_bound(1) / core_period;
 +    timeout = shadow.replay_timeout;
 +
-+    // Stop the replay timer, then restore its reset value
++    // Stop the replay timer
 +    say("replay timer stopped: L1 entered without waiting for the Ack, the partner's first header after exit acknowledges the flit");
 +    link.queue_config(CFG_REPLAY_TIMEOUT, 0, 1);
 +    drain(3000.0, "replay timer stopped");
 +    foreach (stopped_idle[i])
 +      for (int request = 0; request <= 2; request++) l1_after_partner_met(stopped_idle[i], request, 0);
-+    stopped_bound = held_l1_bound(1) / core_period;
++
++    // Shorten the replay timeout
++    // The timer stops at its first expiry in the request, so one replay goes
++    // and the port enters L1 however short the timeout.
++    foreach (short_timeouts[k]) begin
++      say($sformatf("REPLAY_TIMEOUT %0d: one timer replay, then L1 with the flit held; after exit the timer counts from zero",
++                    short_timeouts[k]));
++      link.queue_config(CFG_REPLAY_TIMEOUT, 32'(short_timeouts[k]), 3);
++      drain(3000.0, $sformatf("replay timeout %0d", short_timeouts[k]));
++      if (shadow.replay_timeout != short_timeouts[k])
++        fail($sformatf("REPLAY_TIMEOUT write of %0d not taken", short_timeouts[k]));
++      foreach (short_idle[i]) l1_after_partner_met(short_idle[i], 1, 0);
++      l1_after_partner_met(4, 1, 1);
++    end
++
++    // Restore the reset value
 +    link.queue_config(CFG_REPLAY_TIMEOUT, 32'(reset_timeout), 2);
 +    drain(3000.0, "replay timeout back at its reset value");
++    if (shadow.replay_timeout != reset_timeout) fail("REPLAY_TIMEOUT not back at its reset value");
 +
 +    say($sformatf("%0d L1 entries after the partner's (%0d further attempts to meet their cycle, 1 with the flit lost): partner's last word %0d to %0d cycles after eg_gnt, pm_l1_req 0 to 2; pm_l1_ack %0.1f to %0.1f core cycles after the later of the two, bound %0.1f (REPLAY_TIMEOUT %0d, 45 core and 66 tx_clk cycles); %0d replays before L1; with the timer stopped %0d entries (%0d further attempts), last word %0d to %0d cycles after eg_gnt, pm_l1_ack %0.1f to %0.1f core cycles, bound %0.1f (REPLAY_TIMEOUT 0), %0d replays before L1, Ack in the partner's first header after exit",
 +                  held_rounds[0], held_retries[0], held_idle_low[0], held_idle_high[0], held_ack_low[0], held_ack_high[0],
-+                  bound, timeout, held_replays[0], held_rounds[1], held_retries[1], held_idle_low[1],
-+                  held_idle_high[1], held_ack_low[1], held_ack_high[1], stopped_bound, held_replays[1]));
++                  held_bound[0], timeout, held_replays[0], held_rounds[1], held_retries[1], held_idle_low[1],
++                  held_idle_high[1], held_ack_low[1], held_ack_high[1], held_bound[1], held_replays[1]));
++    line = "short replay timeouts:";
++    foreach (short_timeouts[k])
++      line = {line, $sformatf(" REPLAY_TIMEOUT %0d, %0d entries (%0d further attempts, 1 with the flit lost), last word %0d to %0d cycles after eg_gnt, pm_l1_req 1, pm_l1_ack %0.1f to %0.1f core cycles, bound %0.1f, %0d replays before L1, first replay after exit %0.1f to %0.1f core cycles after pm_l1_ack fell;",
++                              short_timeouts[k], held_rounds[2 + k], held_retries[2 + k], held_idle_low[2 + k],
++                              held_idle_high[2 + k], held_ack_low[2 + k], held_ack_high[2 + k], held_bound[2 + k],
++                              held_replays[2 + k], exit_replay_low[2 + k], exit_replay_high[2 + k])};
++    say($sformatf("%s %0d timer replays counted from an exit, earliest margin %0.3f ns; each flit delivered once",
++                  line, link.resume_replays, link.resume_margin_min));
 +    keep_busy(40);
 +  endtask
 +
    // Lanes and the transmit clock at opposite ends of the SerDes tolerance
    task automatic test_clock_offsets();
      say("lanes at +300 ppm, transmit clock at -300 ppm");
-@@ -2401,6 +2717,7 @@
+@@ -2401,6 +2774,7 @@
          test_l1();
          test_l1_traffic(1);
          test_l1_tx_reset(1);
@@ -539,7 +706,7 @@ diff -ruN a/tb/ll_port_tb.sv b/tb/ll_port_tb.sv
        end
        "slip": begin
          watchdog_ns = 60000.0;
-@@ -2416,6 +2733,10 @@
+@@ -2416,6 +2790,10 @@
          watchdog_ns = 80000.0;
          test_l1_tx_reset(0);
        end
