@@ -18,32 +18,32 @@ ll_port,wire_length_um,681512
 ll_port_1200,bench_cycles_per_flit,8
 ll_port_1200,bench_l1_end_ns,4526
 ll_port_1200,bench_l1_start_ns,2326
-ll_port_1200,cell_area_um2,13330.5
+ll_port_1200,cell_area_um2,13403.1
 ll_port_1200,core_area_um2,31221.5
 ll_port_1200,die_area_um2,34418.8
 ll_port_1200,excepted_endpoints,2508
 ll_port_1200,exceptions,18
-ll_port_1200,hold_slack_ns,0.009442
+ll_port_1200,hold_slack_ns,0.010151
 ll_port_1200,max_delays_ns,2.3333
 ll_port_1200,period_ns,0.8333
-ll_port_1200,power_mw,59.7308
-ll_port_1200,setup_slack_ns,0.035671
-ll_port_1200,synth_cells,71909
-ll_port_1200,timed_endpoints,71394
-ll_port_1200,wire_length_um,680725
+ll_port_1200,power_mw,59.649
+ll_port_1200,setup_slack_ns,0.027074
+ll_port_1200,synth_cells,72057
+ll_port_1200,timed_endpoints,71378
+ll_port_1200,wire_length_um,692768
 ll_port_eco1,bench_cycles_per_flit,8
 ll_port_eco1,bench_l1_end_ns,4548
 ll_port_eco1,bench_l1_start_ns,2348
-ll_port_eco1,cell_area_um2,13302.1
+ll_port_eco1,cell_area_um2,13345.2
 ll_port_eco1,core_area_um2,31221.5
 ll_port_eco1,die_area_um2,34418.8
 ll_port_eco1,excepted_endpoints,2508
 ll_port_eco1,exceptions,18
-ll_port_eco1,hold_slack_ns,0.011311
+ll_port_eco1,hold_slack_ns,0.010734
 ll_port_eco1,max_delays_ns,2.4433
 ll_port_eco1,period_ns,0.9433
-ll_port_eco1,power_mw,57.1227
-ll_port_eco1,setup_slack_ns,0.076038
-ll_port_eco1,synth_cells,71681
-ll_port_eco1,timed_endpoints,71262
-ll_port_eco1,wire_length_um,690731
+ll_port_eco1,power_mw,57.4063
+ll_port_eco1,setup_slack_ns,0.026952
+ll_port_eco1,synth_cells,71626
+ll_port_eco1,timed_endpoints,71270
+ll_port_eco1,wire_length_um,689521
