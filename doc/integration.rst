@@ -133,83 +133,83 @@ for the worst bit of each synchronizer (``u_ebN`` and ``u_rst_rxN`` are
 the worst of the four lanes): the slack of the path from the first
 flip-flop to the second at SS with 5% on-chip variation, after the setup
 uncertainty, from the routed layouts' netlists and slow extraction (``make
-sync-settle`` on run 15's signed-off layouts: release 1.1.1 at 943.3 ps,
-release 1.2.1 at 833.3 ps). The synchronizers clocked by ``core_clk`` lose
+sync-settle`` on run 16's signed-off layouts: release 1.1.2 at 943.3 ps,
+release 1.2.2 at 833.3 ps). The synchronizers clocked by ``core_clk`` lose
 the 110 ps of the shorter cycle, and the least settling time at 1.2 GHz is
-713.8 ps (``u_ebN.u_wr_reset_sync``). Those clocked by the lane and
-transmit clocks keep release 1.1.1's times within the placement's spread.
+676.9 ps (``u_ebN.u_wr_reset_sync``). Those clocked by the lane and
+transmit clocks keep release 1.1.2's times within the placement's spread.
 
 .. list-table::
    :header-rows: 1
 
    * - synchronizer
      - clock of its flip-flops
-     - release 1.1.1, settling time
-     - release 1.2.1, settling time
+     - release 1.1.2, settling time
+     - release 1.2.2, settling time
    * - ``u_ebN.u_overflow_sync``
      - ``core_clk``
-     - 823.9 ps
-     - 717.8 ps
+     - 794.9 ps
+     - 681.1 ps
    * - ``u_ebN.u_wr_gray_sync``
      - ``core_clk``
-     - 826.1 ps
-     - 719.2 ps
+     - 825.8 ps
+     - 679.7 ps
    * - ``u_ebN.u_wr_reset_sync``
      - ``core_clk``
-     - 779.8 ps
-     - 713.8 ps
+     - 784.2 ps
+     - 676.9 ps
    * - ``u_rst_core``
      - ``core_clk``
-     - 815.9 ps
-     - 714.7 ps
+     - 828.7 ps
+     - 721.4 ps
    * - ``u_txfifo.u_elecidle_ack_sync``
      - ``core_clk``
-     - 830.2 ps
-     - 719.4 ps
+     - 830.1 ps
+     - 720.9 ps
    * - ``u_txfifo.u_rd_flush_sync``
      - ``core_clk``
-     - 821.5 ps
-     - 717.7 ps
+     - 829.4 ps
+     - 711.6 ps
    * - ``u_txfifo.u_rd_gray_sync``
      - ``core_clk``
-     - 820.5 ps
-     - 720.9 ps
+     - 820.4 ps
+     - 710.0 ps
    * - ``u_txfifo.u_rd_reset_sync``
      - ``core_clk``
-     - 753.4 ps
-     - 718.5 ps
+     - 830.1 ps
+     - 705.1 ps
    * - ``u_ebN.u_rd_flush_sync``
      - ``rx_lclkN``
-     - 833.8 ps
-     - 866.0 ps
+     - 838.1 ps
+     - 817.3 ps
    * - ``u_ebN.u_rd_gray_sync``
      - ``rx_lclkN``
-     - 823.3 ps
-     - 873.5 ps
+     - 840.3 ps
+     - 849.0 ps
    * - ``u_ebN.u_rd_reset_sync``
      - ``rx_lclkN``
-     - 767.1 ps
-     - 761.4 ps
+     - 766.3 ps
+     - 771.1 ps
    * - ``u_rst_rxN``
      - ``rx_lclkN``
-     - 825.9 ps
-     - 862.3 ps
+     - 856.4 ps
+     - 865.8 ps
    * - ``u_rst_tx``
      - ``tx_clk``
-     - 850.6 ps
-     - 849.4 ps
+     - 822.5 ps
+     - 834.1 ps
    * - ``u_txfifo.u_elecidle_sync``
      - ``tx_clk``
-     - 830.3 ps
-     - 864.7 ps
+     - 881.0 ps
+     - 813.2 ps
    * - ``u_txfifo.u_wr_gray_sync``
      - ``tx_clk``
-     - 839.9 ps
-     - 876.8 ps
+     - 821.8 ps
+     - 877.5 ps
    * - ``u_txfifo.u_wr_reset_sync``
      - ``tx_clk``
-     - 884.2 ps
-     - 884.1 ps
+     - 882.9 ps
+     - 868.3 ps
 
 A mean time between failures needs the metastability constants of the
 flip-flops (the resolution time constant and the window), which the kit's
@@ -428,10 +428,11 @@ its figures for run 9 are later:
 
 The mean is from sign-off's clock check of run 9, which also gives a port
 skew of 18.1 ps at the registers of the ``core_clk`` ports and a clock skew
-of 36.0 ps. The layouts of run 15 have trees of their own: release 1.1.1's
-mean is 260.9 ps at SS, 194.9 ps at TT and 158.3 ps at FF, with a port skew
-of 19.3 ps and a clock skew of 34.4 ps, and release 1.2.1's is 260.1 ps, 193.6 ps and 157.0 ps, with a port skew of 24.1 ps and a clock skew of 37.4 ps.
-Take the figures of your release from its hand-off SDC. The last column is from the clock report of run 9
+of 36.0 ps. The layouts of run 16 have trees of their own: release 1.1.2's
+mean is 263.7 ps at SS, 197.1 ps at TT and 160.4 ps at FF, with a port
+skew of 43.1 ps and a clock skew of 56.7 ps, and release 1.2.2's is
+250.9 ps, 186.0 ps and 150.4 ps, with a port skew of 18.4 ps and a clock
+skew of 37.1 ps. Take the figures of your release from its hand-off SDC. The last column is from the clock report of run 9
 (``make clock-report``), with the 5% on-chip variation of the constraints on
 the late side.
 
@@ -665,7 +666,7 @@ A core reset in L1 lowers ``pm_l1_ack`` and takes the block out of L1. If
 ``pm_l1_req`` stays high, the lanes leave electrical idle and send SKP words
 from within the reset or just after it, and the block enters L1 again:
 ``pm_l1_ack`` rises 14 to 16 ``core_clk`` cycles after ``xb_port_ready``
-rises at 0.9433 ns, and 15 to 17 at 0.8333 ns, with the lanes in electrical
+rises at 0.9433 ns, and 15 to 18 at 0.8333 ns, with the lanes in electrical
 idle again before it (specification, L1 after a core reset).
 
 While ``pm_l1_req`` or ``pm_l1_ack`` is high, the crossbar must keep
@@ -787,8 +788,8 @@ Current
 
 Sign-off's power of run 9 gives 58.18 mW at TT (0.70 V) over the testbench's
 workload run, both directions at line rate; run 10 (release 1.1) gives
-57.26 mW and run 15 57.12 mW (release 1.1.1) and 59.73 mW (release
-1.2.1), within 3% of it, so the table keeps run 9's split. The memories' part is their
+57.26 mW and run 16 57.41 mW (release 1.1.2) and 59.65 mW (release
+1.2.2), within 3% of it, so the table keeps run 9's split. The memories' part is their
 power estimate, so the totals are estimates.
 
 .. list-table::
@@ -825,8 +826,8 @@ sixteen copies.
 
 Run 9 measured 1.16% (8.1 mV) on ``VDD`` and 0.79% (5.6 mV) on ``VSS``
 with the required bump array, run 10 (release 1.1) 1.15% (8.07 mV) and
-0.79% (5.53 mV), and run 15 1.22% (8.53 mV) and 0.78% (5.47 mV) on release
-1.1.1 and 1.23% (8.61 mV) and 0.84% (5.90 mV) on release 1.2.1. The worst ``VDD`` node is in the south-west
+0.79% (5.53 mV), and run 16 1.11% (7.76 mV) and 0.79% (5.51 mV) on release
+1.1.2 and 1.18% (8.25 mV) and 0.84% (5.90 mV) on release 1.2.2. The worst ``VDD`` node is in the south-west
 corner of the lane strip, west of the first column of bumps.
 
 Hand-off views

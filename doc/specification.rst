@@ -1020,15 +1020,15 @@ are:
    * - level
      - core period
      - count
-   * - ``ll_port_eco1`` (release 1.1.1)
+   * - ``ll_port_eco1`` (release 1.1.2)
      - 0.9433 ns
      - 14 to 16
-   * - ``ll_port_1200`` (release 1.2.1)
+   * - ``ll_port_1200`` (release 1.2.2)
      - 0.8333 ns
-     - 15 to 17
+     - 15 to 18
 
 The run record Return to L1 after a core reset gives each crossing's delays
-and the count at each corner, from run 15's layouts. The count grows as the
+and the count at each corner, from run 16's layouts. The count grows as the
 core clock gets faster, since the two round trips to ``tx_clk`` take the
 same time at every core period. With no delay on the crossings, as in an
 RTL simulation with every clock at its nominal period, the count is 14 or
@@ -1108,7 +1108,7 @@ step at a time, so no Gray bus ever changes more than one bit in a step.
        are flushed. ``pm_l1_ack`` falls with the core reset. While
        ``pm_l1_req`` stays high, the port enters L1 again and raises
        ``pm_l1_ack`` 14 to 16 core cycles after ``xb_port_ready`` rises at
-       0.9433 ns, and 15 to 17 at 0.8333 ns (L1 after a core reset).
+       0.9433 ns, and 15 to 18 at 0.8333 ns (L1 after a core reset).
    * - ``rst_tx_n``
      - the transmit lanes drive ``txN_elecidle`` high and zero data; the
        transmit FIFO is flushed and its reader restarts at a flagged beat.

@@ -92,8 +92,8 @@ eco2-reports:
 
 # picture of the level's routed layout
 .PHONY: eco2-image
-eco2-image: doc/images/release_1_1_1_layout.png
-doc/images/release_1_1_1_layout.png: $(ECO2_PNR)/7_eco.def flow/image.tcl
+eco2-image: doc/images/release_1_1_2_layout.png
+doc/images/release_1_1_2_layout.png: $(ECO2_PNR)/7_eco.def flow/image.tcl
 	@mkdir -p $(@D) $(ECO2)/image
 	@env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO2_PNR)/7_eco.def IMAGE_FILE=$(ECO2)/image/layout.png \
 	    $(OPENROAD) -exit -no_splash flow/image.tcl > $(ECO2)/image/layout.log 2>&1 || { tail -20 $(ECO2)/image/layout.log; exit 1; }
