@@ -21,16 +21,12 @@ both.
 Changes in releases 1.1.2 and 1.2.2
 -----------------------------------
 
-ECO 3 mends one fault of releases 1.1.1 and 1.2.1, and changes nothing that
-you place or connect. When both ends of a link requested L1 close together
-with flits in flight, the later end's last flit could reach the earlier end
-after that end's one idle flit for its request. The earlier end entered L1
-owing the Ack, and the later end stayed in its L1 entry, granting nothing,
-for as long as the earlier end stayed in L1. Now a port whose flits are
-still unacknowledged when its replay timer expires during an L1 request
-enters L1 with them held for replay, and the Ack or the replay comes after
-exit (L1 below). ``pm_l1_ack`` may therefore rise while flits are
-unacknowledged.
+ECO 3 changes L1 entry, and nothing that you place or connect. A port
+whose flits are still unacknowledged when its replay timer expires during
+an L1 request enters L1 with them held for replay, and the Ack or the
+replay comes after exit (L1 below), so both ends of a link complete their
+L1 entry whichever requests first. ``pm_l1_ack`` may therefore rise while
+flits are unacknowledged.
 
 Both releases were synthesized and laid out again (run 16), in release
 1.0's outline, pins and grid, as for ECO 2 below. Take the new timing views

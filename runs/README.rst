@@ -12,17 +12,19 @@ flit built only after L1 exit (commit 73b1294, for the bench run
 
 ``signoff.csv`` holds the main figures of the last recorded whole sign-off
 run of each configuration; it is written by ``signoff run ... --record``
-(release 1.0: run 9; ``ll_port_eco1``, release 1.1.1: run 15;
-``ll_port_1200``, release 1.2.1: run 15) and compared by sign-off's
+(release 1.0: run 9; ``ll_port_eco1``, release 1.1.2: run 16;
+``ll_port_1200``, release 1.2.2: run 16) and compared by sign-off's
 ``record`` check. Later releases change release 1.0's RTL only by the
 patches in ``eco/`` and ``grade/``. ECO 2 (``eco/ll_eco2.patch``) answers
-the tests of ``runs/eco2.rst``, which fail on releases 1.1 and 1.2.
+the tests of ``runs/eco2.rst``, which fail on releases 1.1 and 1.2, and
+ECO 3 (``eco/ll_eco3.patch``) those of ``runs/eco3.rst``, which fail on
+releases 1.1.1 and 1.2.1.
 
 ``l1_return.rst`` (written by ``make l1-return``) derives the ``core_clk``
 cycles from ``xb_port_ready`` rising to ``pm_l1_ack`` rising after a core
-reset in L1 from the registers on that way and the crossing delays of run
-15's layouts; it decided the counts of the specification (L1 after a core
-reset).
+reset in L1 from the registers on that way and the crossing delays of the
+signed-off layouts (run 16, written again after run 15's); it decided the
+counts of the specification (L1 after a core reset).
 
 Each row is a run that decided something. The record named in the last
 column gives the paths or report lines, the diagnosis and the fix. Timing is
@@ -423,3 +425,38 @@ markers, area as standard-cell area in um2.
      -
      - ``regression_1_1_1_0_9433.rst``, ``regression_1_1_1_0_8333.rst``,
        ``regression_1_2_1_0_8333.rst``, ``regression_1_1_1_causes.rst``
+   * - run16, releases 1.1.2 and 1.2.2 (ECO 3) laid out again and signed
+       off in run 15's working build, after two layouts of earlier
+       versions of the patch that the model and the bench found wanting
+     - 731017f
+     - ``ll_port_1200`` and ``ll_port_eco1`` SIGNOFF PASS (29 passed each,
+       record written); own reports, linked ports, pointer bench and
+       hand-off views pass; ``--release`` with the final bench: SIGNOFF
+       PASS, 30 passed, record 18 of 18 (``ll_port_1200`` at 94f77c3,
+       ``ll_port_eco1`` at 9b80b4d)
+     - release 1.1.2: 71,626 synthesized, 86,301 placed; release 1.2.2:
+       72,057 and 86,660
+     - +27.0 and +27.1 (sign-off)
+     - 0
+     - +10.7 and +10.2 (sign-off)
+     - not read
+     - 0
+     - 13,345 and 13,403
+     - ``release_1_1_2.rst``, ``release_1_2_2.rst``, ``eco3.rst``
+   * - seed regression of releases 1.1.2 and 1.2.2 (``make regression``
+       with the RTL and bench of the final patch, e7ac55f, copied before it
+       was committed)
+     - 731017f with the bench rounds of e7ac55f
+     - RTL simulation: release 1.1.2 1,210 of 1,210 at 0.9433 ns and
+       1,209 of 1,210 at 0.8333 ns (release 1.1's marker after an
+       overflow, which only the grade's patch mends), release 1.2.2 1,230
+       of 1,230 at 0.8333 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``regression_1_1_2_0_9433.rst``, ``regression_1_1_2_0_8333.rst``,
+       ``regression_1_2_2_0_8333.rst``
